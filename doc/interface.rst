@@ -1,0 +1,228 @@
+lzd_engine interface
+====================
+
+lzd_engine decompresses one LZ4 block per job. Compressed bytes arrive on s_in, decompressed bytes leave on m_out, software controls the engine over the csr AXI4-Lite port, and the m_rf AXI4 read port reloads the history window from the job's output buffer after a parity error. This chapter states what is seen at every port and register. It is the reference for the testbench.
+
+Clocks and phase
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - made from
+     - ports timed on it
+   * - clk_eng
+     - 943 ps
+     - input port
+     - clk_sync
+   * - clk_half
+     - 1,886 ps
+     - clk_eng, every second rising edge
+     - s_in, csr, m_out
+   * - clk_qtr
+     - 3,772 ps
+     - clk_eng, every fourth rising edge
+     - m_rf
+   * - scan_clk
+     - 10 ns
+     - input port
+     - every port in mode shift
+
+clk_half and clk_qtr are made inside the block. Their rising edges coincide with rising edges of clk_eng. The neighbouring blocks run on the chip's own 530 MHz and 265 MHz clocks, so the block aligns its divider to them through clk_sync. clk_sync is high for exactly one clk_eng cycle, the cycle that ends at a rising edge common to the chip's 265 MHz and 530 MHz clocks, and is repeated every four clk_eng cycles or less often. The first clk_eng edge after the one that samples clk_sync high is then a clk_half edge and not a clk_qtr edge, and the fourth is a clk_qtr edge. A misaligned divider is corrected by the first clk_sync pulse. While clk_sync stays low the divider runs on from its last alignment. The divider starts from a clk_qtr edge when all three resets have been asserted together.
+
+Every transfer on s_in, csr and m_out happens on a clk_half edge, and every transfer on m_rf on a clk_qtr edge. A partner sees the block's outputs change only just after those edges, and the block samples inputs only at those edges.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum length
+   * - rst_eng_n
+     - copy engine, bank ports, scrubber, queue read side
+     - 4 clk_qtr cycles
+   * - rst_half_n
+     - parser, queue write side, packer, registers
+     - 4 clk_qtr cycles
+   * - rst_qtr_n
+     - refetch unit
+     - 4 clk_qtr cycles
+
+Each reset is active low and may be asserted and released at any time, with no relation to the clocks. Its assertion reaches the logic after at most 4 clk_eng cycles (two synchronizer stages and two retiming stages on clk_eng), and its release after the same delay. While a domain is in reset, none of its ports accepts or offers a transfer: s_in_tready, csr_awready, csr_wready, csr_arready, csr_bvalid, csr_rvalid, m_out_tvalid and m_rf_arvalid, m_rf_rready are low, and csr_irq is low. An output valid that was high is withdrawn only while the reset of its own interface is asserted.
+
+A reset of one domain alone aborts a running job in all three domains. The domains that are not in reset finish the transfer that is in progress on their own ports (a presented m_out beat stays until it is accepted, an issued m_rf burst is drained), return to idle and report error code RESET_ABORT in STATUS. The register settings survive unless rst_half_n was asserted. After rst_half_n every register holds its reset value and STATUS reports idle with no error.
+
+The minimum length of 4 clk_qtr cycles (16 clk_eng cycles) covers the 4-cycle delay to the logic, one full clk_qtr cycle in which every clk_qtr register sees the reset, and the clock gates, which are held open while any reset is asserted and for 4 clk_qtr cycles after the last one is released. A reset that is shorter than its minimum length has no defined effect. The first transfer after a release is accepted at the first clk_half (or clk_qtr) edge after the release has passed the synchronizer; the testbench may present one at any time.
+
+Mode pins
+---------
+
+scan_mode and scan_en are held at 0 in mode func. In mode shift both are 1, scan_clk clocks every register except the reset synchronizers, and the 16 chains run from scan_in[i] to scan_out[i]. The chains invert, because the scan flops have only an inverted output. In mode func scan_out is driven by the chains' last flops and has no meaning.
+
+Registers
+---------
+
+The csr port is AXI4-Lite with 32-bit data and 12-bit byte addresses. Every register is 32 bits wide at a 4-byte aligned address, and csr_wstrb enables bytes. A read of an unlisted address returns zero with OKAY, and a write there is ignored with OKAY. csr_bresp and csr_rresp are always OKAY. The port accepts one write and one read at a time. A write is accepted when both its address and data are presented, csr_awready and csr_wready rise together for one cycle, and csr_bvalid follows on the next edge. A read is answered by csr_rvalid on the edge after csr_arready. Reads have no side effects.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - CTRL
+     - write
+     - 0
+     - bit 0 START, bit 1 SCRUB; writing 1 starts the action, the bits read as 0
+   * - 0x004
+     - STATUS
+     - read, write 1 to clear bits 1 and 2
+     - 0
+     - bit 0 BUSY (a job runs), bit 1 DONE (sticky), bit 2 ERROR (sticky), bits 7:4 CODE (last job's error code), bit 8 SCRUBBING (a scrubber pass runs), bit 9 REPLAYING (a window reload or replay runs)
+   * - 0x008
+     - IRQ_ENABLE
+     - read and write
+     - 0
+     - bit 0 DONE, bit 1 ERROR, bit 2 SCRUB_DONE
+   * - 0x00C
+     - IRQ_STATUS
+     - read, write 1 to clear
+     - 0
+     - bit 0 DONE, bit 1 ERROR, bit 2 SCRUB_DONE (a pass ran to its end)
+   * - 0x010
+     - OUT_BASE_LO
+     - read and write
+     - 0
+     - bits 31:5 of the output buffer address; bits 4:0 read as 0
+   * - 0x014
+     - OUT_BASE_HI
+     - read and write
+     - 0
+     - bits 63:32 of the output buffer address
+   * - 0x018
+     - OUT_BYTES
+     - read
+     - 0
+     - bytes delivered on m_out by the running or last job, counting each accepted beat's kept bytes; after a replay it counts the bytes after the checkpoint again
+   * - 0x01C
+     - IN_BYTES
+     - read
+     - 0
+     - compressed bytes accepted on s_in by the running or last job
+   * - 0x020
+     - REPLAYS
+     - read
+     - 0
+     - parity errors that caused a replay in the running or last job
+   * - 0x024
+     - SCRUB_ERRORS
+     - read, write any value to clear
+     - 0
+     - words with bad parity found by the scrubber since the last clear, saturating at 2^32 - 1
+   * - 0x028
+     - ERR_INJECT
+     - read and write
+     - 0
+     - bits 2:0 BANK, bits 5:4 BYTE, bit 8 ARM; while ARM is set, the next word written to bank BANK by any source gets the parity bit of byte BYTE inverted, and ARM then clears
+   * - 0x02C
+     - VERSION
+     - read
+     - 0x4C5A0100
+     - constant
+
+csr_irq is high while any bit of IRQ_STATUS & IRQ_ENABLE is set.
+
+Requests that meet on one register are resolved as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests on one edge
+     - outcome
+   * - STATUS write of 1 to DONE or ERROR, and the hardware sets the same bit
+     - the bit stays set; the event is not lost
+   * - IRQ_STATUS write of 1, and the hardware sets the same bit
+     - the bit stays set
+   * - SCRUB_ERRORS write, and the scrubber counts an error
+     - the register reads 1 afterwards
+   * - ERR_INJECT write, and the hardware uses the armed injection and clears ARM
+     - the written value stands, so a write that sets ARM arms a new injection
+   * - CTRL.START while a job runs
+     - ignored
+   * - CTRL.START while a scrubber pass runs
+     - the pass ends at once and the job starts; SCRUB_DONE is not set
+   * - CTRL.SCRUB while a job or a pass runs
+     - ignored
+   * - CTRL.START and CTRL.SCRUB in one write, while idle
+     - the job starts and SCRUB is ignored
+   * - OUT_BASE write while a job runs
+     - the running job keeps the address that it latched at START; the new value serves the next job
+
+Error codes
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - CODE
+     - name
+     - cause
+   * - 0
+     - NONE
+     - the job ended normally
+   * - 1
+     - FORMAT
+     - a match offset of zero, or a sequence that the block ends inside (s_in_tlast before the sequence's last byte)
+   * - 2
+     - OFFSET
+     - a match offset larger than the number of bytes output before the match
+   * - 3
+     - PARITY
+     - a fourth parity error between two checkpoints
+   * - 4
+     - REFETCH
+     - an error response (SLVERR or DECERR) on m_rf
+   * - 5
+     - RESET_ABORT
+     - a reset of one domain alone during the job
+
+Compressed input
+----------------
+
+s_in carries one LZ4 block per job, as defined in the LZ4 Block Format Description, section "Compressed block format". Bytes are little-endian within a beat: byte k of the beat is s_in_tdata[8k+7:8k], and a beat holds the bytes whose s_in_tkeep bits are set. Kept bytes must be contiguous from byte 0; only the last beat of a block may be partial. s_in_tlast marks the last beat of the block. A block with no sequence (one beat with s_in_tkeep zero and s_in_tlast set) is a valid empty block. The engine accepts s_in beats only while a job runs, and s_in_tready is low before START. The block's end conditions of the format (the last five bytes are literals, the last match starts at least 12 bytes before the end) are not checked. A match longer than the output buffer, or any length, is accepted; lengths are not limited.
+
+After an error the parser goes on accepting and discarding beats until s_in_tlast, so the source is never left holding a partial block, and the job ends only after that beat.
+
+Decompressed output
+-------------------
+
+m_out carries the decompressed bytes in order, 32 bytes to a beat. Byte k of the beat is m_out_tdata[8k+7:8k]. Every beat starts at an output position that is a multiple of 32, and every beat but the last of a job is full (m_out_tkeep all ones). The last beat of a normal job has m_out_tlast set and holds the remaining 1 to 32 bytes from byte 0. A job with no output ends with an end beat: m_out_tlast set, m_out_tkeep zero and m_out_tuser zero.
+
+m_out_tuser[0] marks a checkpoint: it is set on the beat that ends at the checkpoint position. A checkpoint position is a multiple of 32. One is taken at the first multiple of 32 at or after 1,024 bytes past the previous one (or the job start), or sooner, at the first multiple of 32 after the match queue or the literal queue holds 96 entries since the previous one. A beat with m_out_tlast never carries a checkpoint mark.
+
+m_out_tuser[1] marks a drop beat, which has m_out_tkeep zero and carries no data. It tells the consumer to discard every byte after its last checkpoint mark (or all bytes of the job, if no mark has been seen). After a drop beat the stream goes on from that checkpoint. A drop beat with m_out_tlast set ends a job in error: the consumer discards every byte after its last checkpoint mark, and STATUS gives the error code.
+
+The consumer must make every byte up to and including the last checkpoint mark readable through the refetch port before it accepts a drop beat (before m_out_tready is high while the drop beat is presented). The engine issues no refetch read before the drop beat is accepted, and before the drop beat it delivers every beat up to its last checkpoint mark.
+
+Refetch port
+------------
+
+m_rf reads the output buffer after a parity error. With R the checkpoint that replay starts from, it reads the bytes from max(0, R - 65,536) up to R, from address OUT_BASE plus that byte offset, in incrementing bursts of 32-byte beats (m_rf_arsize 5, m_rf_arburst INCR) that do not cross a 4 KiB boundary and have at most 128 beats (m_rf_arlen at most 127). m_rf_arid is always 0, and the port expects data in order. Up to two bursts are outstanding. m_rf_rresp other than OKAY on any beat ends the job with REFETCH, after every beat of every issued burst has arrived; m_rf_rready stays high until then. m_rf_arvalid is never withdrawn before m_rf_arready, except under rst_qtr_n.
+
+Normal operation of a job
+-------------------------
+
+1. Software writes OUT_BASE and sets CTRL.START. STATUS.BUSY rises, DONE and ERROR stay as they were, and OUT_BYTES, IN_BYTES and REPLAYS clear.
+2. The engine accepts the block on s_in until s_in_tlast and delivers the output on m_out.
+3. After the beat with m_out_tlast is accepted, STATUS.BUSY falls and DONE (or ERROR with CODE) is set, and IRQ_STATUS follows.
+4. The scrubber then runs one pass over the history window (4,096 clk_eng cycles), during which STATUS.SCRUBBING is set. A new START ends the pass at once.
+
+Between jobs only the divider, the register block and the clock gates' enables are clocked.
