@@ -204,7 +204,7 @@ Copy engine to packer
    * - beat_drop
      - a drop beat: the packer discards every beat after its last marked beat that is not yet presented on m_out, delivers the rest, then presents the drop beat
 
-A beat is passed only after every history read that fed it has passed its parity check, and no marked or last beat is passed while a parity error is pending. When the packer accepts a marked beat on m_out it raises release_valid with that beat's indices, and the queue write side frees the entries before them. drop_toggle flips when a drop beat is accepted on m_out.
+The packer takes a drop beat when its FIFO has room, like any other beat; taking it at once or later gives the same stream. A beat is passed only after every history read that fed it has passed its parity check, and no marked or last beat is passed while a parity error is pending. When the packer accepts a marked beat on m_out it raises release_valid with that beat's indices, and the queue write side frees the entries before them. drop_toggle flips when a drop beat is accepted on m_out.
 
 Replay
 ------
@@ -218,5 +218,6 @@ Each lzd_bank_port owns one fakeram7_2048x39 through lzd_history_ram. A word hol
 
 - a byte is read from a bank only if the write of its whole word completed at least one cycle before the read;
 - the bypass serves every other byte since the restart point, and its depth follows from the loop from a history read to the write-back of the words it completed, which is at most 8 clk_eng cycles;
+- a forced write takes the port, so a copy read of that bank stalls in that cycle, and a stalled cycle keeps its reads and repeats with the same bytes;
 - the reuse word of a bank is invalid after any write to its row, after job_start and after a parity error;
 - inject inverts parity bit 32 + inject_byte of the next word that the port writes, from any source.

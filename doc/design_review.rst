@@ -1,0 +1,113 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements, by working concrete cases through it. Every finding below was accepted and the specification carries its fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - 2:1 data of 5 literals and an 11-byte match per sequence puts two sequences in each input beat, and one token per clk_half cycle halves the output. A cycle limited to two segments also loses bytes when it covers a match tail, a literal run and a match head.
+     - high
+     - two tokens per match queue entry, two sequences decoded per clk_half cycle, two sequences per copy cycle
+     - workload run (bytes_per_kcycle), throughput table of the reference model
+   * - DR-2
+     - A 2,100-byte literal run longer than the free literal queue hangs the job, and so does a part-filled literal entry held back behind literal-free sequences.
+     - high
+     - literal run tokens written as soon as the count is decoded, split every 1 KiB, part-filled entries written with their byte mask
+     - bench runs with literal runs of 2 KiB to 64 KiB and with 120 literal-free sequences after a 5-byte run
+   * - DR-3
+     - A long match at offset 128 to 143 reads a bank in the cycle its source word is written back and gets the previous word with good parity.
+     - high
+     - bank reads only of words written in an earlier cycle, bypass for every other byte, depth derived from the 8-cycle loop
+     - pipeline model, bench run of long matches around the bypass depth at every output phase
+   * - DR-4
+     - After an error at checkpoint 1,024, a replay of four literals and an offset-4 match reads bytes 1,024 to 1,027 from rows that still hold scrubber zeros.
+     - high
+     - during replay the bypass serves bytes from the checkpoint on, and only bytes before it come from the reloaded banks
+     - pipeline model (replay without bypass), bench run of an error whose replay begins with a short-offset match, also at checkpoint 0
+   * - DR-5
+     - A marked or last beat can be accepted before the parity result of a read that fed it, so the consumer commits bad bytes.
+     - high
+     - beats passed only after their reads passed parity, and no marked or last beat passed while an error is pending
+     - bench run with an error in the last read before each checkpoint and before m_out_tlast
+   * - DR-6
+     - A packer joining two engine cycles per beat leaves beats off the 32-byte grid at COPY_BYTES 12 or 20, so a mark falls inside a beat and bytes are duplicated after a replay.
+     - high
+     - output aligner on clk_eng building beats at multiples of 32
+     - bench runs with input bubbles at COPY_BYTES 12, 16 and 20, checking every beat's alignment and tkeep
+   * - DR-7
+     - rst_eng_n alone stops or speeds the divided clocks, and gated branches never see their synchronous reset, so m_out_tvalid is unknown after power-on.
+     - high
+     - phase counter reset only by all three resets, gates held open through every reset and 4 clk_qtr cycles after, minimum lengths in clk_qtr cycles
+     - four-state run after reset, bench runs of each reset alone in mid-traffic at its minimum length
+   * - DR-8
+     - After SLVERR at beat 3 of a 128-beat burst, or rst_qtr_n alone after beat 40, the owed beats arrive in the next refetch and are written as its rows, and withdrawn valids break AXI4.
+     - high
+     - drain every issued burst after an error response, no valid withdrawn except under its own interface reset, partners share that reset
+     - bench runs of SLVERR in mid-burst followed by a new job, and of each reset alone with a handshake pending
+   * - DR-9
+     - Insertion targets of 350 and 420 ps put the clock means 70 ps apart, leaving 10 ps of the crossing-skew bound, and a divider gate before the branch gates adds a gate to the divided clocks.
+     - high
+     - one gate per branch, which also divides, all sinks balanced to one mean insertion of at most 350 ps
+     - insertion and per-pair skew script on the routed design at every corner
+   * - DR-10
+     - The copy engine can read literal bytes that the parser has not yet written, and a masked completion write can meet a read of the same entry.
+     - high
+     - published literal count, reads only below it, the same-cycle read outcome stated and not relied on
+     - bench run of 400 literals and a 4-byte match, 2 literals and a 6-byte match, then 200 literal-free matches at offset 300
+   * - DR-11
+     - Two bank-sourced matches spanning five words each and the write-backs need more than one access of a bank in 6 to 11% of full-rate cycles.
+     - medium
+     - reuse word per bank, stall on a conflict, write buffers of two words, loss budgeted in the model
+     - pipeline model (stall served, write bound kept), bench run of back-to-back bank-sourced matches at every source alignment, throughput table
+   * - DR-12
+     - A match needing bytes produced earlier in the same cycle (9 literals, then 7 bytes at offset 1) finds them in no bypass.
+     - medium
+     - forwarding inside the replicate network
+     - bench runs of 2 literals then offset 2 and 9 literals then offset 1 at every output phase
+   * - DR-13
+     - An empty block has no beat to carry m_out_tlast, a bank's last part-filled word is never written, and the mark was described as set after commit.
+     - low
+     - end beat for a job without output, part-filled words written at job end, mark set on the beat that ends at the checkpoint
+     - bench runs of an empty block and of outputs of 0, 1 and 31 bytes modulo 32
+   * - DR-14
+     - Real 2:1 streams fill both ports exactly, so even an ideal engine with 128-entry queues reaches about 13 to 13.5 bytes per engine cycle against 16.
+     - high
+     - none that keeps the macros and port widths, the target stands, the workload mix follows these statistics and a miss stays listed with its figure
+     - workload run (bytes_per_kcycle), throughput table of the reference model
+
+Review of the specification
+---------------------------
+
+A later review of the specification worked the following cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - failing case
+     - outcome
+   * - 1
+     - The divider starts whenever the resets release, so the neighbours cannot know the phase of clk_half and clk_qtr, and a port on a divided clock can be one engine period off its partner while static timing passes.
+     - Fixed: clk_sync aligns the divider to the chip's divider and is constrained on clk_eng ("lzd_engine interface", section "Clocks and phase")
+   * - 2
+     - A marked beat waits on m_out with m_out_tready low when a parity error hits. The engine replays from the last accepted checkpoint while the consumer already holds the newer mark, so 1 KiB is delivered twice.
+     - Fixed: the restart point is the last checkpoint whose beat was passed to the packer, and the packer delivers through that mark before the drop beat. The checkpoint model reproduces the case when the restart point is the last accepted checkpoint
+   * - 3
+     - A match at offset 65,535 at position 65,600, 200 literals, then a match at offset 204 reuse the word last read from a bank after its row was rewritten, and return stale history.
+     - Fixed: the reuse word is invalid after any write to its row, at job start and at a parity error. The pipeline model reproduces the case when the word stays valid
+   * - 4
+     - Running domains sample an asynchronously asserted reset as a timed signal, so a state machine can split and a gate enable can glitch.
+     - Fixed: two plain stages on the free-running root clock follow each synchronizer before any logic or gate enable, and their delay is counted in the minimum reset length
+   * - 5
+     - Refetch can read the output buffer before the consumer's last writes have reached it.
+     - Fixed: the first refetch read follows the acceptance of the drop beat, and the consumer accepts a drop beat only when the bytes up to its last mark are readable (integration notes). The checkpoint model reproduces the case when either rule is dropped
+   * - 6
+     - No stage has headroom above 16 bytes per cycle, so bank conflicts and long sequences that need two tokens cost throughput that the 16-byte target cannot spare.
+     - Still open and listed: the throughput table of the reference model and the workload figure (bytes_per_kcycle, from the workload run) give the loss
