@@ -132,7 +132,13 @@ The parser hands the queue match queue entries and literal bytes on clock_parser
    * - literal_valid, literal_ready, literal_bytes, literal_count
      - 1 to 16 literal bytes, packed from literal_bytes[7:0]
 
-The literal bytes of a sequence are handed over no later than its token, and in the same cycle counts as before. The queue packs literals 16 to an entry over both literal macros (the first macro holds bytes 0 to 7 of the entry, the second bytes 8 to 15), and writes a part-filled entry with its byte mask when a token is written while literal bytes are staged, so the copy engine never waits for bytes that the queue holds back. The published count of literal bytes written only grows, and the read side offers only bytes below it.
+token_ready and literal_ready are one signal. It is high when the match queue has a free entry and the literal queue has room for 16 bytes, counted from the release indices of the packer, and low while reset_half is asserted. Both handshakes therefore complete at the same edge, and the parser presents the literal bytes of a sequence no later than its token.
+
+The parser decodes the LZ4 block in two clk_half stages. The first locates up to two sequence headers in the two oldest of three 16-byte input slots and takes out their tokens, offsets and literals. The second checks offsets against the bytes output so far and presents the entry. A sequence becomes one token when its literal and match nibbles are both below 15 and all its bytes are in the slots, and two such sequences share an entry when their literals total 16 bytes or less. Every other sequence is written as literal run tokens of at most 1,024 bytes, each presented with its first literal bytes, followed by sequence tokens with no literals of at most 259 bytes each. A last sequence with fewer than 15 literals gives its literal run token and the end token in one entry.
+
+The queue packs literals 16 to an entry over both literal macros (the first macro holds bytes 0 to 7 of the entry, the second bytes 8 to 15). At each clk_half edge each literal macro writes at most one half entry with its byte mask, so a byte is written at the edge that accepts it or at the next one, whether or not a token follows. The published count of literal bytes written, and the count of match queue entries written, change at the edge of the macro write and only grow. The read side offers only entries and bytes below them.
+
+A read of a queue entry at an edge that also writes it returns the old contents in the macro model, and the queue takes the result of the macro itself as undefined. The design never makes such a read. The match queue reads only entries below the published entry count, which excludes the entry being written. The literal read side holds back, for one clk_eng cycle, any read in a cycle that ends at a clk_half edge whose address equals an entry that the write side can write at that edge (while bytes are staged or offered).
 
 Token format
 ------------
@@ -183,7 +189,7 @@ On clock_queue_read the queue offers the next two tokens and a window of the nex
    * - replay
      - one cycle: steer the read addresses of all three macros to the checkpoint indices and discard what was offered
 
-After replay the queue offers tokens and literals from the checkpoint indices on. The replay register's output reaches the macros' read address pins through one multiplexer.
+After replay the queue offers tokens and literals from the checkpoint indices on. Pops in the cycle of replay are ignored, and a replay uses the checkpoint indices loaded before its cycle; a checkpoint_load in the same cycle counts for later replays only. The replay register's output reaches the macros' read address pins through one multiplexer.
 
 Copy engine to packer
 ---------------------
