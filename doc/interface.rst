@@ -30,7 +30,7 @@ Clocks and phase
      - input port
      - every port in mode shift
 
-clk_half and clk_qtr are made inside the block. Their rising edges coincide with rising edges of clk_eng. The neighbouring blocks run on the chip's own 530 MHz and 265 MHz clocks, so the block aligns its divider to them through clk_sync. clk_sync is high for exactly one clk_eng cycle, the cycle that ends at a rising edge common to the chip's 265 MHz and 530 MHz clocks, and is repeated every four clk_eng cycles or less often. Counting from the clk_eng edge that samples clk_sync high, the second edge after it is a clk_half edge and the fourth is a clk_qtr edge, so both divided clocks line up with the chip's. A misaligned divider is corrected by the first clk_sync pulse, which can shorten one clk_half period to one clk_eng cycle and one clk_qtr period to three, so the first pulse must come before any reset is released. While clk_sync stays low the divider runs on from its last alignment. The divider starts from a clk_qtr edge when all three resets have been asserted together.
+clk_half and clk_qtr are made inside the block. Their rising edges coincide with rising edges of clk_eng. The neighbouring blocks run on the chip's own 530 MHz and 265 MHz clocks, so the block aligns its divider to them through clk_sync. clk_sync is high for exactly one clk_eng cycle, the cycle that ends at a rising edge common to the chip's 265 MHz and 530 MHz clocks, and is repeated every four clk_eng cycles or less often. Counting from the clk_eng edge that samples clk_sync high, the second edge after it is a clk_half edge and the fourth is a clk_qtr edge, so both divided clocks line up with the chip's. A misaligned divider is corrected by the first clk_sync pulse, which can shorten one clk_half period to one clk_eng cycle and one clk_qtr period to three, so the first pulse must come before any reset is released. While clk_sync stays low the divider runs on from its last alignment. While all three resets are asserted together, every branch clock passes every clk_eng edge, so each divided domain sees its reset, and the first clk_eng edge after a release is a clk_qtr edge.
 
 Every transfer on s_in, csr and m_out happens on a clk_half edge, and every transfer on m_rf on a clk_qtr edge. A partner sees the block's outputs change only just after those edges, and the block samples inputs only at those edges.
 
@@ -67,7 +67,7 @@ scan_mode and scan_en are held at 0 in mode func. In mode shift both are 1, scan
 Registers
 ---------
 
-The csr port is AXI4-Lite with 32-bit data and 12-bit byte addresses. Every register is 32 bits wide at a 4-byte aligned address, and csr_wstrb enables bytes. A read of an unlisted address returns zero with OKAY, and a write there is ignored with OKAY. csr_bresp and csr_rresp are always OKAY. The port accepts one write and one read at a time. A write is accepted when both its address and data are presented, csr_awready and csr_wready rise together for one cycle, and csr_bvalid follows on the next edge. A read is answered by csr_rvalid on the edge after csr_arready. Reads have no side effects.
+The csr port is AXI4-Lite with 32-bit data and 12-bit byte addresses. Every register is 32 bits wide at a 4-byte aligned address, and csr_wstrb enables bytes. A read of an unlisted address returns zero with OKAY, and a write there is ignored with OKAY. csr_bresp and csr_rresp are always OKAY. The port accepts one write and one read at a time. A write is accepted when both its address and data are presented, csr_awready and csr_wready rise together for one cycle, and csr_bvalid follows on the next edge. A read is answered by csr_rvalid on the edge after csr_arready. Reads have no side effects. Address bits 1:0 are ignored. An access takes at least three clk_half edges from its valid to its response, also the first one after a reset. A read on the edge of a write to the same register returns the old value.
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +86,7 @@ The csr port is AXI4-Lite with 32-bit data and 12-bit byte addresses. Every regi
      - STATUS
      - read, write 1 to clear bits 1 and 2
      - 0
-     - bit 0 BUSY (a job runs), bit 1 DONE (sticky), bit 2 ERROR (sticky), bits 7:4 CODE (last job's error code), bit 8 SCRUBBING (a scrubber pass runs), bit 9 REPLAYING (a window reload or replay runs)
+     - bit 0 BUSY (a job runs), bit 1 DONE (sticky), bit 2 ERROR (sticky), bits 7:4 CODE (last job's error code), bit 8 SCRUBBING (a scrubber pass runs), bit 9 REPLAYING (a replay waits for its window reload, or the reload runs); CODE is written at the end of each job and kept by START
    * - 0x008
      - IRQ_ENABLE
      - read and write
@@ -163,6 +163,10 @@ Requests that meet on one register are resolved as follows.
      - ignored
    * - CTRL.START and CTRL.SCRUB in one write, while idle
      - the job starts and SCRUB is ignored
+   * - SCRUB_ERRORS write with csr_wstrb zero
+     - ignored; the register clears only on a write with a strobe set
+   * - several errors on one edge
+     - one code is kept, in this order: RESET_ABORT, FORMAT or OFFSET, PARITY, REFETCH; the first error of a job stands
    * - OUT_BASE write while a job runs
      - the running job keeps the address that it latched at START; the new value serves the next job
 
