@@ -99,8 +99,10 @@ module lzd_clock_reset (
   end
 
   always_ff @(posedge clock_root) begin
+    // all gates pass every edge while the three resets are asserted together, so every
+    // divided branch sees its reset; the first edge after a release is a clk_qtr edge
     if (all_reset) begin
-      phase <= 2'd0;
+      phase <= 2'd3;
     end else if (sync_sample) begin
       phase <= 2'd1;
     end else begin
