@@ -11,6 +11,7 @@ all: check
 -include tools/tools.mk
 -include flow/flow.mk
 -include model/murphi/model.mk
+-include scripts/own_checks.mk
 
 # function checks of the sign-off on the RTL and the bench
 bench:
