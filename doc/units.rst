@@ -226,4 +226,6 @@ Each lzd_bank_port owns one fakeram7_2048x39 through lzd_history_ram. A word hol
 - the bypass serves every other byte since the restart point, and its depth follows from the loop from a history read to the write-back of the words it completed, which is at most 8 clk_eng cycles;
 - a forced write takes the port, so a copy read of that bank stalls in that cycle, and a stalled cycle keeps its reads and repeats with the same bytes;
 - the reuse word of a bank is invalid after any write to its row, after job_start and after a parity error;
-- inject inverts parity bit 32 + inject_byte of the next word that the port writes, from any source.
+- inject inverts parity bit 32 + inject_byte of the next word that the port writes, from any source, and the port reports the use on bank_inject_taken.
+
+The copy engine and bank ports implement these rules as follows. Read data returns two cycles after the request, with its parity result one cycle after the data. busy in cycle t means that no copy read may be requested for cycle t + 1, and a complete word is written within 4 cycles of entering the port's two-word buffer. The reuse word is kept inside the bank port. A beat counts as passed to the packer once it is loaded into the beat register, and the queue entries since a checkpoint are counted from the token and literal indices at the row boundary.

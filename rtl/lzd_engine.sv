@@ -181,6 +181,7 @@ module lzd_engine
   logic [BANKS-1:0] bank_busy;
   logic [BANKS-1:0] bank_inject;
   logic [BANKS-1:0][1:0] bank_inject_byte;
+  logic [BANKS-1:0] bank_inject_taken;
 
   lzd_clock_reset u_clock_reset (
     .clk_eng          (clk_eng),
@@ -370,7 +371,8 @@ module lzd_engine
     .bank_write_data         (bank_write_data),
     .bank_busy               (bank_busy),
     .bank_inject             (bank_inject),
-    .bank_inject_byte        (bank_inject_byte)
+    .bank_inject_byte        (bank_inject_byte),
+    .bank_inject_taken       (bank_inject_taken)
   );
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
@@ -394,6 +396,7 @@ module lzd_engine
       .busy             (bank_busy[bank]),
       .inject           (bank_inject[bank]),
       .inject_byte      (bank_inject_byte[bank]),
+      .inject_taken     (bank_inject_taken[bank]),
       .refetch_write    (refetch_write),
       .refetch_row      (refetch_row),
       .refetch_data     (refetch_data[32*bank+:32]),
