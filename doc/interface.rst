@@ -53,11 +53,11 @@ Resets
      - refetch unit
      - 4 clk_qtr cycles
 
-Each reset is active low and may be asserted and released at any time, with no relation to the clocks. Its assertion reaches the logic after at most 4 clk_eng cycles (two synchronizer stages and two retiming stages on clk_eng), and its release after the same delay. While a domain is in reset, none of its ports accepts or offers a transfer: s_in_tready, csr_awready, csr_wready, csr_arready, csr_bvalid, csr_rvalid, m_out_tvalid and m_rf_arvalid, m_rf_rready are low, and csr_irq is low. An output valid that was high is withdrawn only while the reset of its own interface is asserted.
+Each reset is active low and may be asserted and released at any time, with no relation to the clocks. Its assertion reaches the logic after at most 4 clk_eng cycles (two synchronizer stages and two retiming stages on clk_eng), and its release after the same delay. The resets of the clk_half and clk_qtr domains then change only on an edge of their own clock, one more clk_half or clk_qtr period at most, so the readies and valids that they gate change only just after those edges. While a domain is in reset, none of its ports accepts or offers a transfer: s_in_tready, csr_awready, csr_wready, csr_arready, csr_bvalid, csr_rvalid, m_out_tvalid and m_rf_arvalid, m_rf_rready are low, and csr_irq is low. An output valid that was high is withdrawn only while the reset of its own interface is asserted.
 
 A reset of one domain alone aborts a running job in all three domains. The domains that are not in reset finish the transfer that is in progress on their own ports (a presented m_out beat stays until it is accepted, an issued m_rf burst is drained), return to idle and report error code RESET_ABORT in STATUS. The register settings survive unless rst_half_n was asserted. After rst_half_n every register holds its reset value and STATUS reports idle with no error.
 
-The minimum length of 4 clk_qtr cycles (16 clk_eng cycles) covers the 4-cycle delay to the logic, one full clk_qtr cycle in which every clk_qtr register sees the reset, and the clock gates, which are held open while any reset is asserted and for 4 clk_qtr cycles after the last one is released. A reset that is shorter than its minimum length has no defined effect. The first transfer after a release is accepted at the first clk_half (or clk_qtr) edge after the release has passed the synchronizer; the testbench may present one at any time.
+The minimum length of 4 clk_qtr cycles (16 clk_eng cycles) covers the 4-cycle delay to the logic and the alignment to the domain's edges, one full clk_qtr cycle in which every clk_qtr register sees the reset, and the clock gates, which are held open while any reset is asserted and for 4 clk_qtr cycles after the last one is released. A reset that is shorter than its minimum length has no defined effect. The first transfer after a release is accepted at the first clk_half (or clk_qtr) edge after the release has passed the synchronizer; the testbench may present one at any time.
 
 Mode pins
 ---------

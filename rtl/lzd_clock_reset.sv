@@ -40,6 +40,8 @@ module lzd_clock_reset (
   logic [1:0] eng_retime;
   logic [1:0] half_retime;
   logic [1:0] quarter_retime;
+  logic half_aligned;
+  logic quarter_aligned;
   logic sync_sample;
   logic [1:0] phase;
   logic any_reset;
@@ -87,11 +89,23 @@ module lzd_clock_reset (
     quarter_retime <= {quarter_retime[0], ~quarter_sync_n};
   end
 
+  assign any_reset = eng_retime[1] | half_retime[1] | quarter_retime[1];
+  assign all_reset = eng_retime[1] & half_retime[1] & quarter_retime[1];
+
+  // The divided domains' resets change only on their own edges, so the readies and valids
+  // that they gate at the ports are timed over a whole clk_half or clk_qtr period.
+  always_ff @(posedge clock_root) begin
+    if (half_edge_next) begin
+      half_aligned <= half_retime[1];
+    end
+    if (quarter_edge_next) begin
+      quarter_aligned <= quarter_retime[1];
+    end
+  end
+
   assign reset_eng = eng_retime[1];
-  assign reset_half = half_retime[1];
-  assign reset_quarter = quarter_retime[1];
-  assign any_reset = reset_eng | reset_half | reset_quarter;
-  assign all_reset = reset_eng & reset_half & reset_quarter;
+  assign reset_half = half_aligned;
+  assign reset_quarter = quarter_aligned;
 
   // divider phase
   always_ff @(posedge clock_root) begin
