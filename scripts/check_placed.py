@@ -2,7 +2,6 @@
 """Hold a placed lzd_engine to its floorplan and scan targets."""
 
 import argparse
-import math
 import os
 import re
 import sys

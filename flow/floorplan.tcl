@@ -1,0 +1,313 @@
+source flow/settings.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib [concat $slow_libs $macro_libs] {
+  read_liberty $lib
+}
+read_verilog $build_dir/synth.v
+link_design $design
+read_sdc $func_sdc
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc to_dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# core size from the synthesized area
+set cell_area 0.0
+set macro_area 0.0
+set banks {}
+set queues {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    switch [$master getName] $bank_master {
+      lappend banks $inst
+    } $queue_master {
+      lappend queues $inst
+    }
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+set core_height [expr {sqrt($core_area / $core_aspect)}]
+set core_width [expr {$core_aspect * $core_height}]
+
+foreach lib [[ord::get_db] getLibs] {
+  set found [$lib findSite $site]
+  if {$found != "NULL"} {
+    set site_width [expr {[$found getWidth] / double($dbu)}]
+    set row_height [expr {[$found getHeight] / double($dbu)}]
+  }
+}
+set sites [expr {int(ceil($core_width / $site_width))}]
+set rows [expr {int(ceil($core_height / $row_height))}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+
+# the fixed bank row sets a floor under the core
+set bank_width [expr {[[[lindex $banks 0] getMaster] getWidth] / double($dbu)}]
+set bank_height [expr {[[[lindex $banks 0] getMaster] getHeight] / double($dbu)}]
+set pairs [expr {[llength $banks] / 2}]
+set row_span [expr {[llength $banks] * $bank_width + $pairs * $bank_channel}]
+set least_width [expr {$row_span + 2 * (2 * $macro_halo + 8 * $site_width)}]
+set least_height [expr {$bank_height + 2 * (2 * $macro_halo + 8 * $row_height)}]
+if {$core_width < $least_width || $core_height < $least_height} {
+  puts "floorplan: the bank row needs at least [format %.1f $least_width] x [format %.1f $least_height] um, so the core grows past the target"
+  set sites [expr {max($sites, int(ceil($least_width / $site_width)))}]
+  set rows [expr {max($rows, int(ceil($least_height / $row_height)))}]
+  set core_width [expr {$sites * $site_width}]
+  set core_height [expr {$rows * $row_height}]
+}
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+
+set derivation [open $build_dir/reports/floorplan.txt w]
+foreach {label value} [list \
+  "synthesized standard-cell area (um2)" [format %.1f $cell_area] \
+  "macro area (um2)" [format %.1f $macro_area] \
+  "target utilization" $target_utilization \
+  "core area at target (um2)" [format %.1f $core_area] \
+  "core (um)" "[format %.3f $core_width] x [format %.3f $core_height]" \
+  "rows x sites" "$rows x $sites" \
+  "aspect (width over height)" [format %.3f [expr {$core_width / $core_height}]] \
+  "starting utilization" [format %.4f $utilization]] {
+  puts "floorplan: $label: $value"
+  puts $derivation "$label: $value"
+}
+close $derivation
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set core_lx $core_margin
+set core_ly $core_margin
+set core_ux [expr {$core_margin + $core_width}]
+set core_uy [expr {$core_margin + $core_height}]
+# names read from the netlist keep their escapes (u_packer\/...)
+proc plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+proc by_name {insts} {
+  set block [ord::get_db_block]
+  return [lmap name [lsort -dictionary [lmap inst $insts {$inst getName}]] {$block findInst $name}]
+}
+proc snap {value origin step} {
+  return [expr {$origin + round(($value - $origin) / $step) * $step}]
+}
+
+# bank row
+# The row sits in the middle band, with the room left over shared out as the strips and
+# columns are planned (south 45 to north 28, west 30 to east 25). In each pair the first bank
+# is mirrored so that both pin edges face the channel, and pairs stand back to back.
+set spare_height [expr {$core_height - $bank_height}]
+set bank_y [snap [expr {$core_ly + $spare_height * $south_strip / ($south_strip + $north_strip)}] $core_ly $row_height]
+set spare_width [expr {$core_width - $row_span}]
+set row_x [snap [expr {$core_lx + $spare_width * $west_column / ($west_column + $east_column)}] $core_lx $site_width]
+set banks [by_name $banks]
+set channels {}
+set x $row_x
+for {set pair 0} {$pair < $pairs} {incr pair} {
+  set west_bank [lindex $banks [expr {2 * $pair}]]
+  set east_bank [lindex $banks [expr {2 * $pair + 1}]]
+  place_macro -macro_name [$west_bank getName] -location [list $x $bank_y] -orientation MY -exact
+  set channel_x [expr {$x + $bank_width}]
+  set east_x [snap [expr {$channel_x + $bank_channel}] $core_lx $site_width]
+  place_macro -macro_name [$east_bank getName] -location [list $east_x $bank_y] -orientation R0 -exact
+  lappend channels [list $channel_x $east_x]
+  set x [snap [expr {$east_x + $bank_width}] $core_lx $site_width]
+  if {$x < $east_x + $bank_width} {
+    set x [expr {$x + $site_width}]
+  }
+}
+
+# queue macros
+# They stand at the south end of the west column, flush with the core edge, mirrored so that
+# their pins face the copy engine.
+set queues [by_name $queues]
+set queue_height [expr {[[[lindex $queues 0] getMaster] getHeight] / double($dbu)}]
+set y $core_ly
+foreach queue $queues {
+  place_macro -macro_name [$queue getName] -location [list $core_lx $y] -orientation MY -exact
+  set y [snap [expr {$y + $queue_height + $queue_gap}] $core_ly $row_height]
+}
+set queue_top [expr {$y - $queue_gap}]
+
+foreach inst [concat $banks $queues] {
+  $inst setPlacementStatus FIRM
+}
+
+# macro legality: inside the core, on the manufacturing grid, apart
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set core_box [$block getCoreArea]
+set placed {}
+foreach inst [concat $banks $queues] {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core_box xMin] || [$box yMin] < [$core_box yMin] \
+      || [$box xMax] > [$core_box xMax] || [$box yMax] > [$core_box yMax]} {
+    error "floorplan: [$inst getName] lies outside the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    error "floorplan: [$inst getName] is off the manufacturing grid"
+  }
+  foreach other $placed {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] \
+        && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "floorplan: [$inst getName] overlaps [$other getName]"
+    }
+  }
+  lappend placed $inst
+}
+
+# lower layers blocked over the macros
+# The LEF obstructions do this, and they may leave a strip of up to 0.2 um at the edges for
+# pin access.
+set pin_strip [to_dbu 0.2]
+foreach inst [concat $banks $queues] {
+  set master [$inst getMaster]
+  foreach layer $macro_blocked_layers {
+    set covered 0
+    foreach obstruction [$master getObstructions] {
+      if {[[$obstruction getTechLayer] getName] eq $layer \
+          && [$obstruction xMin] <= $pin_strip && [$obstruction yMin] <= $pin_strip \
+          && [$obstruction xMax] >= [$master getWidth] - $pin_strip \
+          && [$obstruction yMax] >= [$master getHeight] - $pin_strip} {
+        set covered 1
+      }
+    }
+    if {!$covered} {
+      error "floorplan: [$master getName] is not blocked on $layer"
+    }
+  }
+}
+
+# east column
+# The packer is held to the column east of the bank row, beside the m_out pins. The region is
+# inclusive, so other cells may share the column.
+set column_lx [snap [expr {[lindex [lindex $channels end] 1] + $bank_width + $macro_halo + 2}] $core_lx $site_width]
+set region [odb::dbRegion_create $block east_column]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [to_dbu $column_lx] [to_dbu $core_ly] [to_dbu $core_ux] [to_dbu $core_uy]
+set group [odb::dbGroup_create $region packer]
+foreach inst [$block getInsts] {
+  if {[string match u_packer/* [plain_name $inst]]} {
+    $group addInst $inst
+  }
+}
+
+# rows, halos and taps
+foreach inst [concat $banks $queues] {
+  set halo [to_dbu $macro_halo]
+  odb::dbBox_create $inst $halo $halo $halo $halo
+}
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# clock entry
+# The root mux and the branch gates stand in the second row at the middle of the south edge,
+# next to the clk_eng pin, so that every branch starts from one place. They step over the taps
+# of that row.
+set clock_cells {}
+foreach inst [$block getInsts] {
+  set name [plain_name $inst]
+  if {[string match u_clock_reset/u_root_mux/* $name] || [string match u_clock_reset/u_*_gate/u_cell $name]} {
+    lappend clock_cells $inst
+  }
+}
+if {[llength $clock_cells] != 9} {
+  error "floorplan: [llength $clock_cells] clock cells found, not the root mux pair and 7 gates"
+}
+set clock_cells [by_name $clock_cells]
+set span 0.0
+foreach inst $clock_cells {
+  set span [expr {$span + [[$inst getMaster] getWidth] / double($dbu) + 2 * $site_width}]
+}
+set y [to_dbu [expr {$core_ly + $row_height}]]
+set taps {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getName] eq $tap_master && [$box yMin] == $y} {
+    lappend taps [list [$box xMin] [$box xMax]]
+  }
+}
+set x [to_dbu [snap [expr {($core_lx + $core_ux - $span) / 2}] $core_lx $site_width]]
+set gap [to_dbu [expr {2 * $site_width}]]
+foreach inst $clock_cells {
+  set width [[$inst getMaster] getWidth]
+  foreach tap [lsort -integer -index 0 $taps] {
+    lassign $tap tap_lx tap_ux
+    if {$x < $tap_ux && $tap_lx < $x + $width} {
+      set x [expr {$tap_ux + $gap}]
+    }
+  }
+  $inst setOrient MX
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  set x [expr {$x + $width + $gap}]
+}
+
+# pins
+set die_ux [expr {$core_ux + $core_margin}]
+set die_uy [expr {$core_uy + $core_margin}]
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# clock entry at the middle of the south edge
+place_pin -pin_name clk_eng -layer $pin_ver_layer -location [list [expr {$die_ux / 2}] 0]
+
+# output stream, spread along the east edge in bit order
+set east_pins [port_names {m_out_tdata[*] m_out_tkeep[*] m_out_tuser[*] m_out_tlast m_out_tvalid m_out_tready}]
+set step [expr {($core_height - 2 * $pin_corner_keepout) / [llength $east_pins]}]
+set y [expr {$core_ly + $pin_corner_keepout + $step / 2}]
+foreach name $east_pins {
+  place_pin -pin_name $name -layer $pin_hor_layer -location [list $die_ux $y] -force_to_die_boundary
+  set y [expr {$y + $step}]
+}
+
+# refetch data above the channel of the banks that take it
+for {set pair 0} {$pair < $pairs} {incr pair} {
+  lassign [lindex $channels $pair] west east
+  set names {}
+  for {set bit [expr {64 * $pair}]} {$bit < 64 * ($pair + 1)} {incr bit} {
+    lappend names "m_rf_rdata\[$bit\]"
+  }
+  set step [expr {($east - $west) / [llength $names]}]
+  set x [expr {$west + $step / 2}]
+  foreach name $names {
+    place_pin -pin_name $name -layer $pin_ver_layer -location [list $x $die_uy] -force_to_die_boundary
+    set x [expr {$x + $step}]
+  }
+}
+
+# the rest by edge and wire length
+set_io_pin_constraint -pin_names [port_names {m_rf_ar* m_rf_rid[*] m_rf_rresp[*] m_rf_rlast m_rf_rvalid m_rf_rready}] \
+  -region top:*
+set_io_pin_constraint -pin_names [port_names {s_in_* csr_*}] \
+  -region left:[expr {$queue_top + $pin_corner_keepout}]-[expr {$die_uy - $pin_corner_keepout}]
+set south_middle [expr {$die_ux / 2}]
+set_io_pin_constraint -pin_names [port_names {scan_clk rst_* clk_sync scan_mode scan_en scan_in[*] scan_out[*]}] \
+  -region bottom:[expr {$south_middle - 60}]-[expr {$south_middle + 60}]
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance $pin_corner_keepout
+
+source flow/scan_swap.tcl
+source flow/pdn.tcl
+
+write_db $build_dir/floorplan.odb
+write_def $build_dir/floorplan.def

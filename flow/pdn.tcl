@@ -1,0 +1,44 @@
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails and M9 straps
+# The first M9 strap is centred 1 um in from the core edge, so that the narrow queue macros
+# flush with the west edge lie under one strap of each net. One cut on each level keeps the stacks from
+# the rails narrow, because every one of them stands in the signal layers M3 to M7.
+define_pdn_grid -name core -voltage_domains CORE -pins $top_strap_layer
+foreach layer $rail_layers {
+  add_pdn_stripe -grid core -layer $layer -width $rail_width -followpins
+}
+add_pdn_stripe -grid core -layer $top_strap_layer -width $top_strap_width \
+  -pitch $top_strap_pitch -offset $top_strap_offset
+add_pdn_connect -grid core -layers $rail_layers
+add_pdn_connect -grid core -layers [list [lindex $rail_layers end] $top_strap_layer] \
+  -max_rows $stack_cuts -max_columns $stack_cuts
+
+# macros
+define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo $macro_halo
+add_pdn_connect -grid macros -layers [list $macro_pin_layer $top_strap_layer] \
+  -max_rows $stack_cuts -max_columns $stack_cuts
+
+# M8 cross straps
+# The M8 straps lie in a grid of their own, centred on rails of their own net (the offset is
+# the centre line, four rows up), and are narrow enough to pass between the stacks of the
+# other net. Inside the rail grid, pdngen takes M8 for the rails' next layer and fails its
+# channel repair between the macros.
+define_pdn_grid -name cross -voltage_domains CORE
+add_pdn_stripe -grid cross -layer $cross_strap_layer -width $cross_strap_width \
+  -pitch [expr {$cross_strap_rows * $row_height}] \
+  -spacing [expr {($cross_strap_rows / 2) * $row_height - $cross_strap_width}] \
+  -offset [expr {4 * $row_height}]
+add_pdn_stripe -grid cross -layer $top_strap_layer -width $top_strap_width \
+  -pitch $top_strap_pitch -offset $top_strap_offset
+add_pdn_connect -grid cross -layers [list $cross_strap_layer $top_strap_layer] -cut_pitch $m8_m9_cut_pitch
+
+pdngen -failed_via_report $build_dir/reports/pdn_failed_vias.txt
+
+foreach net $grid_nets {
+  check_power_grid -net $net
+}

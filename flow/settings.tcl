@@ -1,0 +1,79 @@
+set design lzd_engine
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set build_dir build/flow
+if {[info exists ::env(LZD_FLOW_DIR)]} {
+  set build_dir $::env(LZD_FLOW_DIR)
+}
+
+# libraries
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list \
+  $platform_dir/lef/fakeram7_2048x39.lef \
+  $platform_dir/lef/fakeregfile_128x64.lef]
+set lib_dir $platform_dir/lib/NLDM
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+  lappend slow_libs \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+set macro_libs [list $lib_dir/fakeram7_2048x39.lib $lib_dir/fakeregfile_128x64.lib]
+set func_sdc constraints/lzd_engine_func.sdc
+set shift_sdc constraints/lzd_engine_shift.sdc
+
+# floorplan
+set site asap7sc7p5t
+set core_aspect 1.2
+set target_utilization 0.53
+set core_margin 1.08
+set bank_master fakeram7_2048x39
+set queue_master fakeregfile_128x64
+set bank_channel 14.0
+set macro_halo 1.0
+set queue_gap 2.0
+set north_strip 28.0
+set south_strip 45.0
+set west_column 30.0
+set east_column 25.0
+set macro_blocked_layers {M1 M2 M3 M4}
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set pin_hor_layer M4
+set pin_ver_layer M5
+set pin_corner_keepout 2.0
+
+# power grid
+set grid_nets {VDD VSS}
+set rail_layers {M1 M2}
+set rail_width 0.018
+set top_strap_layer M9
+set top_strap_width 1.6
+set top_strap_pitch 10.8
+set top_strap_offset 1.0
+set cross_strap_layer M8
+set cross_strap_width 0.288
+set cross_strap_rows 42
+set stack_cuts 1
+set m8_m9_cut_pitch 0.114
+set macro_pin_layer M4
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+set grid_layers {M1 M2 M8 M9}
+
+# placement
+set place_density 0.65
+set dont_use {DFFHQx4_* DFFLQx4_* DFFLQN* DHLx* DLLx* SDF* ICG* *x1p*_ASAP7_* *xp*_ASAP7_*}
+set scan_flop_from DFFHQNx
+set scan_flop_to SDFHx
+set scan_chains 16
+set scan_skip {u_clock_reset/u_eng_sync/* u_clock_reset/u_half_sync/* u_clock_reset/u_quarter_sync/*}
