@@ -29,6 +29,7 @@ module lzd_clock_reset (
 
   output logic reset_eng,
   output logic reset_half,
+  output logic reset_half_port,
   output logic reset_quarter
 );
 
@@ -41,6 +42,7 @@ module lzd_clock_reset (
   logic [1:0] half_retime;
   logic [1:0] quarter_retime;
   logic half_aligned;
+  logic half_port_aligned;
   logic quarter_aligned;
   logic sync_sample;
   logic [1:0] phase;
@@ -92,19 +94,23 @@ module lzd_clock_reset (
   assign any_reset = eng_retime[1] | half_retime[1] | quarter_retime[1];
   assign all_reset = eng_retime[1] & half_retime[1] & quarter_retime[1];
 
-  // The divided domains' resets change only on their own edges, so the readies and valids
-  // that they gate at the ports are timed over a whole clk_half or clk_qtr period.
-  always_ff @(posedge clock_root) begin
-    if (half_edge_next) begin
-      half_aligned <= half_retime[1];
-    end
-    if (quarter_edge_next) begin
-      quarter_aligned <= quarter_retime[1];
-    end
+  // The divided domains' resets are registered on their own clocks, so the readies and
+  // valids that they gate at the ports are timed over a whole clk_half or clk_qtr period.
+  // Both branches are open while a reset is asserted and for 16 cycles after.
+  always_ff @(posedge clock_csr) begin
+    half_aligned <= half_retime[1];
+    half_port_aligned <= half_retime[1];
+  end
+
+  always_ff @(posedge clock_refetch) begin
+    quarter_aligned <= quarter_retime[1];
   end
 
   assign reset_eng = eng_retime[1];
   assign reset_half = half_aligned;
+
+  // a copy of low fanout that gates s_in_tready at the port
+  assign reset_half_port = half_port_aligned;
   assign reset_quarter = quarter_aligned;
 
   // divider phase

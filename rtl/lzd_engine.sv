@@ -77,6 +77,7 @@ module lzd_engine
   logic quarter_edge_next;
   logic reset_eng;
   logic reset_half;
+  logic reset_half_port;
   logic reset_quarter;
   logic enable_copy;
   logic enable_scrub;
@@ -210,6 +211,7 @@ module lzd_engine
     .quarter_edge_next(quarter_edge_next),
     .reset_eng        (reset_eng),
     .reset_half       (reset_half),
+    .reset_half_port  (reset_half_port),
     .reset_quarter    (reset_quarter)
   );
 
@@ -268,6 +270,7 @@ module lzd_engine
   lzd_parser u_parser (
     .clock            (clock_parser),
     .reset            (reset_half),
+    .reset_port       (reset_half_port),
     .job_start        (job_start),
     .job_abort        (job_abort),
     .s_in_tdata       (s_in_tdata),

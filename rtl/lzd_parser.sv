@@ -3,6 +3,7 @@ module lzd_parser
 (
   input  logic         clock,
   input  logic         reset,
+  input  logic         reset_port,
   input  logic         job_start,
   input  logic         job_abort,
   input  logic [127:0] s_in_tdata,
@@ -174,7 +175,7 @@ module lzd_parser
   end
 
   // input handshake
-  assign s_in_tready = ~reset & accepting & (state == STATE_DISCARD | ~slot_valid[SLOTS-1]);
+  assign s_in_tready = ~reset_port & accepting & (state == STATE_DISCARD | ~slot_valid[SLOTS-1]);
   assign beat_fire = s_in_tvalid & s_in_tready;
   assign beat_store = beat_fire & state != STATE_DISCARD & (s_in_tlast | beat_count != 5'd0);
 

@@ -23,6 +23,7 @@ module lzd_scrubber
   logic begin_pass;
   logic end_pass;
   logic finish;
+  logic [BANKS-1:0] bank_bad;
   logic [3:0] bad_words;
   logic [3:0] accumulated;
   logic [4:0] period_errors;
@@ -31,8 +32,8 @@ module lzd_scrubber
   assign begin_pass = half_edge_next & scrub_start & ~job_start & ~scrub_busy;
   assign end_pass = half_edge_next & job_start;
 
-  // the result of the last read returns two cycles after that read, so the pass
-  // ends at the first clk_half edge after that result has been counted.
+  // the result of the last read returns two cycles after that read and is registered
+  // once more, so the pass ends at the first clk_half edge at which it is counted
   assign finish = half_edge_next & scrub_busy & tail[1];
 
   // row walk, one read and one write of each row
@@ -78,11 +79,19 @@ module lzd_scrubber
     end
   end
 
-  // bad words, summed over each clk_half period
+  // bad words, registered from the bank channels and summed over each clk_half period
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      bank_bad <= '0;
+    end else begin
+      bank_bad <= scrub_valid & scrub_error;
+    end
+  end
+
   always_comb begin
     bad_words = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      bad_words = bad_words + 4'(scrub_valid[bank] & scrub_error[bank]);
+      bad_words = bad_words + 4'(bank_bad[bank]);
     end
   end
 
