@@ -1,0 +1,80 @@
+# clock tree, routing, eco and finishing
+
+include tools/backend_tools.mk
+
+BUILD ?= build
+BACKEND_DIR ?= $(BUILD)/flow
+BACKEND_REPORTS := $(BACKEND_DIR)/reports
+BACKEND_PLACED ?= $(BUILD)/flow/placed.odb
+BACKEND_COMMON := flow/settings.tcl flow/backend_settings.tcl constraints/lzd_engine_func.sdc tools/backend_tools.mk
+LAYOUT_PICTURE ?= doc/images/layout.png
+
+ASAP7_PLATFORM := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(ASAP7_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ASAP7_PLATFORM)/lef/fakeram7_2048x39.lef $(ASAP7_PLATFORM)/lef/fakeregfile_128x64.lef
+GDS_CELLS := $(foreach vt,R L SL,$(ASAP7_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# The fake macros have no layout, so they stay empty cells in the GDS.
+GDS_ALLOW_EMPTY := fake.*
+
+# A stage runs again only when the content of one of its inputs changes. Its stamp holds the
+# checksums of those inputs and is written only after the stage has passed.
+# backend_stage,NAME,SCRIPT,INPUT_DATABASE
+define backend_stage
+	@mkdir -p $(BACKEND_REPORTS)
+	@stamp=$(BACKEND_DIR)/$(1).inputs; \
+	{ sha256sum $(2) $(3) $(BACKEND_COMMON); echo "$(BACKEND_TOOL_VERSION) keep going: $$LAYOUT_KEEP_GOING"; } > $$stamp.new || exit 1; \
+	if [ -f $(BACKEND_DIR)/$(1).odb ] && cmp -s $$stamp.new $$stamp; then \
+	  rm $$stamp.new; echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $$stamp; echo "$(1): running, log in $(BACKEND_DIR)/$(1).log"; start=$$(date +%s); \
+	  LAYOUT_DIR=$(BACKEND_DIR) LAYOUT_INPUT=$(3) $(call BACKEND_RUN,$(2),$(BACKEND_DIR)/$(1).log) > /dev/null 2>&1 \
+	    || { tail -20 $(BACKEND_DIR)/$(1).log; cat $(BACKEND_REPORTS)/$(1).faults 2>/dev/null; exit 1; }; \
+	  if grep -E '$(BACKEND_LOG_FAULTS)' $(BACKEND_DIR)/$(1).log; then echo "$(1): faults above" >&2; exit 1; fi; \
+	  echo "$(1): $$(( $$(date +%s) - start )) s"; \
+	  if [ -s $(BACKEND_REPORTS)/$(1).faults ]; then echo "$(1): kept going past these faults:"; cat $(BACKEND_REPORTS)/$(1).faults; fi; \
+	  mv $$stamp.new $$stamp; \
+	fi
+endef
+
+.PHONY: cts route eco finish gds layout layout-picture
+
+cts:
+	$(call backend_stage,cts,flow/cts.tcl,$(BACKEND_PLACED))
+	@cat $(BACKEND_REPORTS)/cts.timing.txt $(BACKEND_REPORTS)/cts.insertion.txt
+
+route: cts
+	$(call backend_stage,route,flow/route.tcl,$(BACKEND_DIR)/cts.odb)
+	@cat $(BACKEND_REPORTS)/route.timing.txt
+
+eco: route
+	$(call backend_stage,eco,flow/eco.tcl,$(BACKEND_DIR)/route.odb)
+	@cat $(BACKEND_REPORTS)/eco.timing.txt
+
+finish: eco
+	$(call backend_stage,final,flow/finish.tcl,$(BACKEND_DIR)/eco.odb)
+
+gds: finish
+	@stamp=$(BACKEND_DIR)/final.gds.inputs; \
+	{ sha256sum flow/merge_gds.py $(BACKEND_DIR)/final.def $(GDS_LEFS) $(GDS_CELLS); echo "$(GDS_ALLOW_EMPTY)"; } > $$stamp.new || exit 1; \
+	if [ -f $(BACKEND_DIR)/final.gds ] && cmp -s $$stamp.new $$stamp; then \
+	  rm $$stamp.new; echo "gds: inputs unchanged"; \
+	else \
+	  rm -f $$stamp; echo "gds: merging, log in $(BACKEND_DIR)/gds.log"; \
+	  klayout -zz -r flow/merge_gds.py \
+	    -rd def_file=$(BACKEND_DIR)/final.def \
+	    -rd lef_files="$(GDS_LEFS)" \
+	    -rd gds_files="$(GDS_CELLS)" \
+	    -rd tech_file=$(ASAP7_PLATFORM)/KLayout/asap7.lyt \
+	    -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	    -rd out_file=$(BACKEND_DIR)/final.gds > $(BACKEND_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(BACKEND_DIR)/gds.log; exit 1; }; \
+	  mv $$stamp.new $$stamp; \
+	fi
+
+layout: gds
+
+layout-picture: finish
+	mkdir -p $(dir $(LAYOUT_PICTURE))
+	LAYOUT_DEF=$(BACKEND_DIR)/final.def LAYOUT_PICTURE=$(LAYOUT_PICTURE) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(BACKEND_THREADS) -exit scripts/layout_picture.tcl \
+	  > $(BACKEND_DIR)/picture.log 2>&1 || { tail -20 $(BACKEND_DIR)/picture.log; exit 1; }

@@ -1,0 +1,133 @@
+source flow/backend_settings.tcl
+
+load_stage $::env(LAYOUT_INPUT) 1
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+clear_faults eco
+
+# The stage's database is written ahead of every extraction, which drops the router's patches.
+write_stage eco
+extract_stage eco_start
+report_stage eco_start
+
+proc violations {} {
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+  if {[worst_slack -max] < 0} {
+    incr count
+  }
+  if {[worst_slack -min] < 0} {
+    incr count
+  }
+  return $count
+}
+
+# A round repeats only while it gains, because what is left after that needs other means.
+set block [ord::get_db_block]
+set round 0
+set setup_before [worst_slack -max]
+set hold_before [worst_slack -min]
+while {[violations] > 0 && $round < $eco_rounds} {
+  incr round
+  puts "eco round $round: setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps"
+
+  array unset master_before
+  array unset nets_before
+  foreach inst [$block getInsts] {
+    set master_before([$inst getName]) [[$inst getMaster] getName]
+    set nets_before([$inst getName]) {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend nets_before([$inst getName]) [[$iterm getNet] getName]
+      }
+    }
+  }
+
+  global_route -start_incremental
+  repair_design
+  if {$setup_before < 0} {
+    repair_timing -setup -setup_margin 0
+  }
+  if {$hold_before < 0} {
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+  }
+  buffer_inputs
+
+  # Cells that the repair left as they were are locked, so that legalization moves only new
+  # and resized cells and the routes of everything else stay valid.
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists master_before($name)] && $master_before($name) eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # wires of every net on a new, resized or removed cell are routed again
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach name [array names master_before] {
+    if {[$block findInst $name] eq "NULL"} {
+      foreach net_name $nets_before($name) {
+        set net [$block findNet $net_name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets $net_name $net
+        }
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco round $round: [llength $changed] cells changed, [dict size $nets] nets rerouted"
+  global_route -end_incremental
+
+  detailed_route -output_drc $layout_dir/reports/eco.drc.rpt -droute_end_iter $route_iterations -verbose 1
+  write_stage eco
+
+  extract_stage eco_round_$round
+  report_stage eco_round_$round
+  set setup_after [worst_slack -max]
+  set hold_after [worst_slack -min]
+  if {min($setup_after, 0) <= min($setup_before, 0) + 1 && min($hold_after, 0) <= min($hold_before, 0) + 1} {
+    puts "eco round $round gained nothing, so the stage ends here"
+    break
+  }
+  set setup_before $setup_after
+  set hold_before $hold_after
+}
+report_stage eco
+report_insertion eco
+
+set antennas [check_antennas -report_file $layout_dir/reports/eco.antenna.rpt]
+if {$antennas > 0} {
+  stage_fault eco "$antennas antenna violations remain"
+}
+if {$round > 0} {
+  lassign [router_violations $layout_dir/reports/eco.drc.rpt] violations supply_markers
+  if {$violations > 0} {
+    stage_fault eco "$violations routing violations remain outside the grid ($layout_dir/reports/eco.drc.rpt)"
+  }
+}
+if {[violations] > 0} {
+  stage_fault eco "timing is not met after $round rounds: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+}
