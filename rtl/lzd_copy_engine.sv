@@ -165,6 +165,7 @@ module lzd_copy_engine
   logic keep_second;
   logic [1:0] token_used;
   token_t head_token;
+  token_t arriving_token;
   logic [7:0] literal_slot [LITERAL_SLOTS];
   logic [5:0] literal_count;
   logic [LITERAL_INDEX_BITS-1:0] literal_index;
@@ -223,7 +224,6 @@ module lzd_copy_engine
   logic [5:0] literal_low;
   logic [5:0] literal_count_after;
   logic [POSITION_BITS-1:0] since_restart;
-  logic [7:0] since;
   logic distance_grows;
   logic [9:0] match_done_after;
 
@@ -236,7 +236,8 @@ module lzd_copy_engine
   logic [5:0] stage_a_literals;
   logic [5:0] stage_a_match;
   logic [15:0] stage_a_distance;
-  logic [7:0] stage_a_since;
+  logic signed [17:0] stage_a_reach_base;
+  logic [15:0] stage_a_window_base;
   logic [8*LANES-1:0] stage_a_data;
   cycle_t address;
   cycle_t stage_b;
@@ -267,16 +268,19 @@ module lzd_copy_engine
   // merge stage
   logic [7:0] bypass [ROWS][32];
   logic [SLOT_BITS-1:0] row_pick;
-  logic [31:0] slot_literal;
-  logic [31:0] slot_match;
+  logic [31:0] slot_copy;
   logic [31:0] slot_enable;
   logic [31:0] slot_first_row;
+  logic [31:0] slot_bank;
+  logic [31:0] slot_upper;
+  logic [31:0] slot_forward;
   logic [7:0] history [32];
   logic [7:0] source [32];
   logic [7:0] merged [32];
   logic [31:0] merged_enable;
   logic [255:0] literal_head;
   logic [255:0] literal_tail;
+  logic [7:0] placed [32];
   logic [255:0] pass_data;
   logic [POSITION_BITS-1:0] written_position;
   logic [POSITION_BITS-1:0] checked_position;
@@ -410,7 +414,6 @@ module lzd_copy_engine
 
   // token buffer fill
   assign fetch_go = running && !replaying && !replay && !finished && !end_valid;
-  assign head_token = token_slot[token_head];
 
   always_comb begin
     token_offered = queue_token_valid[0] ? (queue_token_valid[1] ? 2'd2 : 2'd1) : 2'd0;
@@ -485,7 +488,6 @@ module lzd_copy_engine
                                || current_index[8:1] - previous_token_entry >= 8'(CHECKPOINT_ENTRIES)
                                || literal_index[11:4] - previous_literal_entry >= 8'(CHECKPOINT_ENTRIES));
   assign since_restart = position - restart_position;
-  assign since = since_restart >= POSITION_BITS'(DEPTH) ? 8'(DEPTH) : since_restart[7:0];
 
   // the late term of each sum is added last
   assign literal_low = literals_fit ? 6'(literal_index[4:0]) + literals_first + take_next
@@ -505,6 +507,11 @@ module lzd_copy_engine
     end
   end
 
+  // The head slot is kept in its own register, loaded from the slot behind it or from the
+  // queue, because the schedule reads it at the start of its longest path.
+  assign arriving_token = keep_first ? decode(queue_token_0, queue_token_index)
+                                     : decode(queue_token_1, queue_token_index + TOKEN_INDEX_BITS'(1));
+
   // token and literal buffer state
   always_ff @(posedge clock) begin
     if (reset || flush) begin
@@ -520,6 +527,11 @@ module lzd_copy_engine
       end
       if (keep_second) begin
         token_slot[token_head + 2'(token_count) + 2'(keep_first)] <= decode(queue_token_1, queue_token_index + TOKEN_INDEX_BITS'(1));
+      end
+      if (token_used != 2'd0) begin
+        head_token <= token_count >= 3'd2 ? token_slot[token_head + 2'd1] : arriving_token;
+      end else if (token_count == 3'd0) begin
+        head_token <= arriving_token;
       end
     end
   end
@@ -700,7 +712,10 @@ module lzd_copy_engine
       stage_a_literals <= take_literals;
       stage_a_match <= take_match;
       stage_a_distance <= current_distance;
-      stage_a_since <= since;
+      // distance terms of the address stage, leaving it only the literal count to take off
+      stage_a_reach_base <= since_restart >= POSITION_BITS'(DEPTH) ? $signed({2'b00, current_distance}) - $signed(18'(DEPTH))
+                                                                : $signed({2'b00, current_distance}) - $signed({10'd0, since_restart[7:0]});
+      stage_a_window_base <= position[15:0] - current_distance;
       stage_a_data <= literal_view;
     end
   end
@@ -708,8 +723,8 @@ module lzd_copy_engine
   // address stage: split the match source between banks, bypass and this cycle's literals
   always_comb begin
     reach = $signed({2'b00, stage_a_distance}) - $signed({12'd0, stage_a_literals});
-    bank_reach = 19'(reach) - $signed({11'd0, stage_a_since});
-    window_start = stage_a_position[15:0] + 16'(stage_a_literals) - stage_a_distance;
+    bank_reach = 19'(stage_a_reach_base) - $signed({13'd0, stage_a_literals});
+    window_start = stage_a_window_base + 16'(stage_a_literals);
     first_bank = window_start[4:2];
     first_row = window_start[15:5];
 
@@ -768,28 +783,39 @@ module lzd_copy_engine
     end
   end
 
+  // literals of the cycle, rotated to their lanes a stage ahead of the merge
+  always_comb begin
+    literal_head = 256'({256'(stage_d.literals), 256'(stage_d.literals)} << (8 * stage_d.start) >> 256);
+    literal_tail = 256'({256'(stage_d.literals), 256'(stage_d.literals)} << (8 * stage_d.tail_shift) >> 256);
+  end
+
   // issue stage: the reads leave here, a busy bank holds the cycle
+  // Only the valid bits and the lane enables are reset. Every other field is read under them.
   always_ff @(posedge clock) begin
+    stage_c <= stage_b;
+    stage_d <= stage_c;
+    stage_e <= stage_d;
+    for (int slot = 0; slot < 32; slot++) begin
+      slot_copy[slot] <= 6'(5'(5'(slot) - stage_d.start)) >= stage_d.literal_count
+                         && 6'(5'(5'(slot) - stage_d.start)) < stage_d.match_stop;
+      slot_first_row[slot] <= 5'(slot) >= stage_d.start;
+      slot_bank[slot] <= 5'(5'(slot) - stage_d.window_slot) < 5'(stage_d.bank_bytes) && stage_d.bank_bytes != 6'd0;
+      slot_upper[slot] <= 5'(slot) >= stage_d.window_slot;
+      placed[slot] <= 6'(5'(5'(slot) - stage_d.start)) < stage_d.literal_count ? literal_head[8*slot+:8]
+                                                                              : literal_tail[8*slot+:8];
+      slot_forward[slot] <= stage_d.forward && 6'(5'(5'(slot) - stage_d.start)) < stage_d.literal_count;
+    end
     if (reset || flush) begin
       bank_read_request <= '0;
-      stage_c <= '0;
-      stage_d <= '0;
-      stage_e <= '0;
-      slot_literal <= '0;
-      slot_match <= '0;
+      stage_c.valid <= 1'b0;
+      stage_d.valid <= 1'b0;
+      stage_e.valid <= 1'b0;
       slot_enable <= '0;
-      slot_first_row <= '0;
     end else begin
       bank_read_request <= stage_b.valid && issue_go ? stage_b.needed : '0;
-      stage_c <= stage_b;
       stage_c.valid <= stage_b.valid && issue_go;
-      stage_d <= stage_c;
-      stage_e <= stage_d;
       for (int slot = 0; slot < 32; slot++) begin
-        slot_literal[slot] <= 6'(5'(5'(slot) - stage_d.start)) < stage_d.literal_count;
-        slot_match[slot] <= 6'(5'(5'(slot) - stage_d.start)) < stage_d.match_stop;
         slot_enable[slot] <= stage_d.valid && 6'(5'(5'(slot) - stage_d.start)) < stage_d.count;
-        slot_first_row[slot] <= 5'(slot) >= stage_d.start;
       end
     end
     if (stage_b.valid && issue_go) begin
@@ -800,32 +826,28 @@ module lzd_copy_engine
   // merge stage: history from banks or bypass, this cycle's literals forwarded, then the
   // match as a rotation by its distance, which the schedule keeps at or above its length
   always_comb begin
-    literal_head = 256'({256'(stage_e.literals), 256'(stage_e.literals)} << (8 * stage_e.start) >> 256);
-    literal_tail = 256'({256'(stage_e.literals), 256'(stage_e.literals)} << (8 * stage_e.tail_shift) >> 256);
     for (int slot = 0; slot < 32; slot++) begin
-      row_pick = 5'(slot) >= stage_e.window_slot ? stage_e.row_first : stage_e.row_second;
+      row_pick = slot_upper[slot] ? stage_e.row_first : stage_e.row_second;
       history[slot] = '0;
       for (int row = 0; row < ROWS; row++) begin
         if (row_pick == SLOT_BITS'(row)) begin
           history[slot] = bypass[row][slot];
         end
       end
-      if (5'(5'(slot) - stage_e.window_slot) < 5'(stage_e.bank_bytes) && stage_e.bank_bytes != 6'd0) begin
+      if (slot_bank[slot]) begin
         history[slot] = bank_read_data[slot/4][8*(slot%4)+:8];
       end
-      if (stage_e.forward && slot_literal[slot]) begin
-        source[slot] = literal_head[8*slot+:8];
+      if (slot_forward[slot]) begin
+        source[slot] = placed[slot];
       end else begin
         source[slot] = history[slot];
       end
     end
     for (int slot = 0; slot < 32; slot++) begin
-      if (slot_literal[slot]) begin
-        merged[slot] = literal_head[8*slot+:8];
-      end else if (slot_match[slot]) begin
+      if (slot_copy[slot]) begin
         merged[slot] = source[5'(5'(slot) - stage_e.distance)];
       end else begin
-        merged[slot] = literal_tail[8*slot+:8];
+        merged[slot] = placed[slot];
       end
       merged_enable[slot] = slot_enable[slot];
     end
@@ -840,6 +862,15 @@ module lzd_copy_engine
   end
 
   // write-back lanes and bank control
+  // Row and data load in every cycle, without a reset, because the bank port reads them
+  // only under bank_write_valid and its lane mask.
+  always_ff @(posedge clock) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_write_row[bank] <= slot_first_row[4 * bank + 3] ? stage_e.write_row : stage_e.write_row + ROW_BITS'(1);
+      bank_write_data[bank] <= {merged[4*bank+3], merged[4*bank+2], merged[4*bank+1], merged[4*bank]};
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (reset) begin
       bank_write_valid <= '0;
@@ -852,8 +883,6 @@ module lzd_copy_engine
       for (int bank = 0; bank < BANKS; bank++) begin
         bank_write_valid[bank] <= |merged_enable[4*bank+:4] && !flush;
         bank_write_mask[bank] <= merged_enable[4*bank+:4];
-        bank_write_row[bank] <= slot_first_row[4 * bank + 3] ? stage_e.write_row : stage_e.write_row + ROW_BITS'(1);
-        bank_write_data[bank] <= {merged[4*bank+3], merged[4*bank+2], merged[4*bank+1], merged[4*bank]};
       end
       bank_flush <= {BANKS{stage_e.valid && stage_e.last && !flush}};
       bank_clear <= {BANKS{start_now || replay}};
@@ -896,6 +925,32 @@ module lzd_copy_engine
     end
   end
 
+  // The data register loads on every free beat slot, not only on a passed row, to keep the
+  // deep pass decision off its 256 enables. Drop and end beats carry no bytes.
+  always_ff @(posedge clock) begin
+    if (beat_free) begin
+      beat_data <= pass_data;
+    end
+  end
+
+  // The checkpoint indices follow the waiting checkpoint and are read only with
+  // beat_mark or checkpoint_load, so the pass decision does not drive their enables.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      beat_token_index <= '0;
+      beat_literal_index <= '0;
+      checkpoint_token_index <= '0;
+      checkpoint_literal_index <= '0;
+    end else begin
+      if (beat_free) begin
+        beat_token_index <= pending_token;
+        beat_literal_index <= pending_literal;
+      end
+      checkpoint_token_index <= pending_token;
+      checkpoint_literal_index <= pending_literal;
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (reset) begin
       beat_valid <= 1'b0;
@@ -903,11 +958,7 @@ module lzd_copy_engine
       beat_last <= 1'b0;
       beat_mark <= 1'b0;
       beat_drop <= 1'b0;
-      beat_token_index <= '0;
-      beat_literal_index <= '0;
       checkpoint_load <= 1'b0;
-      checkpoint_token_index <= '0;
-      checkpoint_literal_index <= '0;
       pass_row <= '0;
       pass_slot <= '0;
     end else begin
@@ -934,17 +985,12 @@ module lzd_copy_engine
           beat_drop <= 1'b1;
         end else if (pass_row_go) begin
           beat_valid <= 1'b1;
-          beat_data <= pass_data;
           beat_bytes <= row_is_last ? 6'(end_position - {pass_row, 5'd0}) : 6'd32;
           beat_last <= row_is_last;
           beat_mark <= row_marked;
           beat_drop <= 1'b0;
-          beat_token_index <= pending_token;
-          beat_literal_index <= pending_literal;
           if (row_marked) begin
             checkpoint_load <= 1'b1;
-            checkpoint_token_index <= pending_token;
-            checkpoint_literal_index <= pending_literal;
           end
         end else if (pass_end_go) begin
           beat_valid <= 1'b1;
