@@ -208,7 +208,7 @@ After an error the parser goes on accepting and discarding beats until s_in_tlas
 Decompressed output
 -------------------
 
-m_out carries the decompressed bytes in order, 32 bytes to a beat. Byte k of the beat is m_out_tdata[8k+7:8k]. Every beat starts at an output position that is a multiple of 32, and every beat but the last of a job is full (m_out_tkeep all ones). The last beat of a normal job has m_out_tlast set and holds the remaining 1 to 32 bytes from byte 0. A job with no output ends with an end beat: m_out_tlast set, m_out_tkeep zero and m_out_tuser zero.
+m_out carries the decompressed bytes in order, 32 bytes to a beat. Byte k of the beat is m_out_tdata[8k+7:8k]. Every beat starts at an output position that is a multiple of 32, and every beat but the last of a job is full (m_out_tkeep all ones). The last beat of a normal job has m_out_tlast set and holds the remaining 1 to 32 bytes from byte 0. A job with no output ends with an end beat: m_out_tlast set, m_out_tkeep zero and m_out_tuser zero. A full beat that could be the job's last is held until the next token shows whether more output follows, so while the input pauses, the output can stop up to 32 bytes short of the bytes decoded.
 
 m_out_tuser[0] marks a checkpoint: it is set on the beat that ends at the checkpoint position. A checkpoint position is a multiple of 32. One is taken at the first multiple of 32 at or after 1,024 bytes past the previous one (or the job start), or sooner, at the first multiple of 32 after the match queue or the literal queue holds 96 entries since the previous one. A beat with m_out_tlast never carries a checkpoint mark.
 
