@@ -973,11 +973,12 @@ module lzd_copy_engine
         pass_row <= pass_row + ROW_INDEX_BITS'(1);
         pass_slot <= pass_slot == SLOT_BITS'(ROWS - 1) ? '0 : pass_slot + SLOT_BITS'(1);
       end
-      if (beat_free) begin
+      // a beat left over from an aborted job is withdrawn, even when the packer was in reset
+      if (start_now || (job_abort && half_edge_next)) begin
         beat_valid <= 1'b0;
-        if (start_now || job_abort) begin
-          beat_valid <= 1'b0;
-        end else if (drop_pending) begin
+      end else if (beat_free) begin
+        beat_valid <= 1'b0;
+        if (drop_pending) begin
           beat_valid <= 1'b1;
           beat_bytes <= '0;
           beat_last <= 1'b0;

@@ -463,7 +463,7 @@ module lzd_csr
   // read data
   always_comb begin
     case (read_address)
-      ADDRESS_STATUS: read_value = {22'd0, replay_pending | refetch_busy, pass_running, status_code, 1'b0, status_error, status_done, job_busy};
+      ADDRESS_STATUS: read_value = {22'd0, job_busy & (replay_pending | refetch_busy), pass_running, status_code, 1'b0, status_error, status_done, job_busy};
       ADDRESS_IRQ_ENABLE: read_value = {29'd0, irq_enable};
       ADDRESS_IRQ_STATUS: read_value = {29'd0, irq_status};
       ADDRESS_OUT_BASE_LO: read_value = {out_base_low, 5'd0};
