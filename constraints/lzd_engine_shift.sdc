@@ -35,10 +35,23 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_2048x39 */fa
 
 source /opt/signoff/sdc.tcl
 
-# every port on the tester's clock
+# every port but the resets on the tester's clock
 set tester [at_mean_arrival scan_clk]
-set inputs [all_inputs -no_clocks]
+set resets [get_ports {rst_eng_n rst_half_n rst_qtr_n}]
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {$port ni $resets} {
+    lappend inputs $port
+  }
+}
 set_input_delay {*}$tester -max 3000 $inputs
 set_input_delay {*}$tester -min 0 $inputs
 set_output_delay {*}$tester -max 3000 [all_outputs]
 set_output_delay {*}$tester -min 0 [all_outputs]
+
+# resets
+# The reset pins are asynchronous, and in this mode they pass the synchronizers and reach the
+# reset pins of the flops directly. The bound keeps an assertion within one engine period of
+# every flop, and hold has no meaning for them.
+set_max_delay -ignore_clock_latency -from $resets 943
+set_false_path -hold -from $resets

@@ -16,23 +16,11 @@ set rc_rules $platform_dir/rcx_patterns.rules
 set repair_dont_use {*x1p*_ASAP7_* *xp*_ASAP7_* DFFHQx4_* DFFLQx4_* DFFLQN* DHLx* DLLx* SDF* ICG*}
 
 # clock tree
-set clock_gates {}
-foreach branch {copy scrub queue_read parser packer csr refetch} {
-  lappend clock_gates u_clock_reset/u_${branch}_gate/u_cell
-}
-set root_row 2
-set root_spacing 1.0
 set clock_nets_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set tree_max_skew 40
 set tree_max_slew 50
-set scan_enable_port scan_en
-set scan_enable_leaf_buffer BUFx4_ASAP7_75t_R
-set scan_enable_buffer BUFx8_ASAP7_75t_R
-set scan_enable_fanout 24
-set scan_enable_branching 8
-set port_buffer BUFx4_ASAP7_75t_R
 # the clock pins get the tree's own root buffer, and the scan enable its tree
 set unbuffered_ports {clk_eng scan_clk scan_en}
 

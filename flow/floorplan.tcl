@@ -105,42 +105,87 @@ proc snap {value origin step} {
   return [expr {$origin + round(($value - $origin) / $step) * $step}]
 }
 
+# macro pins on the tracks
+# The router reaches a macro's M4 pins only where their centres lie on the M4 tracks (y) and
+# the M5 tracks (x), so every macro origin steps up from its planned place until they do. All
+# signal pins of both masters sit at the same track phase, which the check below confirms.
+set tech [ord::get_db_tech]
+lassign $macro_pin_tracks row_layer column_layer
+lassign [[$block findTrackGrid [$tech findLayer $row_layer]] getGridPatternY 0] track_y0 count track_dy
+lassign [[$block findTrackGrid [$tech findLayer $column_layer]] getGridPatternX 0] track_x0 count track_dx
+proc pin_offset {master orient} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      set box [$mterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {$orient eq "MY"} {
+        set x [expr {[$master getWidth] - $x}]
+      }
+      return [list $x [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  error "floorplan: [$master getName] has no signal pin"
+}
+proc on_track {start step offset origin pitch} {
+  set value $start
+  for {set tries 0} {($value + $offset - $origin) % $pitch} {incr tries} {
+    if {$tries > $pitch} {
+      error "floorplan: no place from $start in steps of $step puts the pins on the tracks"
+    }
+    incr value $step
+  }
+  return $value
+}
+
 # bank row
 # The row sits in the middle band, with the room left over shared out as the strips and
 # columns are planned (south 45 to north 28, west 30 to east 25). In each pair the first bank
-# is mirrored so that both pin edges face the channel, and pairs stand back to back.
+# is mirrored so that both pin edges face the channel. Pairs stand back to back, and no pair
+# can abut the next with its pins on the tracks, so they keep the M4 spacing apart instead.
 set spare_height [expr {$core_height - $bank_height}]
 set bank_y [snap [expr {$core_ly + $spare_height * $south_strip / ($south_strip + $north_strip)}] $core_ly $row_height]
 set spare_width [expr {$core_width - $row_span}]
 set row_x [snap [expr {$core_lx + $spare_width * $west_column / ($west_column + $east_column)}] $core_lx $site_width]
+set bank_master_db [[lindex $banks 0] getMaster]
+lassign [pin_offset $bank_master_db MY] west_pin_x bank_pin_y
+lassign [pin_offset $bank_master_db R0] east_pin_x
+set bank_y_dbu [on_track [to_dbu $bank_y] [to_dbu $row_height] $bank_pin_y $track_y0 $track_dy]
+set bank_y [expr {double($bank_y_dbu) / $dbu}]
+set bank_width_dbu [$bank_master_db getWidth]
 set banks [by_name $banks]
 set channels {}
-set x $row_x
+set x [to_dbu $row_x]
 for {set pair 0} {$pair < $pairs} {incr pair} {
   set west_bank [lindex $banks [expr {2 * $pair}]]
   set east_bank [lindex $banks [expr {2 * $pair + 1}]]
-  place_macro -macro_name [$west_bank getName] -location [list $x $bank_y] -orientation MY -exact
-  set channel_x [expr {$x + $bank_width}]
-  set east_x [snap [expr {$channel_x + $bank_channel}] $core_lx $site_width]
-  place_macro -macro_name [$east_bank getName] -location [list $east_x $bank_y] -orientation R0 -exact
-  lappend channels [list $channel_x $east_x]
-  set x [snap [expr {$east_x + $bank_width}] $core_lx $site_width]
-  if {$x < $east_x + $bank_width} {
-    set x [expr {$x + $site_width}]
-  }
+  set west_x [on_track $x 1 $west_pin_x $track_x0 $track_dx]
+  place_macro -macro_name [$west_bank getName] -location [list [expr {double($west_x) / $dbu}] $bank_y] -orientation MY -exact
+  set channel_x [expr {$west_x + $bank_width_dbu}]
+  set east_x [on_track [expr {$channel_x + [to_dbu $bank_channel]}] 1 $east_pin_x $track_x0 $track_dx]
+  place_macro -macro_name [$east_bank getName] -location [list [expr {double($east_x) / $dbu}] $bank_y] -orientation R0 -exact
+  lappend channels [list [expr {double($channel_x) / $dbu}] [expr {double($east_x) / $dbu}]]
+  set x [expr {$east_x + $bank_width_dbu + [to_dbu $bank_spacing]}]
 }
 
 # queue macros
-# They stand at the south end of the west column, flush with the core edge, mirrored so that
-# their pins face the copy engine.
+# They stand at the south end of the west column, mirrored so that their pins face the copy
+# engine. Their pins put them a few nm in from the core edge and a few rows up. The M4
+# obstruction of this master stops 76 nm short of its pins, so the M5 track is set off the
+# pin centre towards the outer edge, where a via's M4 pad keeps the 72 nm wide-metal spacing.
 set queues [by_name $queues]
-set queue_height [expr {[[[lindex $queues 0] getMaster] getHeight] / double($dbu)}]
-set y $core_ly
+set queue_master_db [[lindex $queues 0] getMaster]
+lassign [pin_offset $queue_master_db MY] queue_pin_x queue_pin_y
+set queue_pin_x [expr {$queue_pin_x + [to_dbu $queue_track_shift]}]
+set queue_x [expr {double([on_track [to_dbu $core_lx] 1 $queue_pin_x $track_x0 $track_dx]) / $dbu}]
+set queue_height [expr {[$queue_master_db getHeight] / double($dbu)}]
+set y [to_dbu $core_ly]
 foreach queue $queues {
-  place_macro -macro_name [$queue getName] -location [list $core_lx $y] -orientation MY -exact
-  set y [snap [expr {$y + $queue_height + $queue_gap}] $core_ly $row_height]
+  set y [on_track $y [to_dbu $row_height] $queue_pin_y $track_y0 $track_dy]
+  place_macro -macro_name [$queue getName] -location [list $queue_x [expr {double($y) / $dbu}]] -orientation MY -exact
+  set y [expr {$y + [to_dbu [expr {$queue_height + $queue_gap}]]}]
+  set y [expr {[to_dbu $core_ly] + int(ceil(double($y - [to_dbu $core_ly]) / [to_dbu $row_height])) * [to_dbu $row_height]}]
 }
-set queue_top [expr {$y - $queue_gap}]
+set queue_top [expr {[[[lindex $queues end] getBBox] yMax] / double($dbu)}]
 
 foreach inst [concat $banks $queues] {
   $inst setPlacementStatus FIRM
@@ -167,6 +212,25 @@ foreach inst [concat $banks $queues] {
     }
   }
   lappend placed $inst
+}
+set off_track 0
+foreach inst [concat $banks $queues] {
+  set shift 0
+  if {$inst in $queues} {
+    set shift [to_dbu $queue_track_shift]
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {([$box xCenter] + $shift - $track_x0) % $track_dx || ([$box yCenter] - $track_y0) % $track_dy} {
+      incr off_track
+    }
+  }
+}
+if {$off_track} {
+  error "floorplan: $off_track macro pins lie off the $row_layer and $column_layer tracks"
 }
 
 # lower layers blocked over the macros
@@ -213,47 +277,19 @@ foreach inst [concat $banks $queues] {
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# clock entry
-# The root mux and the branch gates stand in the second row at the middle of the south edge,
-# next to the clk_eng pin, so that every branch starts from one place. They step over the taps
-# of that row.
-set clock_cells {}
-foreach inst [$block getInsts] {
-  set name [plain_name $inst]
-  if {[string match u_clock_reset/u_root_mux/* $name] || [string match u_clock_reset/u_*_gate/u_cell $name]} {
-    lappend clock_cells $inst
+# channel mouths
+# The placer packs logic into the ends of the bank channels, and global routing then
+# overflows where the channel wires fan out. Soft blockages keep the global placer out of
+# the mouths, north and south, while legalization and repair may still use them.
+set bank_top [expr {$bank_y + $bank_height}]
+foreach channel $channels {
+  lassign $channel west east
+  set mouth_lx [expr {max($core_lx, $west - $channel_mouth_margin)}]
+  set mouth_ux [expr {min($core_ux, $east + $channel_mouth_margin)}]
+  foreach {mouth_ly mouth_uy} [list [expr {$bank_y - $channel_mouth_depth}] $bank_y $bank_top [expr {$bank_top + $channel_mouth_depth}]] {
+    set blockage [odb::dbBlockage_create $block [to_dbu $mouth_lx] [to_dbu $mouth_ly] [to_dbu $mouth_ux] [to_dbu $mouth_uy]]
+    $blockage setSoft
   }
-}
-if {[llength $clock_cells] != 9} {
-  error "floorplan: [llength $clock_cells] clock cells found, not the root mux pair and 7 gates"
-}
-set clock_cells [by_name $clock_cells]
-set span 0.0
-foreach inst $clock_cells {
-  set span [expr {$span + [[$inst getMaster] getWidth] / double($dbu) + 2 * $site_width}]
-}
-set y [to_dbu [expr {$core_ly + $row_height}]]
-set taps {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[[$inst getMaster] getName] eq $tap_master && [$box yMin] == $y} {
-    lappend taps [list [$box xMin] [$box xMax]]
-  }
-}
-set x [to_dbu [snap [expr {($core_lx + $core_ux - $span) / 2}] $core_lx $site_width]]
-set gap [to_dbu [expr {2 * $site_width}]]
-foreach inst $clock_cells {
-  set width [[$inst getMaster] getWidth]
-  foreach tap [lsort -integer -index 0 $taps] {
-    lassign $tap tap_lx tap_ux
-    if {$x < $tap_ux && $tap_lx < $x + $width} {
-      set x [expr {$tap_ux + $gap}]
-    }
-  }
-  $inst setOrient MX
-  $inst setLocation $x $y
-  $inst setPlacementStatus FIRM
-  set x [expr {$x + $width + $gap}]
 }
 
 # pins
@@ -270,7 +306,55 @@ proc port_names {patterns} {
 }
 
 # clock entry at the middle of the south edge
-place_pin -pin_name clk_eng -layer $pin_ver_layer -location [list [expr {$die_ux / 2}] 0]
+place_pin -pin_name clk_eng -layer $pin_ver_layer -location [list [expr {$die_ux / 2}] 0] -force_to_die_boundary
+set clock_pin [[lindex [[$block findBTerm clk_eng] getBPins] 0] getBBox]
+if {[$clock_pin yMin] < 0 || [$clock_pin xMin] < 0 || [$clock_pin xMax] > [to_dbu $die_ux]} {
+  error "floorplan: the clk_eng pin reaches outside the die"
+}
+
+# clock root
+# The root mux and the branch gates stand in a row of their own just above the clk_eng pin,
+# starting at the pin and stepping over the taps, so that every branch starts from one place.
+# They are fixed here, because the tree builder would otherwise move each gate out towards
+# its registers.
+set clock_cells [list \
+  [$block findInst u_clock_reset/u_root_mux/u_cell] \
+  [$block findInst u_clock_reset/u_root_mux/u_select_inverter]]
+foreach name $clock_gates {
+  lappend clock_cells [$block findInst $name]
+}
+if {"NULL" in $clock_cells} {
+  error "floorplan: a clock root cell is missing from the netlist"
+}
+set y [to_dbu [expr {$core_ly + $root_row * $row_height}]]
+foreach row [$block getRows] {
+  if {[lindex [$row getOrigin] 1] == $y} {
+    set root_orient [$row getOrient]
+  }
+}
+set taps {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getName] eq $tap_master && [$box yMin] == $y} {
+    lappend taps [list [$box xMin] [$box xMax]]
+  }
+}
+set site_dbu [to_dbu $site_width]
+set x [expr {[to_dbu $core_lx] + (([$clock_pin xMin] - [to_dbu $core_lx]) / $site_dbu) * $site_dbu}]
+set gap [expr {int(ceil(double([to_dbu $root_spacing]) / $site_dbu)) * $site_dbu}]
+foreach inst $clock_cells {
+  set width [[$inst getMaster] getWidth]
+  foreach tap [lsort -integer -index 0 $taps] {
+    lassign $tap tap_lx tap_ux
+    if {$x < $tap_ux && $tap_lx < $x + $width} {
+      set x [expr {$tap_ux + $site_dbu}]
+    }
+  }
+  $inst setOrient $root_orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  set x [expr {$x + $width + $gap}]
+}
 
 # output stream, spread along the east edge in bit order
 set east_pins [port_names {m_out_tdata[*] m_out_tkeep[*] m_out_tuser[*] m_out_tlast m_out_tvalid m_out_tready}]

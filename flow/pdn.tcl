@@ -35,6 +35,9 @@ add_pdn_stripe -grid cross -layer $cross_strap_layer -width $cross_strap_width \
   -offset [expr {4 * $row_height}]
 add_pdn_stripe -grid cross -layer $top_strap_layer -width $top_strap_width \
   -pitch $top_strap_pitch -offset $top_strap_offset
+# Each cross strap lies on a rail of its own net, so the rail's single V8 cut stands at the
+# centre of the strap's via array. The wide cut pitch keeps the array's two rows and even
+# number of columns clear of that cut by more than the V8 spacing of 57 nm.
 add_pdn_connect -grid cross -layers [list $cross_strap_layer $top_strap_layer] -cut_pitch $m8_m9_cut_pitch
 
 pdngen -failed_via_report $build_dir/reports/pdn_failed_vias.txt

@@ -14,7 +14,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 
 # first placement
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 write_db $build_dir/global.odb
 write_def $build_dir/global.def
 
@@ -24,7 +24,131 @@ write_db $build_dir/stitched.odb
 write_def $build_dir/stitched.def
 
 # placement with the chains
-global_placement -incremental -timing_driven -density $place_density
+global_placement -incremental -timing_driven -routability_driven -density $place_density
+
+# scan enable tree
+# The scan enable is constant in both modes, so repair neither times nor limits its nets, and
+# what earlier steps put on it breaks the slew limit far from the port. Its buffers and inverters
+# are taken out, and its loads are split by location into groups, each behind a buffer at its
+# centre, level by level up to one buffer at the port.
+proc enable_cone {net} {
+  set cells {}
+  set sinks {}
+  set queue [list [list $net 0]]
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] net inverted
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+      if {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+        lappend cells $inst
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend queue [list [$output getNet] [expr {$inverted ^ [get_property $cell is_inverter]}]]
+          }
+        }
+      } elseif {$inverted} {
+        error "[$inst getName]/[[$iterm getMTerm] getName] takes the scan enable inverted"
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return [list $cells $sinks]
+}
+
+proc split_loads {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat \
+    [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_loads [lrange $sorted $half end] $limit]]
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set enable_net [$block findNet $scan_enable_port]
+lassign [enable_cone $enable_net] cone_cells cone_sinks
+set cone_nets {}
+foreach inst $cone_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend cone_nets [$iterm getNet]
+    }
+  }
+}
+foreach iterm $cone_sinks {
+  $iterm disconnect
+  $iterm connect $enable_net
+}
+foreach inst $cone_cells {
+  odb::dbInst_destroy $inst
+}
+foreach net $cone_nets {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "scan enable: [llength $cone_cells] cells taken out, [llength $cone_sinks] loads"
+
+set level 0
+set limit $scan_enable_fanout
+set buffer $scan_enable_leaf_buffer
+while {1} {
+  set loads {}
+  foreach iterm [$enable_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list [$iterm getName] $x $y]
+    }
+  }
+  if {[llength $loads] <= 1} {
+    break
+  }
+  set groups [split_loads $loads $limit]
+  set group_index 0
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+    insert_buffer -buffer_cell $buffer \
+      -load_pins [lmap load $group {lindex $load 0}] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name scan_enable_buffer_${level}_${group_index} \
+      -net_name scan_enable_${level}_${group_index}
+    incr group_index
+  }
+  puts "scan enable level $level: $group_index buffers"
+  set limit $scan_enable_branching
+  set buffer $scan_enable_buffer
+  incr level
+}
+
+# port buffers
+# buffer_ports passes by the inputs under case analysis, so scan_mode gets its buffer by hand.
+# The scan clock is held out like clk_eng, because it enters the clock root unbuffered.
+set_dont_touch [get_nets scan_clk]
+buffer_ports -inputs -buffer_cell $port_buffer
+unset_dont_touch [get_nets scan_clk]
+insert_buffer -buffer_cell $port_buffer -net scan_mode -buffer_name port_buffer_scan_mode -net_name port_scan_mode
+
+# Repair and the tree builder leave the clock root as it was fixed in the floorplan. Only now,
+# because the scan enable tree rewires the gates' SE pins.
+foreach name [concat u_clock_reset/u_root_mux/u_cell u_clock_reset/u_root_mux/u_select_inverter $clock_gates] {
+  set_dont_touch [get_cells $name]
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -36,6 +36,8 @@ set core_margin 1.08
 set bank_master fakeram7_2048x39
 set queue_master fakeregfile_128x64
 set bank_channel 14.0
+# the M4 obstructions of neighbouring banks count as wide metal, which needs 72 nm
+set bank_spacing 0.072
 set macro_halo 1.0
 set queue_gap 2.0
 set north_strip 28.0
@@ -48,6 +50,16 @@ set tap_distance 25
 set pin_hor_layer M4
 set pin_ver_layer M5
 set pin_corner_keepout 2.0
+set macro_pin_tracks {M4 M5}
+set queue_track_shift 0.008
+set channel_mouth_depth 6.0
+set channel_mouth_margin 2.0
+set root_row 2
+set root_spacing 1.0
+set clock_gates {}
+foreach branch {copy scrub queue_read parser packer csr refetch} {
+  lappend clock_gates u_clock_reset/u_${branch}_gate/u_cell
+}
 
 # power grid
 set grid_nets {VDD VSS}
@@ -61,7 +73,7 @@ set cross_strap_layer M8
 set cross_strap_width 0.288
 set cross_strap_rows 42
 set stack_cuts 1
-set m8_m9_cut_pitch 0.114
+set m8_m9_cut_pitch 0.21
 set macro_pin_layer M4
 
 # routing
@@ -71,9 +83,15 @@ set top_signal_layer M7
 set grid_layers {M1 M2 M8 M9}
 
 # placement
-set place_density 0.65
+set place_density 0.6
 set dont_use {DFFHQx4_* DFFLQx4_* DFFLQN* DHLx* DLLx* SDF* ICG* *x1p*_ASAP7_* *xp*_ASAP7_*}
 set scan_flop_from DFFHQNx
 set scan_flop_to SDFHx
 set scan_chains 16
 set scan_skip {u_clock_reset/u_eng_sync/* u_clock_reset/u_half_sync/* u_clock_reset/u_quarter_sync/*}
+set scan_enable_port scan_en
+set scan_enable_leaf_buffer BUFx4_ASAP7_75t_R
+set scan_enable_buffer BUFx8_ASAP7_75t_R
+set scan_enable_fanout 24
+set scan_enable_branching 8
+set port_buffer BUFx4_ASAP7_75t_R

@@ -245,13 +245,15 @@ def main():
     bank_box = boxes[banks[0]]
     if bank_box[1] - core[1] < 10 or core[3] - bank_box[3] < 10:
         faults.append("bank row leaves %.1f um south and %.1f um north" % (bank_box[1] - core[1], core[3] - bank_box[3]))
+    # The queue macros step in from the core edge until their pins lie on the M5 tracks (48 nm)
+    # and on both the M4 tracks and the rows (2.16 um).
     for index, name in enumerate(queues):
         lx, ly, ux, uy = boxes[name]
         if macros[name]["orient"] != "FN":
             faults.append("%s is %s, not FN" % (name, macros[name]["orient"]))
-        if abs(lx - core[0]) > 0.01:
+        if lx < core[0] - 1e-6 or lx - core[0] >= 0.048:
             faults.append("%s is not at the west edge" % name)
-        if ly > core[1] + index * 40 + 0.01:
+        if ly > core[1] + index * 40 + 2.16:
             faults.append("%s is not at the south end" % name)
         if ux > bank_box[0]:
             faults.append("%s reaches the bank row" % name)
