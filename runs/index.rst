@@ -1,0 +1,71 @@
+Runs
+====
+
+One line per run that decided something. Setup is at SS with 5% derates and 30 ps of uncertainty, hold at FF; placement figures use ideal clocks. Records of each run are in the files named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS clk_eng (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow (tracks)
+     - DRC markers
+     - cells / core (um)
+     - record
+   * - first integrated placement, commit 6b931b1
+     - detailed placement
+     - -175.1
+     - -86,700
+     - not timed
+     - not routed
+     - not routed
+     - 47,088 / 280.2 x 233.5
+     - placement_first.rst
+   * - reset alignment on clk_half, commit 1af40e9
+     - detailed placement
+     - -88.7
+     - -428
+     - not timed
+     - not routed
+     - not routed
+     - 47,458 / 280.3 x 233.6
+     - copy_bytes.rst
+   * - trial chain on the real RTL, macros moved onto the track grid by hand
+     - GDS (with LAYOUT_KEEP_GOING)
+     - -69.7 after routing (s_in_tready, since fixed)
+     - -70.8
+     - +8.5
+     - 1
+     - 1,228 grid vias (V8.S.1-2), 5 outside the grid
+     - 47,332 / 280 x 233
+     - layout_first.rst (trial section)
+   * - copy engine paths shortened, commit a8b2a00
+     - detailed placement
+     - -66.1
+     - -2,433
+     - not timed
+     - not routed
+     - not routed
+     - 47,253 / 280.1 x 233.5
+     - copy_bytes.rst, commit message
+   * - macro pins on tracks, port buffers, root cells fixed
+     - global route (stopped on overflow)
+     - +15.2 placed, +17.9 after the tree, +9.2 at global route
+     - 0
+     - +12.0
+     - 5
+     - about 1,000 at the queue pins in the diagnostic run
+     - 47,253 / 280.1 x 233.5
+     - layout_first.rst
+   * - CI chain at commit c2d31b2 with the RTL of 1e4d216
+     - detailed placement, equivalence, early sign-off
+     - -72.5
+     - not recorded
+     - not timed
+     - not routed
+     - not routed
+     - 47,838 / 280.3 x 233.8
+     - this table
