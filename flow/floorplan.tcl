@@ -169,9 +169,12 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
 
 # queue macros
 # They stand at the south end of the west column, mirrored so that their pins face the copy
-# engine. Their pins put them a few nm in from the core edge and a few rows up. The M4
-# obstruction of this master stops 76 nm short of its pins, so the M5 track is set off the
-# pin centre towards the outer edge, where a via's M4 pad keeps the 72 nm wide-metal spacing.
+# engine. Their pins put them a few nm in from the core edge and a few rows up. Most signal
+# pins of this master stand 24 nm from its 96 nm wide M4 supply pins, under the 72 nm that
+# wide metal needs, so any wire that reaches past a pin's inner edge breaks that spacing.
+# The M5 track is set 11 nm off the pin centre towards the outer edge, so that the M4 pad of
+# a via there (46 nm long) ends on the pin's inner edge and the router's wires stay within
+# the pin.
 set queues [by_name $queues]
 set queue_master_db [[lindex $queues 0] getMaster]
 lassign [pin_offset $queue_master_db MY] queue_pin_x queue_pin_y
@@ -290,6 +293,13 @@ foreach channel $channels {
     set blockage [odb::dbBlockage_create $block [to_dbu $mouth_lx] [to_dbu $mouth_ly] [to_dbu $mouth_ux] [to_dbu $mouth_uy]]
     $blockage setSoft
   }
+}
+# south edge of the bank row
+if {$row_edge_depth > 0} {
+  set row_lx [expr {[lindex [[[lindex $banks 0] getBBox] xMin] 0] / double($dbu) - $macro_halo}]
+  set row_ux [expr {[[[lindex $banks end] getBBox] xMax] / double($dbu) + $macro_halo}]
+  set blockage [odb::dbBlockage_create $block [to_dbu $row_lx] [to_dbu [expr {$bank_y - $row_edge_depth}]] [to_dbu $row_ux] [to_dbu $bank_y]]
+  $blockage setSoft
 }
 
 # pins

@@ -42,6 +42,55 @@ add_pdn_connect -grid cross -layers [list $cross_strap_layer $top_strap_layer] -
 
 pdngen -failed_via_report $build_dir/reports/pdn_failed_vias.txt
 
+# Where a bank's halo cuts a rail short inside an M9 strap, the rail's stack stands at the
+# centre of what is left, off the centre of the cross strap's via array, and its single V8 cut
+# comes closer to the array than the V8 spacing. Such a cut is taken out: the cross strap lies
+# on that rail and joins it to the M9 strap through its own array.
+proc drop_crowded_stack_cuts {cut_layer} {
+  set block [ord::get_db_block]
+  set spacing [[[ord::get_db_tech] findLayer $cut_layer] getSpacing]
+  set dropped 0
+  foreach net_name {VDD VSS} {
+    set singles {}
+    set arrays {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          continue
+        }
+        set cuts {}
+        foreach via_box [$box getViaBoxes] {
+          if {[[$via_box getTechLayer] getName] eq $cut_layer} {
+            lappend cuts [list [$via_box xMin] [$via_box yMin] [$via_box xMax] [$via_box yMax]]
+          }
+        }
+        if {[llength $cuts] == 1} {
+          lappend singles [list $box [lindex $cuts 0]]
+        } elseif {[llength $cuts] > 1} {
+          lappend arrays {*}$cuts
+        }
+      }
+    }
+    foreach single $singles {
+      lassign $single box cut
+      lassign $cut ax0 ay0 ax1 ay1
+      foreach other $arrays {
+        lassign $other bx0 by0 bx1 by1
+        set dx [expr {max(0, max($bx0 - $ax1, $ax0 - $bx1))}]
+        set dy [expr {max(0, max($by0 - $ay1, $ay0 - $by1))}]
+        if {hypot($dx, $dy) < $spacing} {
+          puts "pdn: $cut_layer stack cut of $net_name at ($ax0 $ay0) taken out, [format %.0f [expr {hypot($dx, $dy)}]] dbu from a cross strap's cut"
+          odb::dbSBox_destroy $box
+          incr dropped
+          break
+        }
+      }
+    }
+  }
+  return $dropped
+}
+puts "pdn: [drop_crowded_stack_cuts $cross_via_cut_layer] crowded stack cuts taken out"
+
 foreach net $grid_nets {
   check_power_grid -net $net
 }

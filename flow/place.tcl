@@ -151,6 +151,10 @@ foreach name [concat u_clock_reset/u_root_mux/u_cell u_clock_reset/u_root_mux/u_
 
 estimate_parasitics -placement
 repair_design
+# Small changes of the netlist moved the placed clk_eng slack by up to 80 ps, mostly on
+# ripple carries that synthesis sized for its own wire estimate. Setup repair on the placed
+# wires takes that out before the tree, so that the figure at placement reflects the RTL.
+repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 check_placement -verbose -report_file_name $build_dir/reports/placement_faults.txt
 

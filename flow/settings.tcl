@@ -51,9 +51,12 @@ set pin_hor_layer M4
 set pin_ver_layer M5
 set pin_corner_keepout 2.0
 set macro_pin_tracks {M4 M5}
-set queue_track_shift 0.008
+set queue_track_shift 0.011
 set channel_mouth_depth 6.0
 set channel_mouth_margin 2.0
+# Below the bank row, wires from the west column to the packer pass under the banks, which
+# block M1 to M4. A soft strip along the row's south edge keeps cells out of their way.
+set row_edge_depth 4.0
 set root_row 2
 set root_spacing 1.0
 set clock_gates {}
@@ -74,6 +77,7 @@ set cross_strap_width 0.288
 set cross_strap_rows 42
 set stack_cuts 1
 set m8_m9_cut_pitch 0.21
+set cross_via_cut_layer V8
 set macro_pin_layer M4
 
 # routing
@@ -84,6 +88,8 @@ set grid_layers {M1 M2 M8 M9}
 
 # placement
 set place_density 0.6
+# setup repair after global placement, at the slow corner with ideal clocks (ps)
+set place_setup_margin 10
 set dont_use {DFFHQx4_* DFFLQx4_* DFFLQN* DHLx* DLLx* SDF* ICG* *x1p*_ASAP7_* *xp*_ASAP7_*}
 set scan_flop_from DFFHQNx
 set scan_flop_to SDFHx
