@@ -4,7 +4,7 @@ BUILD := build
 THREADS ?= 4
 export TMPDIR := /tmp
 
-.PHONY: all check bench mutants model signoff clean
+.PHONY: all check bench mutants model signoff power-sources clean
 
 all: check
 
@@ -19,11 +19,27 @@ bench:
 	signoff run signoff/lzd_engine.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 mutants:
-	signoff run signoff/lzd_engine.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+	signoff run signoff/lzd_engine.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/mutants
 
-# the test command: function checks with mutants, the flow through global placement with its
+# the test command: function checks with mutants and coverage, the flow through global placement with its
 # fault checks, equivalence of the placed netlist, the early sign-off and the floorplan check
 check: mutants place placed-check flow-early equiv
+
+# The IR feed points follow the M9 straps of the floorplan, so the committed list must be the
+# one that the final DEF gives.
+power-sources: layout
+	python3 scripts/power_sources.py --def $(BACKEND_DIR)/final.def --out $(BUILD)/power_sources.toml
+	@cmp -s $(BUILD)/power_sources.toml signoff/power_sources.toml \
+	  || { echo "signoff/power_sources.toml differs from $(BUILD)/power_sources.toml: copy it after checking the straps"; exit 1; }
+
+# every stage from the sources to GDS, then the whole sign-off and the project's own checks;
+# SIGNOFF_FLAGS=--record writes runs/signoff.csv
+SIGNOFF_FLAGS ?=
+signoff: place placed-check layout power-sources
+	@status=0; \
+	signoff run signoff/lzd_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -s own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

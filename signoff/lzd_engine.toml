@@ -1,4 +1,4 @@
-include = "signoff/lzd_engine.limits.toml"
+include = ["signoff/lzd_engine.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
