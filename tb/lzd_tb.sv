@@ -231,6 +231,8 @@ module lzd_tb;
   int good_length = 0;
   bit exact_job = 1'b1;
   byte unsigned job_expected[$];
+  int job_sequence_end[$];
+  int job_sequence_tokens[$];
 
   // compressed input source
   typedef struct packed {
@@ -678,6 +680,7 @@ module lzd_tb;
     out_last_time = $realtime;
 
     if (m_out_tuser[0]) begin
+      check_early_mark();
       out_mark = out_position;
       out_marks++;
     end else if (!m_out_tlast && out_position - out_mark >= 1024) begin
@@ -691,6 +694,50 @@ module lzd_tb;
       end
       out_done = 1'b1;
       ->out_end_event;
+    end
+  endtask
+
+  // A mark less than 1,024 bytes after the previous one needs 96 entries of one queue since
+  // then. The literal entries are bounded by the bytes between the marks, the match entries by
+  // the tokens of every sequence that overlaps them.
+  function automatic int tokens_between(int first, int last);
+    int low;
+    int high;
+    int middle;
+    int total;
+    low = 0;
+    high = job_sequence_end.size();
+    while (low < high) begin
+      middle = (low + high) / 2;
+      if (job_sequence_end[middle] > first) begin
+        high = middle;
+      end else begin
+        low = middle + 1;
+      end
+    end
+    total = 0;
+    for (int i = low; i < job_sequence_end.size(); i++) begin
+      if (i > 0 && job_sequence_end[i - 1] > last) begin
+        break;
+      end
+      total += job_sequence_tokens[i];
+    end
+    return total;
+  endfunction
+
+  task automatic check_early_mark();
+    int distance;
+    int match_entries;
+    int literal_entries;
+    distance = out_position - out_mark;
+    if (distance >= 1024) begin
+      return;
+    end
+    match_entries = tokens_between(out_mark, out_position) + 2;
+    literal_entries = distance / 16 + 2;
+    if (match_entries < 96 && literal_entries < 96) begin
+      fail($sformatf("checkpoint mark at %0d, %0d bytes after the previous one at %0d, with at most %0d match queue entries between them",
+                     out_position, distance, out_mark, match_entries));
     end
   endtask
 
@@ -992,6 +1039,8 @@ module lzd_tb;
   int csr_issued = 0;
   int csr_completed = 0;
   logic [31:0] csr_result = '0;
+  event csr_queued;
+  event csr_answered;
 
   task automatic csr_access(bit write, logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
                             bit now, bit check, logic [31:0] mask, string what,
@@ -1004,7 +1053,12 @@ module lzd_tb;
     csr_issued++;
     csr_commands.push_back('{write: write, address: address, data: data, strobe: strobe, check: check,
                              mask: mask, what: what});
-    wait (csr_completed > ticket);
+    ->csr_queued;
+    // Waits go through shared events. The simulator gives each wait on an expression its
+    // own trigger, checked at every evaluation, and this task is inlined at every call.
+    while (csr_completed <= ticket) begin
+      @(csr_answered);
+    end
     result = csr_result;
   endtask
 
@@ -1031,7 +1085,9 @@ module lzd_tb;
     csr_command_t command;
     int waited;
     forever begin
-      wait (csr_commands.size() > 0);
+      while (csr_commands.size() == 0) begin
+        @(csr_queued);
+      end
       command = csr_commands.pop_front();
       waited = 0;
       if (command.write) begin
@@ -1075,6 +1131,7 @@ module lzd_tb;
         end
       end
       csr_completed++;
+      ->csr_answered;
     end
   end
 
@@ -1170,6 +1227,8 @@ module lzd_tb;
       end
     end
     job_expected = expected;
+    job_sequence_end = sequence_end;
+    job_sequence_tokens = sequence_tokens;
     expected_code = code;
     good_length = (good < 0) ? expected.size() : good;
     exact_job = (code == CODE_NONE);

@@ -31,9 +31,20 @@ package lzd_tb_pkg;
   byte unsigned block[$];
   byte unsigned expected[$];
 
+  // output position after each sequence, and the most queue tokens that it can take
+  int sequence_end[$];
+  int sequence_tokens[$];
+
   function automatic void job_clear();
     block.delete();
     expected.delete();
+    sequence_end.delete();
+    sequence_tokens.delete();
+  endfunction
+
+  // literal runs of up to 1,024 bytes, matches of up to 259, and an end or NOP token
+  function automatic int token_bound(int literal_count, int match_length);
+    return (literal_count + 1023) / 1024 + (match_length + 258) / 259 + 2;
   endfunction
 
   function automatic void put_length(int value);
@@ -63,7 +74,9 @@ package lzd_tb_pkg;
       block.push_back(literal_pool[i]);
       expected.push_back(literal_pool[i]);
     end
+    sequence_tokens.push_back(token_bound(literal_count, match_length));
     if (match_length == 0) begin
+      sequence_end.push_back(expected.size());
       return;
     end
     block.push_back(8'(offset));
@@ -75,6 +88,7 @@ package lzd_tb_pkg;
     for (int i = 0; i < match_length; i++) begin
       expected.push_back(expected[start + i]);
     end
+    sequence_end.push_back(expected.size());
   endfunction
 
   function automatic void add_sequence(int literal_count, int match_length, int offset);

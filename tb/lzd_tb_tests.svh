@@ -39,6 +39,14 @@
     add_sequence(literal_count, match_length, 8);
   endtask
 
+  // filler of literal-free matches at short offsets
+  task automatic match_fill_to(int position);
+    while (position - produced() > 40) begin
+      add_sequence(0, bench_uniform(4, 12), bench_uniform(1, minimum(100, produced())));
+    end
+    add_sequence(0, position - produced(), 8);
+  endtask
+
   function automatic logic [31:0] inject_value(int bank, int byte_index);
     return 32'h100 | 32'(byte_index << 4) | 32'(bank);
   endfunction
@@ -471,6 +479,18 @@
     arm_and_go(1, 3);
     finish_job(CODE_NONE, 1);
 
+    // A replay from a checkpoint at which every literal written so far has been used, so
+    // the literal queue has nothing to read when the read pointers move back.
+    job_clear();
+    add_sequence(64, 4, 1);
+    match_fill_to(2048 + 300);
+    add_sequence(0, 8, produced() - 4 * 3);
+    match_fill_to(produced() + 6000);
+    add_end(5);
+    start_job(CODE_NONE, -1, 1'b1);
+    arm_and_go(3, 2);
+    finish_job(CODE_NONE, 1, 20000);
+
     // a marked beat held by the consumer while the error hits
     out_hold_mark_at = 2048;
     out_hold_mark_cycles = 80;
@@ -829,12 +849,26 @@
     end
   endtask
 
-  // a scrubber pass that writes a bad word into bank 0 about 150 rows in
-  task automatic scrub_plant();
-    csr_write(CTRL, 32'h2);
-    wait_half(150);
-    csr_write(ERR_INJECT, inject_value(0, 1));
-    wait_scrub_idle();
+  // plant times of the two rows, in half cycles after CTRL.SCRUB
+  localparam int SCRUB_PLANT [2] = '{150, 1000};
+
+  task automatic wait_since(longint started, int half_cycles);
+    while (eng_cycle - started < 2 * longint'(half_cycles)) begin
+      wait_half(1);
+    end
+  endtask
+
+  task automatic wait_injection_used();
+    logic [31:0] value;
+    int polls;
+    polls = 0;
+    do begin
+      csr_read(ERR_INJECT, value);
+      polls++;
+      if (polls > 50) begin
+        fail("ERR_INJECT.ARM stays set while the scrubber writes every bank");
+      end
+    end while (value[8]);
   endtask
 
   task automatic test_csr();
@@ -898,7 +932,6 @@
 
     // interrupts
     csr_write(IRQ_ENABLE, 32'h1);
-    wait_scrub_idle();
     small_job();
     wait_half(4);
     if (!csr_irq) begin
@@ -923,24 +956,9 @@
       fail("csr_irq high after SCRUB_DONE was cleared");
     end
     csr_expect(IRQ_STATUS, 32'h1, 32'h7, "IRQ_STATUS after clearing SCRUB_DONE alone");
-    job_clear();
-    add_sequence(10, 4, 3);
-    block.push_back(8'h10);
-    block.push_back(8'h41);
-    block.push_back(8'h00);
-    block.push_back(8'h00);
-    csr_write(IRQ_ENABLE, 32'h2);
-    start_job(CODE_FORMAT, 14);
-    finish_job(CODE_FORMAT, 0);
-    wait_half(4);
-    if (!csr_irq) begin
-      fail("csr_irq low after a failed job with ERROR enabled");
-    end
-    csr_write(IRQ_STATUS, 32'h7);
     csr_write(IRQ_ENABLE, 32'h0);
 
     // SCRUB alone, START during a pass, SCRUB while busy, START and SCRUB together
-    wait_scrub_idle();
     csr_write(IRQ_STATUS, 32'h7);
     csr_write(CTRL, 32'h2);
     wait_half(8);
@@ -968,6 +986,8 @@
     add_sequence(100, 100, 50);
     add_end(5);
     job_expected = expected;
+    job_sequence_end = sequence_end;
+    job_sequence_tokens = sequence_tokens;
     expected_code = CODE_NONE;
     good_length = expected.size();
     exact_job = 1'b1;
@@ -981,6 +1001,23 @@
     csr_write(CTRL, 32'h3);
     csr_expect(STATUS, 32'h001, 32'h101, "STATUS after START and SCRUB together");
     finish_job();
+
+    // ERROR interrupt of a failed job
+    job_clear();
+    add_sequence(10, 4, 3);
+    block.push_back(8'h10);
+    block.push_back(8'h41);
+    block.push_back(8'h00);
+    block.push_back(8'h00);
+    csr_write(IRQ_ENABLE, 32'h2);
+    start_job(CODE_FORMAT, 14);
+    finish_job(CODE_FORMAT, 0);
+    wait_half(4);
+    if (!csr_irq) begin
+      fail("csr_irq low after a failed job with ERROR enabled");
+    end
+    csr_write(IRQ_STATUS, 32'h7);
+    csr_write(IRQ_ENABLE, 32'h0);
 
     // START while a job runs
     job_clear();
@@ -1006,8 +1043,8 @@
     finish_job(CODE_NONE, 1);
     csr_expect(OUT_BASE_LO, 32'hFFFF0000, '1, "OUT_BASE_LO written during the job");
 
-    // SCRUB_ERRORS counts a bad word that no match read, and clears on any write
-    wait_scrub_idle();
+    // SCRUB_ERRORS counts a bad word that no match read, and clears on any write. The reload
+    // of the job before rewrote its bad word, so the pass still running counts nothing.
     csr_write(SCRUB_ERRORS, 32'h1234);
     csr_expect(SCRUB_ERRORS, 32'h0, '1, "SCRUB_ERRORS after a write");
     job_clear();
@@ -1019,60 +1056,103 @@
     finish_job();
     wait_scrub_idle();
     csr_expect(SCRUB_ERRORS, 32'h1, '1, "SCRUB_ERRORS after one bad word");
-    csr_write(CTRL, 32'h2);
-    wait_scrub_idle();
-    csr_expect(SCRUB_ERRORS, 32'h1, '1, "SCRUB_ERRORS after a pass over a rewritten window");
 
-    // an injection armed while idle hits the scrubber's own write
-    csr_write(ERR_INJECT, inject_value(4, 0));
-    csr_write(CTRL, 32'h2);
-    wait_scrub_idle();
-    csr_expect(ERR_INJECT, 32'h0, 32'h100, "ERR_INJECT.ARM after a scrubber write");
-    csr_write(CTRL, 32'h2);
-    wait_scrub_idle();
-    csr_expect(SCRUB_ERRORS, 32'h2, '1, "SCRUB_ERRORS after a word that the scrubber wrote");
-
-    // SCRUB_ERRORS write against the scrubber's count. A first pass writes a bad word at a
-    // fixed time, so the next pass counts it at a fixed time too.
+    // An injection armed while idle hits the first write of the pass. The other seven banks
+    // get a bad word each while it runs, so the next pass counts one word in every bank.
     csr_stall_percent = 0;
     csr_skew = 0;
+    csr_write(ERR_INJECT, inject_value(4, 0));
+    csr_write(CTRL, 32'h2);
+    for (int bank = 0; bank < 8; bank++) begin
+      if (bank != 4) begin
+        wait_injection_used();
+        csr_write(ERR_INJECT, inject_value(bank, bank % 4));
+      end
+    end
+    wait_injection_used();
+    wait_scrub_idle();
+    csr_expect(SCRUB_ERRORS, 32'h1, '1, "SCRUB_ERRORS after a pass over a rewritten window");
+    csr_expect(ERR_INJECT, 32'h0, 32'h100, "ERR_INJECT.ARM after a scrubber write");
+
+    // SCRUB_ERRORS write against the scrubber's count. Bad words planted at fixed times of
+    // one pass are counted at fixed times of the next. Two rows take turns, so every pass
+    // counts one word and plants the other.
     begin
       longint started;
-      int count_at;
+      int count_at [2];
+      int distance;
+      int word;
       bit outcome;
       bit seen_zero;
       bit seen_one;
       bit last_outcome;
 
-      scrub_plant();
-      csr_write(SCRUB_ERRORS, 32'h0);
       csr_write(CTRL, 32'h2);
       started = eng_cycle;
-      do begin
-        csr_read(SCRUB_ERRORS, value);
-      end while (value == 0 && eng_cycle - started < 6000);
-      count_at = int'((eng_cycle - started) / 2);
-      if (value != 1) begin
-        fail("SCRUB_ERRORS did not count the planted word");
-      end
+      wait_since(started, SCRUB_PLANT[0]);
+      csr_write(ERR_INJECT, inject_value(0, 1));
       wait_scrub_idle();
+      csr_expect(SCRUB_ERRORS, 32'h9, '1, "SCRUB_ERRORS after a bad word in each bank");
 
+      // count times of both rows, each polled from its own plant time on
+      for (word = 0; word < 2; word++) begin
+        csr_write(SCRUB_ERRORS, 32'h0);
+        csr_write(CTRL, 32'h2);
+        started = eng_cycle;
+        if (word == 1) begin
+          wait_since(started, SCRUB_PLANT[0]);
+          csr_write(ERR_INJECT, inject_value(0, 1));
+        end
+        wait_since(started, SCRUB_PLANT[word] - SCRUB_PLANT[0]);
+        do begin
+          csr_read(SCRUB_ERRORS, value);
+        end while (value == 0 && eng_cycle - started < 6000);
+        count_at[word] = int'((eng_cycle - started) / 2);
+        if (value != 1) begin
+          fail($sformatf("SCRUB_ERRORS did not count the word planted at %0d half cycles",
+                         SCRUB_PLANT[word]));
+        end
+        if (word == 0) begin
+          wait_since(started, SCRUB_PLANT[1]);
+          csr_write(ERR_INJECT, inject_value(0, 1));
+        end
+        wait_scrub_idle();
+      end
+
+      // The last pass plants no row but arms twice at its start, the second write on the
+      // edge where the first injection is used, for the next check.
       seen_zero = 1'b0;
       seen_one = 1'b0;
       last_outcome = 1'b1;
-      for (int distance = count_at - 15; distance <= count_at + 6; distance += 3) begin
-        scrub_plant();
+      for (int trial = 0; trial < 8; trial++) begin
+        word = trial % 2;
+        distance = count_at[word] - 15 + 3 * trial;
         csr_write(SCRUB_ERRORS, 32'h5);
+        if (trial == 7) begin
+          csr_write(ERR_INJECT, inject_value(0, 2));
+        end
         csr_write(CTRL, 32'h2);
-        wait_half((distance > 0) ? distance : 0);
+        started = eng_cycle;
+        if (trial == 7) begin
+          csr_write(ERR_INJECT, inject_value(0, 2));
+        end else if (word == 1) begin
+          wait_since(started, SCRUB_PLANT[0]);
+          csr_write(ERR_INJECT, inject_value(0, 1));
+        end
+        wait_since(started, (distance > 0) ? distance : 0);
         csr_write(SCRUB_ERRORS, 32'h0);
+        if (word == 0 && trial != 7) begin
+          wait_since(started, SCRUB_PLANT[1]);
+          csr_write(ERR_INJECT, inject_value(0, 1));
+        end
         wait_scrub_idle();
         csr_read(SCRUB_ERRORS, value);
         if (value > 1) begin
           fail($sformatf("SCRUB_ERRORS %0d after a pass over one bad word", value));
         end
         outcome = value[0];
-        $display("SCRUB_ERRORS clear %0d half cycles after CTRL.SCRUB: %0d", distance, value);
+        $display("SCRUB_ERRORS clear %0d half cycles after CTRL.SCRUB, %0d before the count: %0d",
+                 distance, count_at[word] - distance, value);
         if (outcome && !last_outcome) begin
           fail("SCRUB_ERRORS: a clear after the count leaves it counted");
         end
@@ -1081,19 +1161,14 @@
         last_outcome = outcome;
       end
       if (!seen_zero || !seen_one) begin
-        fail($sformatf("SCRUB_ERRORS sweep around %0d half cycles did not cross the count", count_at));
+        fail($sformatf("SCRUB_ERRORS sweep around %0d and %0d half cycles did not cross the count",
+                       count_at[0], count_at[1]));
       end
     end
 
     // ERR_INJECT written again just after its injection was used arms a new one
-    csr_write(CTRL, 32'h2);
-    wait_scrub_idle();
-    csr_write(SCRUB_ERRORS, 32'h0);
-    csr_write(ERR_INJECT, inject_value(0, 2));
-    csr_write(CTRL, 32'h2);
-    csr_write(ERR_INJECT, inject_value(0, 2));
-    wait_scrub_idle();
     csr_expect(ERR_INJECT, 32'h0, 32'h100, "ERR_INJECT.ARM after the second injection");
+    csr_write(SCRUB_ERRORS, 32'h0);
     csr_write(CTRL, 32'h2);
     wait_scrub_idle();
     csr_read(SCRUB_ERRORS, value);
@@ -1191,6 +1266,25 @@
     out_stall_percent = 30;
     run_job();
     out_stall_percent = 0;
+
+    // row 0 of each bank read just after another row of the same bank, and before it
+    job_clear();
+    add_sequence(700, 4, 1);
+    for (int round = 0; round < 2; round++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        source = 32 * bench_uniform(1, 15) + 4 * bank;
+        if (round == 0) begin
+          add_sequence(0, 4, produced() - source);
+          add_sequence(0, 4, produced() - 4 * bank);
+        end else begin
+          add_sequence(0, 4, produced() - 4 * bank);
+          add_sequence(0, 4, produced() - source);
+        end
+        add_sequence(bench_uniform(1, 40), 4, 1);
+      end
+    end
+    add_end(5);
+    run_job();
 
     // a row rewritten after its word was last read, then read again
     for (int shift = 0; shift < 2; shift++) begin
