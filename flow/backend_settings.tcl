@@ -70,9 +70,14 @@ proc load_stage {database clock_tree_built} {
   set_dont_use $repair_dont_use
 }
 
-# Every input that switches has a buffer of its own next to the pin. Repair can take one out
+# Every port that switches has a buffer of its own next to the pin. Repair can take one out
 # where a path has slack to spare, so each stage puts them back after its repairs.
-proc buffer_inputs {} {
+proc is_buffer_inst {inst} {
+  set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+  return [expr {$cell ne "" && [get_property $cell is_buffer]}]
+}
+
+proc buffer_ports_again {} {
   global unbuffered_ports port_buffer
   set block [ord::get_db_block]
   foreach port [get_ports -quiet [all_inputs]] {
@@ -85,16 +90,52 @@ proc buffer_inputs {} {
     if {[llength $loads] == 0} {
       continue
     }
-    if {[llength $loads] == 1} {
-      set cell [lindex [get_lib_cells -quiet */[[[lindex $loads 0] getMaster] getName]] 0]
-      if {$cell ne "" && [get_property $cell is_buffer]} {
-        continue
-      }
+    if {[llength $loads] == 1 && [is_buffer_inst [lindex $loads 0]]} {
+      continue
     }
     regsub -all {[^A-Za-z0-9_]} $name _ suffix
     insert_buffer -buffer_cell $port_buffer -net $name \
       -buffer_name port_buffer_$suffix -net_name port_$suffix
   }
+
+  # An output keeps its net to itself and its buffer, so the buffer goes between the port and
+  # the net that the logic drives.
+  set master [[ord::get_db] findMaster $port_buffer]
+  foreach port [get_ports -quiet [all_outputs]] {
+    set name [get_full_name $port]
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} {
+      continue
+    }
+    if {[llength $iterms] == 1} {
+      set driver [[lindex $iterms 0] getInst]
+      if {[is_buffer_inst $driver] || [string match TIE* [[$driver getMaster] getName]]} {
+        continue
+      }
+    }
+    regsub -all {[^A-Za-z0-9_]} $name _ suffix
+    set buffer [odb::dbInst_create $block $master port_buffer_$suffix]
+    set port_net [odb::dbNet_create $block port_$suffix]
+    $bterm disconnect
+    $bterm connect $port_net
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$mterm getIoType] eq "INPUT"} {
+        [$buffer findITerm [$mterm getName]] connect $net
+      } else {
+        [$buffer findITerm [$mterm getName]] connect $port_net
+      }
+    }
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    puts "port buffer: $name gets port_buffer_$suffix"
+  }
+  global_connect
 }
 
 # A fault stops the stage, unless LAYOUT_KEEP_GOING is set for a trial run. Either way it is

@@ -24,7 +24,7 @@ report_stage cts_unrepaired
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-buffer_inputs
+buffer_ports_again
 detailed_placement
 check_placement -verbose
 

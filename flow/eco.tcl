@@ -50,7 +50,7 @@ while {[violations] > 0 && $round < $eco_rounds} {
   if {$hold_before < 0} {
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
   }
-  buffer_inputs
+  buffer_ports_again
 
   # Cells that the repair left as they were are locked, so that legalization moves only new
   # and resized cells and the routes of everything else stay valid.

@@ -139,7 +139,7 @@ while {1} {
 # buffer_ports passes by the inputs under case analysis, so scan_mode gets its buffer by hand.
 # The scan clock is held out like clk_eng, because it enters the clock root unbuffered.
 set_dont_touch [get_nets scan_clk]
-buffer_ports -inputs -buffer_cell $port_buffer
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
 unset_dont_touch [get_nets scan_clk]
 insert_buffer -buffer_cell $port_buffer -net scan_mode -buffer_name port_buffer_scan_mode -net_name port_scan_mode
 
