@@ -53,7 +53,7 @@ The output buffer must be readable on m_rf from OUT_BASE up to the job's output 
 Power and IR drop
 -----------------
 
-The static IR-drop analysis takes its feed points on an assumed bump array with one VDD and one VSS bump every 50 um in each direction over the block, connected to the M9 straps. It charges 3 mW to each fakeram7_2048x39 bank and 1.5 mW to each fakeregfile_128x64 queue macro (28.5 mW for the 11 macros) on top of the standard cells at the sustained workload. The block meets its 2.5% per rail from those feed points. The drop from the package to the bumps is not included, because drops of the levels add, and the chip must budget it from its own share.
+The static IR-drop analysis takes its feed points on an assumed bump array with one VDD and one VSS bump every 50 um in each direction over the block, the VSS bumps 25 um east of the VDD bumps. Each bump has a 16 um pad that lands on every M9 strap of its net beneath it, over the pad's whole height. It charges 3 mW to each fakeram7_2048x39 bank and 1.5 mW to each fakeregfile_128x64 queue macro (28.5 mW for the 11 macros) on top of the standard cells at the sustained workload. The block must meet its 2.5% per rail from those feed points. The drop from the package to the bumps is not included, because drops of the levels add, and the chip must budget it from its own share.
 
 Hand-over
 ---------

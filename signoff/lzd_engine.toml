@@ -28,6 +28,26 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by location after the first global placement"
 
+[[allow]]
+what = "constant_output"
+names = ["csr_bresp", "csr_rresp"]
+reason = "every CSR access ends with OKAY, unlisted addresses included (interface, csr port)"
+
+[[allow]]
+what = "constant_output"
+names = ["m_rf_arid", "m_rf_arsize", "m_rf_arburst"]
+reason = "refetch reads are incrementing bursts of 32-byte beats with ID 0 (interface, m_rf port)"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_araddr[0]", "csr_araddr[1]", "csr_awaddr[0]", "csr_awaddr[1]"]
+reason = "registers are 32 bits at 4-byte aligned addresses, and address bits 1:0 are ignored (interface, csr port)"
+
+[[allow]]
+what = "unread_input"
+names = ["m_rf_rid"]
+reason = "the refetch port issues ID 0 only and expects data in order (interface, m_rf port)"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_eng_n", "rst_half_n", "rst_qtr_n"]
