@@ -35,7 +35,7 @@ power-sources: layout
 # every stage from the sources to GDS, then the whole sign-off and the project's own checks;
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv
 SIGNOFF_FLAGS ?=
-signoff: place placed-check layout power-sources
+signoff: place placed-check layout views power-sources
 	@status=0; \
 	signoff run signoff/lzd_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -s own-checks || status=1; \

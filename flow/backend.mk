@@ -37,7 +37,7 @@ define backend_stage
 	fi
 endef
 
-.PHONY: cts route eco finish gds layout layout-picture
+.PHONY: cts route eco finish gds layout layout-picture views
 
 cts:
 	$(call backend_stage,cts,flow/cts.tcl,$(BACKEND_PLACED))
@@ -78,3 +78,20 @@ layout-picture: finish
 	mkdir -p $(dir $(LAYOUT_PICTURE))
 	LAYOUT_DEF=$(BACKEND_DIR)/final.def LAYOUT_PICTURE=$(LAYOUT_PICTURE) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(BACKEND_THREADS) -exit scripts/layout_picture.tcl \
 	  > $(BACKEND_DIR)/picture.log 2>&1 || { tail -20 $(BACKEND_DIR)/picture.log; exit 1; }
+
+# hand-off views: LEF, Liberty at each corner, SPEF, netlists, constraints and GDS
+VIEWS_DIR := $(BACKEND_DIR)/views
+VIEW_CORNERS := SS TT FF
+views: gds
+	mkdir -p $(VIEWS_DIR)
+	grep -v '^set_driving_cell' constraints/lzd_engine_func.sdc > $(VIEWS_DIR)/lzd_engine_views.sdc
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "views: corner $$corner, log in $(VIEWS_DIR)/views_$$corner.log"; \
+	  LAYOUT_DIR=$(BACKEND_DIR) LAYOUT_VIEWS=$(VIEWS_DIR) LAYOUT_VIEW_CORNER=$$corner \
+	    $(call BACKEND_RUN,flow/views.tcl,$(VIEWS_DIR)/views_$$corner.log) > /dev/null 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	  if grep -E '$(BACKEND_LOG_FAULTS)' $(VIEWS_DIR)/views_$$corner.log; then exit 1; fi; \
+	done
+	cp $(BACKEND_DIR)/final.gds $(BACKEND_DIR)/final.v $(BACKEND_DIR)/final.sdc $(VIEWS_DIR)/
+	cp constraints/lzd_engine_func.sdc constraints/lzd_engine_shift.sdc $(VIEWS_DIR)/
+	ls $(VIEWS_DIR)
