@@ -19,6 +19,13 @@ def main():
         sys.exit("drop_port: %s is not in the port list of %s" % (port, source))
     ports.remove(port)
     text = header.split("(", 1)[0] + "(" + ",\n    ".join(ports) + ")" + rest
+    # A port buffer may still drive the port's bits; it then drives wires of its own.
+    bits = sorted(set(re.findall(r"\b%s\[(\d+)\]" % name, text)), key=int)
+    text = re.sub(r"\b%s\[(\d+)\]" % name, r"dropped_%s_\1" % port, text)
+    if bits:
+        header, rest = text.split(");", 1)
+        wires = "".join("\n wire dropped_%s_%s;" % (port, bit) for bit in bits)
+        text = header + ");" + wires + rest
     if re.search(r"\b%s\b" % name, text):
         sys.exit("drop_port: %s is still read in %s" % (port, source))
     open(target, "w").write(text)
