@@ -12,10 +12,10 @@ report_stage eco_start
 
 proc violations {} {
   set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
-  if {[worst_slack -max] < 0} {
+  if {[worst_slack -max] < $::eco_setup_margin} {
     incr count
   }
-  if {[worst_slack -min] < 0} {
+  if {[worst_slack -min] < $::eco_hold_margin} {
     incr count
   }
   return $count
@@ -44,10 +44,10 @@ while {[violations] > 0 && $round < $eco_rounds} {
 
   global_route -start_incremental
   repair_design
-  if {$setup_before < 0} {
-    repair_timing -setup -setup_margin 0
+  if {$setup_before < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin
   }
-  if {$hold_before < 0} {
+  if {$hold_before < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
   }
   buffer_ports_again
@@ -108,7 +108,8 @@ while {[violations] > 0 && $round < $eco_rounds} {
   report_stage eco_round_$round
   set setup_after [worst_slack -max]
   set hold_after [worst_slack -min]
-  if {min($setup_after, 0) <= min($setup_before, 0) + 1 && min($hold_after, 0) <= min($hold_before, 0) + 1} {
+  if {min($setup_after, $eco_setup_margin) <= min($setup_before, $eco_setup_margin) + 1
+      && min($hold_after, $eco_hold_margin) <= min($hold_before, $eco_hold_margin) + 1} {
     puts "eco round $round gained nothing, so the stage ends here"
     break
   }

@@ -134,6 +134,9 @@ while {1} {
   set buffer $scan_enable_buffer
   incr level
 }
+# Setup repair would size the tree's buffers for the data paths alone, and took its root down
+# to BUFx2, under which the net to the second level broke the slew limit at SS.
+set_dont_touch [get_cells scan_enable_buffer_*]
 
 # port buffers
 # buffer_ports passes by the inputs under case analysis, so scan_mode gets its buffer by hand.
