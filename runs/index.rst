@@ -69,3 +69,39 @@ One line per run that decided something. Setup is at SS with 5% derates and 30 p
      - not routed
      - 47,838 / 280.3 x 233.8
      - this table
+   * - chain at commit 7073e85 (queue pin offset, strip below the bank row, setup repair at placement)
+     - GDS with LAYOUT_KEEP_GOING unset
+     - +58.8 placed, +7.4 after routing (flow's own timing)
+     - 0
+     - +3.0 at FF
+     - 0
+     - 0 router markers
+     - 47,838 / 280.3 x 233.8
+     - routing_clean.rst
+   * - first whole sign-off run, on that chain
+     - SIGNOFF FAIL: structure, electrical (s_in_tready unbuffered), ir, mutants
+     - +1.3 (sign-off, SS)
+     - 0
+     - +9.1 (sign-off)
+     - 0
+     - 0 router markers, 0 DRC violations
+     - 47,838 / 280.3 x 233.8
+     - ir_first.rst, mutants.rst
+   * - ``make signoff`` on a clean checkout of commit cf71680
+     - SIGNOFF FAIL: electrical (scan enable tree slew); open: ir, goals
+     - +0.7 (sign-off, SS)
+     - 0
+     - +7.4 (sign-off, FF shift)
+     - 0
+     - 0 router markers, 0 DRC violations
+     - 47,838 / 280.3 x 233.8
+     - commit message of f0a8e6c
+   * - ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit f0a8e6c
+     - SIGNOFF OPEN: 25 pass; open: ir, goals; own checks 7 of 7
+     - +46.4 placed, +24.6 (sign-off, SS)
+     - 0
+     - +6.5 (sign-off, FF)
+     - 0
+     - 0 router markers, 0 DRC violations
+     - 47,838 / 280.3 x 233.8
+     - signoff.rst, signoff.csv

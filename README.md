@@ -2,44 +2,52 @@
 
 lzd_engine is a parity-protected LZ77 decompression engine for the LZ4 block format, implemented flat in the ASAP7 kit. It takes compressed data on a 128-bit AXI4-Stream, queues match tokens and literals in three 128x64 register-file macros, copies history from eight 2048x39 SRAM banks with byte parity, and delivers 32-byte beats on a 256-bit AXI4-Stream. A parity error drops the output back to the last checkpoint, reloads the window over a 256-bit AXI4 read port and replays. The copy engine runs on clk_eng at 1.06 GHz (943 ps); the streams and registers run on clk_half and the refetch port on clk_qtr, both divided inside the block.
 
-<img src="doc/images/placed_small.png" alt="placed layout" width="360">
+<img src="doc/images/layout_small.png" alt="routed layout" width="360">
 
-The picture is the placed design (doc/images/placed_small.png, scaled from doc/images/placed.png by `convert -resize 360x`; the full picture is made by `make placed-picture`). The eight banks stand in the middle band as four mirrored pairs facing their channels, the three queue macros at the south end of the west column.
+The picture is the routed design (doc/images/layout_small.png, scaled from doc/images/layout.png by `convert -resize 360x`; `make layout-picture` draws the full picture from the final DEF). The eight banks stand in the middle band as four mirrored pairs facing their channels, the three queue macros at the south end of the west column, and the packer in the east column beside the m_out pins.
 
 ## Status
 
-The design is not signed off. Every unit and all 11 macros are in at full size, the bench passes all twelve runs, and the flow through global placement runs in CI. Routing, GDS and the whole sign-off run are open. The figures below come from commit 1e4d216 (RTL) and c2d31b2 (flow), run on this machine.
+The design is not signed off. The whole sign-off run ends SIGNOFF OPEN with two items open: the static IR drop at the macros and the throughput goal. Everything else that the sign-off judges passes in modes func and shift at SS, TT and FF, and so do the project's own checks. The figures below come from `make signoff SIGNOFF_FLAGS=--record THREADS=8` on a clean checkout of commit f0a8e6c (runs/signoff.csv); sign-off report excerpts are in runs/signoff.rst. The lock check, which needs the project's own folder, passed there on its own.
+
+RTL freeze: the RTL is frozen at commit 1e4d216, the RTL of every run since. A later RTL change needs a reason from a report, a review or a failing test. The routed die is 282.474 x 235.980 um and the core 280.314 x 233.820 um.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | not run whole yet | |
-| bench runs | 12 of 12 pass | 12 of 12 (16 of 16 items) | `signoff run --only lock,design,bench,mutants` |
-| mutants, all | 85% | 80% (24 of 30), open | same run |
-| mutants, control | 70% | 65% (13 of 20), open | same run |
-| throughput, 2:1 workload | 16,000 bytes per 1,000 engine cycles | 11,977, open | workload run, same run |
-| synthesized cells, macros aside | about 48,000 | 47,838 | `make place` (4 threads) |
-| COPY_BYTES | 12 to 20, nearest 48,000 cells | 16 | runs/copy_bytes.rst |
-| SLVT share of instances | at most 35% | 6.5% after synthesis | `make place` |
-| starting utilization | 53% | 52.9% (core 280.3 x 233.8 um, 1.2:1) | `make placed-check` |
-| placed clk_eng setup slack, SS | no worse than -47 ps | -72.5 ps in this run, +15.2 ps in a run one flow change earlier | `make place` |
-| placed clk_half / clk_qtr slack, SS | no worse than -94 / -189 ps | +69.9 / +456.0 ps | `make place` |
-| floorplan and scan targets | all held | 7 of 7 | `make placed-check` |
-| constraints, early sign-off | pass | PARTIAL with nothing failing (sdc, constrained, exceptions, placement) | `make flow-early` |
-| equivalence of the placed netlist | proved | EQUIVALENT | `make equiv` |
-| insertion delay | 350 ps | 319 to 324 ps mean (trial routed layout) | runs/layout_first.rst |
-| skew within a clock and at crossing pairs | 80 ps | within 25 ps (trial routed layout) | runs/layout_first.rst |
-| idle standard-cell power | at most 15% of full load | 1.5%, estimate from the placed netlist of an earlier commit | runs/own_checks_negative.rst |
-| static IR drop | 2.5% per rail | not measured | |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, ir and goals open | whole sign-off run |
+| bench runs | 12 of 12 pass | 12 of 12 (16 of 16 items), 3.3 s together | same run |
+| mutants, all / control | 85% / 70% | 86.7% (26 of 30) / 70% (14 of 20) | same run |
+| line and branch coverage | 90% | 99.0% / 97.8% | same run |
+| gate-level simulation | every run on both netlists | 24 of 24 items | same run |
+| throughput, 2:1 workload | 16,000 bytes per 1,000 engine cycles | 11,977, open | same run |
+| synthesized cells, macros aside | about 48,000 | 47,838 (COPY_BYTES 16, runs/copy_bytes.rst) | same run |
+| setup / hold slack, every mode and corner | not negative | +24.6 ps setup (func SS), +6.5 ps hold (func FF) | same run |
+| placed clk_eng setup slack, SS | no worse than -47 ps | +46.4 ps | `make place` in the same build |
+| routing, DRC, LVS | clean | 0 router markers, 0 DRC violations, LVS clean | same run |
+| insertion delay, SS / TT / FF | 350 ps | 316.6 / 234.8 / 191.2 ps mean at clk_eng | own clock report, same build |
+| skew within a clock and at crossing pairs | 80 ps | 17.5 ps in clk_eng, 32.6 ps in clk_half, 23.8 ps over 7,922 crossing pairs (SS) | own clock report |
+| static IR drop | 2.5% per rail | 50.9% VDD, 75.5% VSS at a queue macro, open | whole sign-off run |
+| idle standard-cell power | at most 15% of the sustained window | 3.55% (1.09 of 30.7 mW) | own idle power check |
+| SLVT share of instances | at most 35% | 11.8% | own SLVT check |
+| utilization | 53% at the start | 52.9% at the start, 55.8% routed | own utilization check |
+| scan chains | 16, each shifting | 16 chains of 607 to 608 flops pass the shift simulation | own scan shift check |
 
-Open items, each listed in signoff/pending with its figure: mutants, coverage and gate-level simulation; the throughput goal (the copy engine takes one match per cycle, not the two of DR-1); router markers at the queue macros' pins and overflow below the bank row; grid via markers; routed timing. The locked planned size of 96,000 cells is twice the requirements' estimate, which signoff/pending also records. RTL freeze is not declared yet.
+Open items, each listed in signoff/pending with its figure:
+
+- Static IR drop. The drop stays far over 2.5% at the queue macros and at four of the eight banks. The analysis reports each macro at the centre of its supply pins, where the drop does not follow the grid around it. The two denser grids tried overflowed global routing and were not carried on (runs/ir_first.rst).
+- Throughput. The copy engine takes one match per cycle, not the two of DR-1, so the 2:1 workload gives 11,977 bytes per 1,000 engine cycles against 16,000.
+- The locked planned size of 96,000 cells is twice the requirements' estimate of about 48,000.
+
+Known weak: the mutant bars are met with no margin; the scrubber pass is 4,098 cycles; no bench run toggles scan_clk (the chains are flushed by the project's own scan shift check on the final netlist); hold slack at FF is +6.5 ps; the IR figure was not brought within its limit by any change tried.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make check` | the test command (CI runs it through .ci/run): the sign-off's lock, design and bench checks with mutants, the flow through global placement, equivalence of its netlist with the RTL, the early sign-off on the placed DEF and the floorplan check |
+| `make check` | the test command (CI runs it through .ci/run): the sign-off's lock, design, bench, mutants and coverage checks, the flow through global placement, equivalence of its netlist with the RTL, the early sign-off on the placed DEF and the floorplan check |
 | `make model` | the Murphi models of the checkpoint protocol and the copy pipeline (outside CI) |
-| `make signoff` | every stage from a clean checkout to GDS, then the whole sign-off and the project's own scripts |
+| `make signoff` | every stage from a clean checkout to GDS and the hand-off views, then the whole sign-off and the project's own checks (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv) |
+| `make views` | the hand-off views: LEF, Liberty at SS, TT and FF, SPEF, netlist, constraints and GDS |
 
 The project needs the installed `signoff` command, the project's sign-off, and the tools listed in tools/README.rst, which names the tool that runs each step.
 
