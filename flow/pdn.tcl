@@ -19,9 +19,28 @@ add_pdn_connect -grid core -layers [list [lindex $rail_layers end] $top_strap_la
   -max_rows $stack_cuts -max_columns $stack_cuts
 
 # macros
-define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo $macro_halo
-add_pdn_connect -grid macros -layers [list $macro_pin_layer $top_strap_layer] \
-  -max_rows $stack_cuts -max_columns $stack_cuts
+# The cross grid stops at every macro, which left the M9 straps over the bank row and the
+# queue macros joined only at the row's edges, and the drop at the macros at 51% and 76%.
+# Each macro has a grid of its own, with M8 straps on the lines of the cross straps.
+set cross_pitch [expr {$cross_strap_rows * $row_height}]
+set cross_spacing [expr {($cross_strap_rows / 2) * $row_height - $cross_strap_width}]
+set cross_first [expr {$core_ly + 4 * $row_height}]
+set macro_index 0
+foreach inst [concat $banks $queues] {
+  set grid_name macro_$macro_index
+  set origin [expr {[[$inst getBBox] yMin] / double($dbu)}]
+  set offset [expr {$cross_first - $origin}]
+  set offset [expr {$offset - floor($offset / $cross_pitch) * $cross_pitch}]
+  regsub -all {[][\\.^$*+?(){}|/]} [$inst getName] {\\&} pattern
+  define_pdn_grid -name $grid_name -macro -instances [list "^$pattern\$"] \
+    -voltage_domains CORE -halo $macro_halo
+  add_pdn_stripe -grid $grid_name -layer $cross_strap_layer -width $cross_strap_width \
+    -pitch $cross_pitch -spacing $cross_spacing -offset $offset
+  add_pdn_connect -grid $grid_name -layers [list $macro_pin_layer $top_strap_layer] \
+    -max_rows $stack_cuts -max_columns $stack_cuts
+  add_pdn_connect -grid $grid_name -layers [list $cross_strap_layer $top_strap_layer] -cut_pitch $m8_m9_cut_pitch
+  incr macro_index
+}
 
 # M8 cross straps
 # The M8 straps lie in a grid of their own, centred on rails of their own net (the offset is
@@ -30,9 +49,7 @@ add_pdn_connect -grid macros -layers [list $macro_pin_layer $top_strap_layer] \
 # channel repair between the macros.
 define_pdn_grid -name cross -voltage_domains CORE
 add_pdn_stripe -grid cross -layer $cross_strap_layer -width $cross_strap_width \
-  -pitch [expr {$cross_strap_rows * $row_height}] \
-  -spacing [expr {($cross_strap_rows / 2) * $row_height - $cross_strap_width}] \
-  -offset [expr {4 * $row_height}]
+  -pitch $cross_pitch -spacing $cross_spacing -offset [expr {$cross_first - $core_ly}]
 add_pdn_stripe -grid cross -layer $top_strap_layer -width $top_strap_width \
   -pitch $top_strap_pitch -offset $top_strap_offset
 # Each cross strap lies on a rail of its own net, so the rail's single V8 cut stands at the
@@ -40,7 +57,8 @@ add_pdn_stripe -grid cross -layer $top_strap_layer -width $top_strap_width \
 # number of columns clear of that cut by more than the V8 spacing of 57 nm.
 add_pdn_connect -grid cross -layers [list $cross_strap_layer $top_strap_layer] -cut_pitch $m8_m9_cut_pitch
 
-pdngen -failed_via_report $build_dir/reports/pdn_failed_vias.txt
+# Untrimmed, the straps of both kinds of grid run to the halos, where they are bridged below.
+pdngen -skip_trim -failed_via_report $build_dir/reports/pdn_failed_vias.txt
 
 # Where a bank's halo cuts a rail short inside an M9 strap, the rail's stack stands at the
 # centre of what is left, off the centre of the cross strap's via array, and its single V8 cut
@@ -90,6 +108,41 @@ proc drop_crowded_stack_cuts {cut_layer} {
   return $dropped
 }
 puts "pdn: [drop_crowded_stack_cuts $cross_via_cut_layer] crowded stack cuts taken out"
+
+# The core grid stops a halo short of each macro, so the cross straps and the macros' own M8
+# straps stand in line with a gap between them. Each gap is bridged on M8, which carries no
+# signals; the halos hold no rails and no stacks.
+proc bridge_strap_gaps {layer width max_gap} {
+  set block [ord::get_db_block]
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set bridged 0
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set rows {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $tech_layer || [$box getDY] != $width} {
+          continue
+        }
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+      }
+    }
+    set wire [odb::dbSWire_create $net ROUTED]
+    dict for {y spans} $rows {
+      set spans [lsort -integer -index 0 $spans]
+      for {set i 1} {$i < [llength $spans]} {incr i} {
+        set left [lindex $spans [expr {$i - 1}] 1]
+        set right [lindex $spans $i 0]
+        if {$right > $left && $right - $left <= $max_gap} {
+          odb::dbSBox_create $wire $tech_layer $left $y $right [expr {$y + $width}] STRIPE
+          incr bridged
+        }
+      }
+    }
+  }
+  return $bridged
+}
+puts "pdn: [bridge_strap_gaps $cross_strap_layer [to_dbu $cross_strap_width] [to_dbu [expr {$macro_halo + 0.1}]]] gaps bridged on $cross_strap_layer"
 
 foreach net $grid_nets {
   check_power_grid -net $net

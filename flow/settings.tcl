@@ -74,7 +74,9 @@ set top_strap_pitch 10.8
 set top_strap_offset 1.0
 set cross_strap_layer M8
 set cross_strap_width 0.288
-set cross_strap_rows 42
+# one cross strap of each net every 10 rows (2.7 um); half of it must be odd, so that the
+# second net's strap lies on a rail of its own
+set cross_strap_rows 10
 set stack_cuts 1
 set m8_m9_cut_pitch 0.21
 set cross_via_cut_layer V8

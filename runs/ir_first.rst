@@ -71,3 +71,53 @@ Two grid changes were tried on the same netlist, each through the chain to globa
 
 Both overflowed, since every stack stands in the signal layers M3 to M7, so neither was
 carried on. IR drop stays open in signoff/pending with the figures of the last whole run.
+
+Cross straps over the macros
+----------------------------
+
+The current file of the sign-off's VDD analysis (ir/VDD.current.csv) showed where the queue
+macro's current went: into 44 M4 segments from the macro's centre line to its one VDD strap,
+and then 23 mA along that M9 strap for about 100 um to the north end of the west column. The
+special nets of the final DEF showed why: the cross grid stops at every macro, so no M8 cross
+strap crossed the three queue macros or the bank row between y = 47 and 207 um. Over the bank
+row each bank's M9 straps met the next bank's only at the row's ends.
+
+Each macro now has a grid of its own with M8 straps on the lines of the cross straps, the grid
+is built untrimmed, and the 1 um gaps that the halos leave between the two kinds of strap are
+bridged on M8, which carries no signals. Runs of the chain on the netlist of commit f0a8e6c,
+each followed by the sign-off's power and ir checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD drop
+     - VSS drop
+     - global-route overflow
+     - router markers
+   * - cross straps every 42 rows, stopping at the macros (make signoff at f0a8e6c)
+     - 50.9% (356 mV)
+     - 75.5% (528 mV)
+     - 0
+     - 0
+   * - M8 straps over the macros, bridged, every 42 rows
+     - 9.0% (63.3 mV)
+     - 15.8% (111 mV)
+     - 0
+     - 0
+   * - the same every 14 rows
+     - not run
+     - not run
+     - 1 track
+     - not routed
+   * - the same every 10 rows
+     - 4.3% (30.3 mV)
+     - 7.5% (52.7 mV)
+     - 0
+     - 0
+
+The run every 42 rows passed the sign-off's drc and lvs checks. The grid now has a cross strap
+of each net every 10 rows. The worst drop stays at the queue macros, whose 6 mW each on
+281 um2 is about 15 times the block's mean power density, and whose VSS strap lies 43 um from
+the nearest VSS bump of the assumed array. The run every 14 rows overflowed by one track on
+another placement and was not routed; that run tells nothing about the grid itself.
