@@ -105,3 +105,12 @@ One line per run that decided something. Setup is at SS with 5% derates and 30 p
      - 0 router markers, 0 DRC violations
      - 47,838 / 280.3 x 233.8
      - signoff.rst, signoff.csv
+   * - ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit 2430c07 (M8 straps over the macros, every 10 rows)
+     - SIGNOFF OPEN: 25 pass; open: ir (4.3% VDD, 7.5% VSS), goals; own checks 7 of 7
+     - +47.8 placed, +5.6 (sign-off, SS)
+     - 0
+     - +13.1 (sign-off, FF)
+     - 0
+     - 0 router markers, 0 DRC violations
+     - 47,838 / 280.3 x 233.8
+     - signoff.rst, signoff.csv, ir_first.rst

@@ -8,37 +8,37 @@ The picture is the routed design (doc/images/layout_small.png, scaled from doc/i
 
 ## Status
 
-The design is not signed off. The whole sign-off run ends SIGNOFF OPEN with two items open: the static IR drop at the macros and the throughput goal. Everything else that the sign-off judges passes in modes func and shift at SS, TT and FF, and so do the project's own checks. The figures below come from `make signoff SIGNOFF_FLAGS=--record THREADS=8` on a clean checkout of commit f0a8e6c (runs/signoff.csv); sign-off report excerpts are in runs/signoff.rst. The lock check, which needs the project's own folder, passed there on its own.
+The design is not signed off. The whole sign-off run ends SIGNOFF OPEN with two items open: the static IR drop at the macros and the throughput goal. Everything else that the sign-off judges passes in modes func and shift at SS, TT and FF, and so do the project's own checks. The figures below come from `make signoff SIGNOFF_FLAGS=--record THREADS=6` on a clean checkout of commit 2430c07 (runs/signoff.csv); sign-off report excerpts are in runs/signoff.rst. The lock check, which needs the project's own folder, passed there on its own.
 
 RTL freeze: the RTL is frozen at commit 1e4d216, the RTL of every run since. A later RTL change needs a reason from a report, a review or a failing test. The routed die is 282.474 x 235.980 um and the core 280.314 x 233.820 um.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, ir and goals open | whole sign-off run |
-| bench runs | 12 of 12 pass | 12 of 12 (16 of 16 items), 3.3 s together | same run |
+| bench runs | 12 of 12 pass | 12 of 12 (16 of 16 items), 3.0 s together | same run |
 | mutants, all / control | 85% / 70% | 86.7% (26 of 30) / 70% (14 of 20) | same run |
 | line and branch coverage | 90% | 99.0% / 97.8% | same run |
 | gate-level simulation | every run on both netlists | 24 of 24 items | same run |
 | throughput, 2:1 workload | 16,000 bytes per 1,000 engine cycles | 11,977, open | same run |
 | synthesized cells, macros aside | about 48,000 | 47,838 (COPY_BYTES 16, runs/copy_bytes.rst) | same run |
-| setup / hold slack, every mode and corner | not negative | +24.6 ps setup (func SS), +6.5 ps hold (func FF) | same run |
-| placed clk_eng setup slack, SS | no worse than -47 ps | +46.4 ps | `make place` in the same build |
+| setup / hold slack, every mode and corner | not negative | +5.6 ps setup (func SS), +13.1 ps hold (FF) | same run |
+| placed clk_eng setup slack, SS | no worse than -47 ps | +47.8 ps | `make place` in the same build |
 | routing, DRC, LVS | clean | 0 router markers, 0 DRC violations, LVS clean | same run |
-| insertion delay, SS / TT / FF | 350 ps | 316.6 / 234.8 / 191.2 ps mean at clk_eng | own clock report, same build |
-| skew within a clock and at crossing pairs | 80 ps | 17.5 ps in clk_eng, 32.6 ps in clk_half, 23.8 ps over 7,922 crossing pairs (SS) | own clock report |
-| static IR drop | 2.5% per rail | 50.9% VDD, 75.5% VSS at a queue macro, open | whole sign-off run |
-| idle standard-cell power | at most 15% of the sustained window | 3.55% (1.09 of 30.7 mW) | own idle power check |
-| SLVT share of instances | at most 35% | 11.8% | own SLVT check |
-| utilization | 53% at the start | 52.9% at the start, 55.8% routed | own utilization check |
+| insertion delay, SS / TT / FF | 350 ps | 306.3 / 230.0 / 189.8 ps mean at clk_eng | own clock report, same build |
+| skew within a clock and at crossing pairs | 80 ps | 36.5 ps in clk_eng, 28.6 ps in clk_half, 38.6 ps over 7,922 crossing pairs (SS) | own clock report |
+| static IR drop | 2.5% per rail | 4.3% VDD, 7.5% VSS at a queue macro, open | whole sign-off run |
+| idle standard-cell power | at most 15% of the sustained window | 3.62% (1.11 of 30.7 mW) | own idle power check |
+| SLVT share of instances | at most 35% | 9.55% | own SLVT check |
+| utilization | 53% at the start | 52.9% at the start, 55.7% routed | own utilization check |
 | scan chains | 16, each shifting | 16 chains of 607 to 608 flops pass the shift simulation | own scan shift check |
 
 Open items, each listed in signoff/pending with its figure:
 
-- Static IR drop. The drop stays far over 2.5% at the queue macros and at four of the eight banks. The analysis reports each macro at the centre of its supply pins, where the drop does not follow the grid around it. The two denser grids tried overflowed global routing and were not carried on (runs/ir_first.rst).
+- Static IR drop: 4.3% on VDD and 7.5% on VSS against 2.5%, at the queue macros. Each draws 6 mW on 281 um2, about 15 times the block's mean density, and its VSS strap lies 43 um from the nearest VSS bump of the assumed array. Carrying the M8 cross straps over the macros took the drop down from 50.9% and 75.5% (runs/ir_first.rst).
 - Throughput. The copy engine takes one match per cycle, not the two of DR-1, so the 2:1 workload gives 11,977 bytes per 1,000 engine cycles against 16,000.
 - The locked planned size of 96,000 cells is twice the requirements' estimate of about 48,000.
 
-Known weak: the mutant bars are met with no margin; the scrubber pass is 4,098 cycles; no bench run toggles scan_clk (the chains are flushed by the project's own scan shift check on the final netlist); hold slack at FF is +6.5 ps; the IR figure was not brought within its limit by any change tried.
+Known weak: the mutant bars are met with no margin; the scrubber pass is 4,098 cycles; no bench run toggles scan_clk (the chains are flushed by the project's own scan shift check on the final netlist); setup slack at SS is +5.6 ps; IR drop at the queue macros is open.
 
 ## Use
 
