@@ -10,10 +10,9 @@ signoff/lzd_engine.toml --only lock`` in the project's folder passed 2 of 2 item
 Verdicts
 --------
 
-The sign-off's own lines, with the layout's floorplan check lines left out::
+The sign-off's own lines, with the layout's floorplan check lines and the lock line (not applicable outside the project's folder) left out::
 
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  size         2 of 2 items passed, 51 s
    PASS  structure    7 of 7 items passed, 54 s

@@ -1,4 +1,4 @@
-  // block helpers
+  // block building
 
   // filler of short-offset sequences, which the pipeline serves without a bank read
   task automatic fill_to(int position);
