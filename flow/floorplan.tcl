@@ -17,7 +17,7 @@ proc to_dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# core size from the synthesized area
+# synthesized area
 set cell_area 0.0
 set macro_area 0.0
 set banks {}
@@ -36,10 +36,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height [expr {sqrt($core_area / $core_aspect)}]
-set core_width [expr {$core_aspect * $core_height}]
-
 foreach lib [[ord::get_db] getLibs] {
   set found [$lib findSite $site]
   if {$found != "NULL"} {
@@ -47,37 +43,35 @@ foreach lib [[ord::get_db] getLibs] {
     set row_height [expr {[$found getHeight] / double($dbu)}]
   }
 }
-set sites [expr {int(ceil($core_width / $site_width))}]
-set rows [expr {int(ceil($core_height / $row_height))}]
+
+# outline fixed at RTL freeze
+# The die was sized from the frozen netlist at the target utilization (see the plan, section
+# "Floorplan"). A later netlist is laid out in the same outline, and its starting utilization
+# is reported beside the target.
+set sites [expr {int(round(($die_width - 2 * $core_margin) / $site_width))}]
+set rows [expr {int(round(($die_height - 2 * $core_margin) / $row_height))}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
+if {abs($core_width + 2 * $core_margin - $die_width) > 0.001 || abs($core_height + 2 * $core_margin - $die_height) > 0.001} {
+  error "floorplan: the die $die_width x $die_height um is not a whole number of sites and rows inside the core margin"
+}
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
-# the fixed bank row sets a floor under the core
+# bank row sizes
 set bank_width [expr {[[[lindex $banks 0] getMaster] getWidth] / double($dbu)}]
 set bank_height [expr {[[[lindex $banks 0] getMaster] getHeight] / double($dbu)}]
 set pairs [expr {[llength $banks] / 2}]
 set row_span [expr {[llength $banks] * $bank_width + $pairs * $bank_channel}]
-set least_width [expr {$row_span + 2 * (2 * $macro_halo + 8 * $site_width)}]
-set least_height [expr {$bank_height + 2 * (2 * $macro_halo + 8 * $row_height)}]
-if {$core_width < $least_width || $core_height < $least_height} {
-  puts "floorplan: the bank row needs at least [format %.1f $least_width] x [format %.1f $least_height] um, so the core grows past the target"
-  set sites [expr {max($sites, int(ceil($least_width / $site_width)))}]
-  set rows [expr {max($rows, int(ceil($least_height / $row_height)))}]
-  set core_width [expr {$sites * $site_width}]
-  set core_height [expr {$rows * $row_height}]
-}
-set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 set derivation [open $build_dir/reports/floorplan.txt w]
 foreach {label value} [list \
   "synthesized standard-cell area (um2)" [format %.1f $cell_area] \
   "macro area (um2)" [format %.1f $macro_area] \
-  "target utilization" $target_utilization \
-  "core area at target (um2)" [format %.1f $core_area] \
+  "die (um), fixed" "[format %.3f $die_width] x [format %.3f $die_height]" \
   "core (um)" "[format %.3f $core_width] x [format %.3f $core_height]" \
   "rows x sites" "$rows x $sites" \
   "aspect (width over height)" [format %.3f [expr {$core_width / $core_height}]] \
-  "starting utilization" [format %.4f $utilization]] {
+  "starting utilization" "[format %.4f $utilization] (outline sized for $target_utilization at RTL freeze)"] {
   puts "floorplan: $label: $value"
   puts $derivation "$label: $value"
 }

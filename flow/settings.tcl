@@ -33,6 +33,9 @@ set site asap7sc7p5t
 set core_aspect 1.2
 set target_utilization 0.53
 set core_margin 1.08
+# outline of the frozen netlist at the target utilization
+set die_width 282.474
+set die_height 235.980
 set bank_master fakeram7_2048x39
 set queue_master fakeregfile_128x64
 set bank_channel 14.0

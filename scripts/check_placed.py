@@ -174,9 +174,13 @@ def main():
     target = float(settings["target_utilization"])
     starting = (cell_area + macro_area) / core_area
     placed_area = sum(sizes[info["master"]][0] * sizes[info["master"]][1] for info in design["components"].values())
-    report("utilization", abs(starting - target) <= 0.01,
-           "starting %.1f%% (target %.0f%%, %d cells of %.0f um2 and macros of %.0f um2 over %.0f um2); placed %.1f%%"
-           % (100 * starting, 100 * target, cells, cell_area, macro_area, core_area, 100 * placed_area / core_area))
+    die_width, die_height = die_ux - die_lx, die_uy - die_ly
+    fixed = (float(settings["die_width"]), float(settings["die_height"]))
+    report("outline", abs(die_width - fixed[0]) < 0.001 and abs(die_height - fixed[1]) < 0.001,
+           "die %.3f x %.3f um (%.0f um2), fixed outline %.3f x %.3f um; starting utilization %.1f%% in it "
+           "(%d cells of %.0f um2 and macros of %.0f um2 over %.0f um2) beside the %.0f%% it was sized for; placed %.1f%%"
+           % (die_width, die_height, die_width * die_height, fixed[0], fixed[1], 100 * starting, cells, cell_area,
+              macro_area, core_area, 100 * target, 100 * placed_area / core_area))
     aspect = (core[2] - core[0]) / (core[3] - core[1])
     report("aspect", abs(aspect - float(settings["core_aspect"])) <= 0.05,
            "core %.1f x %.1f um, %.3f:1" % (core[2] - core[0], core[3] - core[1], aspect))

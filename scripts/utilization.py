@@ -6,8 +6,6 @@ import re
 import sys
 
 STARTING_PCT = 53.0
-# the floorplan sizes the core from the synthesized netlist, so it lands within rounding of the figure
-STARTING_TOLERANCE_PCT = 1.0
 LEFT_OUT = re.compile(r"^(FILLER|FILLERxp5|DECAPx\w+)_ASAP7_75t_(R|L|SL)$")
 
 
@@ -126,10 +124,8 @@ def main():
     core = stages["placed"][0]
     starting = 100.0 * (synth_cells + synth_macros) / core
     lines.insert(0, f"starting: synthesized cells {synth_cells:.1f} um2 and macros {synth_macros:.1f} um2 "
-                    f"from {args.synth} over the placed core, {starting:.2f}% against {STARTING_PCT:.0f}%")
-    if abs(starting - STARTING_PCT) > STARTING_TOLERANCE_PCT:
-        failures.append(f"starting utilization {starting:.2f}% is not within {STARTING_TOLERANCE_PCT:.0f} point "
-                        f"of {STARTING_PCT:.0f}%")
+                    f"from {args.synth} over the placed core, {starting:.2f}% in the outline fixed at RTL freeze, "
+                    f"which was sized for {STARTING_PCT:.0f}%")
     if abs(stages["routed"][0] - core) > 0.01 * core:
         failures.append("the routed core differs from the placed core")
     for stage in ("placed", "routed"):

@@ -80,3 +80,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_bytes_per_kcycle"
 min = 16000
+
+# outline fixed at RTL freeze: 53% starting utilization of the frozen netlist, die 282.474 x 235.980 um
+[[goal]]
+figure = "die_area_um2"
+max = 66700
