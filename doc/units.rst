@@ -189,6 +189,8 @@ On clock_queue_read the queue offers the next two tokens and a window of the nex
    * - replay
      - one cycle: steer the read addresses of all three macros to the checkpoint indices and discard what was offered
 
+The copy engine can consume two tokens in one cycle, so the queue offers a second token whenever it holds one. The copy engine keeps four decoded tokens besides the one it is copying, takes no more tokens than it has free slots for at the start of the cycle, and discards no-operation tokens as it takes them. Of the literal window it takes at most COPY_BYTES bytes per cycle into a buffer of 32 bytes, and one copy cycle uses at most COPY_BYTES of them for both literal parts together.
+
 After replay the queue offers tokens and literals from the checkpoint indices on. Pops in the cycle of replay are ignored, and a replay uses the checkpoint indices loaded before its cycle; a checkpoint_load in the same cycle counts for later replays only. The replay register's output reaches the macros' read address pins through one multiplexer.
 
 Copy engine to packer
@@ -225,7 +227,8 @@ Each lzd_bank_port owns one fakeram7_2048x39 through lzd_history_ram. A word hol
 - a byte is read from a bank only if the write of its whole word completed at least one cycle before the read;
 - the bypass serves every other byte since the restart point, and its depth follows from the loop from a history read to the write-back of the words it completed, which is at most 8 clk_eng cycles;
 - a forced write takes the port, so a copy read of that bank stalls in that cycle, and a stalled cycle keeps its reads and repeats with the same bytes;
+- a copy cycle asks each bank for at most one row, so two matches that need different rows of one bank are read in two cycles, one for each part of the split cycle;
 - the reuse word of a bank is invalid after any write to its row, after job_start and after a parity error;
 - inject inverts parity bit 32 + inject_byte of the next word that the port writes, from any source, and the port reports the use on bank_inject_taken.
 
-The copy engine and bank ports implement these rules as follows. Read data returns two cycles after the request, with its parity result one cycle after the data. busy in cycle t means that no copy read may be requested for cycle t + 1, and a complete word is written within 4 cycles of entering the port's two-word buffer. The reuse word is kept inside the bank port. A beat counts as passed to the packer once it is loaded into the beat register, and the queue entries since a checkpoint are counted from the token and literal indices at the row boundary.
+The copy engine and bank ports implement these rules as follows. Read data returns two cycles after the request, with its parity result one cycle after the data, and a bank's read data serves both matches of a cycle where both windows use that row. busy in cycle t means that no copy read may be requested for cycle t + 1, and a complete word is written within 4 cycles of entering the port's two-word buffer. The reuse word is kept inside the bank port. A beat counts as passed to the packer once it is loaded into the beat register, and the queue entries since a checkpoint are counted from the token and literal indices at the row boundary.
