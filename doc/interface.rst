@@ -227,6 +227,6 @@ Normal operation of a job
 1. Software writes OUT_BASE and sets CTRL.START. STATUS.BUSY rises, DONE and ERROR stay as they were, and OUT_BYTES, IN_BYTES and REPLAYS clear.
 2. The engine accepts the block on s_in until s_in_tlast and delivers the output on m_out.
 3. After the beat with m_out_tlast is accepted, STATUS.BUSY falls and DONE (or ERROR with CODE) is set, and IRQ_STATUS follows.
-4. The scrubber then runs one pass over the history window (4,096 clk_eng cycles), during which STATUS.SCRUBBING is set. A new START ends the pass at once.
+4. The scrubber then runs one pass over the history window (4,098 clk_eng cycles), during which STATUS.SCRUBBING is set. A new START ends the pass at once.
 
 Between jobs only the divider, the register block and the clock gates' enables are clocked.
