@@ -18,6 +18,11 @@ WORD_BYTES = 4
 BANKS = 8
 BEAT_BYTES = 32
 CHECKPOINT_BYTES = 1024
+QUEUE_ENTRIES = 128
+LITERAL_QUEUE_BYTES = 2048
+TOKEN_READ_SLOTS = 4
+HALF_SLOTS = 4
+ISSUE_AHEAD = 5
 
 
 def mix(seed, target, match_high):
@@ -152,12 +157,697 @@ def simulate(sequences, copy_bytes, queue_depth):
     return 1000.0 * total_output / (last_beat - first_beat + 1)
 
 
+
+class Design:
+    """Sizes and rates of one engine variant, the frozen RTL by default."""
+
+    def __init__(self, **changes):
+        self.copy_bytes = 16
+        self.matches_per_cycle = 1
+        self.parser_sequences = 2
+        self.entries_per_half = 1
+        self.packer_depth = 2
+        self.beat_fifo = 0
+        self.token_slots = 4
+        self.literal_slots = 32
+        for name, value in changes.items():
+            if not hasattr(self, name):
+                raise KeyError(name)
+            setattr(self, name, value)
+        rows = (9 * self.copy_bytes + 4 + 31) // 32 + 1
+        self.cross_rows = self.copy_bytes <= 16
+        self.rows_ahead = rows - 1 if self.cross_rows else rows
+        self.bypass = (rows - 1) * 32
+        self.window_halves = (self.copy_bytes + 14) // 8
+
+
+class Token:
+    __slots__ = ("index", "literals", "match", "offset", "run", "last")
+
+    def __init__(self, index, literals=0, match=0, offset=0, run=False, last=False):
+        self.index = index
+        self.literals = literals
+        self.match = match
+        self.offset = offset
+        self.run = run
+        self.last = last
+
+
+class BankPort:
+    __slots__ = ("buffer", "assembly_row", "assembly_mask", "busy", "force", "reuse_row",
+                 "forced", "written")
+
+    def __init__(self):
+        self.buffer = []
+        self.assembly_row = None
+        self.assembly_mask = 0
+        self.busy = False
+        self.force = False
+        self.reuse_row = None
+        self.forced = 0
+        self.written = 0
+
+    def step(self, read_row, lanes):
+        forced = self.force and bool(self.buffer)
+        hit = read_row is not None and read_row == self.reuse_row
+        take_read = not forced and read_row is not None and not hit
+        pop = forced or (not take_read and bool(self.buffer))
+        if pop:
+            self.buffer.pop(0)
+            self.written += 1
+            self.forced += forced
+        if take_read:
+            self.reuse_row = read_row
+
+        push = None
+        for row, mask in lanes:
+            if row == self.reuse_row:
+                self.reuse_row = None
+            if self.assembly_row != row:
+                self.assembly_mask = 0
+            self.assembly_row = row
+            self.assembly_mask |= mask
+            if self.assembly_mask == 15:
+                push = row
+                self.assembly_row = None
+                self.assembly_mask = 0
+
+        for entry in self.buffer:
+            entry[1] += 1
+        age_limit = bool(self.buffer) and self.buffer[0][1] >= 2
+        if push is not None:
+            self.buffer.append([push, 0])
+        self.force = self.busy
+        self.busy = age_limit or len(self.buffer) >= 2
+
+
+def make_token(kind, index, sequences):
+    if kind is None:
+        return None
+    kind_name, sequence = kind
+    literals, match, offset = sequences[sequence]
+    if kind_name == "sequence":
+        return Token(index, literals, match, offset)
+    if kind_name == "run":
+        return Token(index, literals, run=True)
+    return Token(index, last=True)
+
+
+def cycle_model(sequences, design):
+    """Cycle-level model of the workload job; returns the figure and the loss counters."""
+    lanes = design.copy_bytes
+    sizes = [1 + lit if match == 0 else 3 + lit for lit, match, _ in sequences]
+    starts = [0]
+    for size in sizes:
+        starts.append(starts[-1] + size)
+    total_input = starts[-1]
+    total_output = sum(lit + match for lit, match, _ in sequences)
+    input_beats = (total_input + 15) // 16
+    count = len(sequences)
+
+    losses = {}
+
+    def lose(stage, amount=1):
+        losses[stage] = losses.get(stage, 0) + amount
+
+    # s_in and parser
+    beats_received = 0
+    slot_beats = 0
+    parsed = 0
+    item = None
+    items_by_size = {}
+
+    # match and literal queues, write side
+    tokens = []
+    entries_written = 0
+    entries_released = 0
+    literal_accepted = 0
+    literal_written = 0
+    literal_released = 0
+
+    # queue read side
+    token_issue = 0
+    token_flight = 0
+    token_entries = 0
+    token_read = 0
+    literal_have = 0
+    literal_issue = 0
+    literal_flight = None
+    literal_head = 0
+
+    # copy engine
+    buffer = []
+    literal_count = 0
+    literal_index = 0
+    current = None
+    position = 0
+    rows_to_cut = CHECKPOINT_BYTES // 32 - 1
+    entries_near = False
+    previous_position = 0
+    previous_token_entry = 0
+    previous_literal_entry = 0
+    pending = None
+    end_position = None
+    pipeline = []
+    stage_a = None
+    stage_b = None
+    written_position = 0
+    checked_position = 0
+    checked_next = 0
+    banks = [BankPort() for _ in range(BANKS)]
+    bank_reads = [None] * BANKS
+    bank_lanes = [[] for _ in range(BANKS)]
+
+    # beats, packer and m_out
+    pass_row = 0
+    beat_register = None
+    beat_fifo = []
+    packer = []
+    presented = None
+    release = None
+    release_due = None
+    first_beat = None
+    last_beat = None
+    delivered = 0
+
+    cycle = 0
+    limit_cycles = 40 * total_output // lanes + 10000
+    while last_beat is None and cycle < limit_cycles:
+        half_edge = cycle % 2 == 1
+        written_seen = entries_written
+        literal_seen = literal_written
+        checked_seen = checked_position
+        pending_seen = pending
+        end_seen = end_position
+
+        # copy engine token and literal fill
+        running = end_position is None
+        offered = 0
+        if token_entries:
+            offered = 2 if token_entries > 1 or token_read % 2 == 0 else 1
+        take = min(offered, design.token_slots - len(buffer)) if running else 0
+        arriving = []
+        for slot in range(take):
+            token = tokens[token_read + slot]
+            if token is not None:
+                arriving.append(token)
+        window = min(literal_have, (literal_head // 8 + design.window_halves) * 8) - literal_head
+        literal_take = min(max(window, 0), lanes, design.literal_slots - literal_count) if running else 0
+
+        # issue stage: a busy bank holds the cycle, two rows of one bank cost one more
+        issue = None
+        hold = "bank stall, forced write"
+        if stage_b is not None:
+            if stage_b[3]:
+                stage_b = (stage_b[0], stage_b[1], stage_b[2], False)
+                hold = "bank stall, two rows of one bank"
+            elif not any(banks[bank].busy for bank in stage_b[2]):
+                issue = stage_b
+                stage_b = None
+        stage_b_ready = stage_b is None
+        if stage_b_ready:
+            stage_b = stage_a
+            stage_a = None
+        stage_a_ready = stage_a is None
+
+        # schedule
+        rows_free = position // 32 - pass_row < design.rows_ahead
+        cut_due = rows_to_cut == 0 or entries_near
+        schedule = running and current is not None and not current["last"] and rows_free and stage_a_ready
+        load = running and current is None and bool(buffer)
+        scheduled = None
+        used = 0
+        cycle_bytes = 0
+        reason = None
+        if schedule:
+            room = lanes if design.cross_rows and not cut_due else min(32 - position % 32, lanes)
+            room_cause = "row cut at a checkpoint" if design.cross_rows else "row end"
+            limit = min(room, literal_count)
+            literals_first = min(current["literals"], 32)
+            match_first = min(current["match"], 32)
+            distance_first = min(current["distance"], 32)
+            literals_fit = literals_first <= limit
+            take_literals = literals_first if literals_fit else limit
+            take_match = 0
+            take_next = 0
+            next_match = 0
+            done_first = False
+            done_next = False
+            if literals_fit:
+                after_literals = room - literals_first
+                take_match = min(match_first, distance_first, after_literals)
+                done_first = match_first <= distance_first and match_first <= after_literals
+                if not done_first:
+                    reason = "overlapping match" if match_first > distance_first and \
+                        take_match == distance_first else room_cause
+            else:
+                reason = "literal buffer" if limit < room else room_cause
+            sources = []
+            if take_match:
+                sources.append((take_literals, take_match, current["distance"]))
+            if done_first:
+                after_match = after_literals - match_first
+                available_after = literal_count - literals_first
+                usable = bool(buffer) and not buffer[0].last
+                if not usable:
+                    reason = "token supply" if not buffer else "end"
+                else:
+                    head = buffer[0]
+                    literals_next = min(head.literals, 32)
+                    take_next = min(literals_next, after_match, available_after)
+                    if take_next < literals_next:
+                        reason = "literal buffer" if available_after < after_match else room_cause
+                    elif head.run:
+                        done_next = True
+                        reason = "literal run token"
+                    elif design.matches_per_cycle == 1:
+                        reason = "one match per cycle"
+                    else:
+                        after_next = after_match - take_next
+                        next_match = min(head.match, head.offset, after_next)
+                        done_next = head.match <= head.offset and head.match <= after_next
+                        if not done_next:
+                            reason = "overlapping match" if head.match > head.offset and \
+                                next_match == min(head.offset, 32) else room_cause
+                        else:
+                            reason = "two matches per cycle"
+                        if next_match:
+                            sources.append((take_literals + take_match + take_next, next_match,
+                                            head.offset))
+            cycle_bytes = take_literals + take_match + take_next + next_match
+
+            since_restart = position
+            if pending_seen is None and position % 32 == 0 and position != previous_position and \
+                    (current["literals"] == 0 or literal_count) and \
+                    (position - previous_position >= CHECKPOINT_BYTES or
+                     current["index"] // 2 - previous_token_entry >= 96 or
+                     literal_index // 16 - previous_literal_entry >= 96):
+                pending = (position // 32, current["index"], literal_index)
+                previous_position = position
+                previous_token_entry = current["index"] // 2
+                previous_literal_entry = literal_index // 16
+                rows_to_cut = CHECKPOINT_BYTES // 32 - 1
+                checkpoint = True
+            else:
+                checkpoint = False
+
+            needed = {}
+            for offset_in_cycle, length, distance in sources:
+                reach = distance - design.bypass if since_restart >= design.bypass else \
+                    distance - since_restart % 256
+                reach -= offset_in_cycle
+                bank_bytes = max(0, min(reach, length))
+                source = position + offset_in_cycle - distance
+                for address in range(source, source + bank_bytes):
+                    word = address // WORD_BYTES
+                    needed.setdefault(word % BANKS, set()).add(word // BANKS)
+            if cycle_bytes:
+                scheduled = (position, cycle_bytes, needed)
+
+            if (position % 32) + cycle_bytes >= 32 and not checkpoint and rows_to_cut:
+                rows_to_cut -= 1
+            position += cycle_bytes
+            literal_index += take_literals + take_next
+            literal_count -= take_literals + take_next
+            if not done_first:
+                done = current["match_done"] + take_match
+                if take_match and current["distance"] < lanes and \
+                        done + current["offset"] >= 2 * current["distance"]:
+                    current["distance"] *= 2
+                current["literals"] -= take_literals
+                current["match"] -= take_match
+                current["match_done"] = done
+            elif not buffer:
+                current = None
+            else:
+                head = buffer.pop(0)
+                used = 1
+                if done_next and design.matches_per_cycle == 1:
+                    current = None
+                elif done_next:
+                    current = None
+                    if len(buffer) > 1:
+                        follow = buffer.pop(0)
+                        used = 2
+                        current = {"index": follow.index, "literals": follow.literals,
+                                   "match": follow.match, "match_done": 0,
+                                   "offset": follow.offset, "distance": follow.offset,
+                                   "last": follow.last}
+                else:
+                    distance = head.offset
+                    if next_match and distance < lanes and next_match + head.offset >= 2 * distance:
+                        distance *= 2
+                    current = {"index": head.index, "literals": head.literals - take_next,
+                               "match": head.match - next_match, "match_done": next_match,
+                               "offset": head.offset, "distance": distance, "last": head.last}
+            if cycle_bytes < lanes and reason is None:
+                reason = room_cause
+        elif load:
+            head = buffer.pop(0)
+            current = {"index": head.index, "literals": head.literals, "match": head.match,
+                       "match_done": 0, "offset": head.offset, "distance": head.offset,
+                       "last": head.last}
+            reason = "token load cycle"
+        elif running:
+            if current is not None and current["last"]:
+                end_position = position
+                reason = "end"
+            elif current is None:
+                reason = "token supply"
+            elif not stage_a_ready:
+                reason = hold
+            elif not rows_free:
+                reason = "bypass rows full"
+        if running and reason is not None and first_beat is not None:
+            if reason == "token supply":
+                reason = "token supply, queue empty" if token_issue == written_seen and \
+                    not token_entries else "token supply, queue read"
+            lose(reason, max(0, min(lanes, 16) - cycle_bytes) / 16.0)
+        if running and first_beat is not None:
+            lose("copy engine cycles")
+        buffer.extend(arriving)
+        literal_count += literal_take
+
+        # token queue read side
+        freed = (token_read % 2 + take) >= 2
+        token_read += take
+        token_entries += token_flight - freed
+        token_flight = 0
+        if token_issue < written_seen and token_entries + token_flight < TOKEN_READ_SLOTS and \
+                (token_issue + 1) * 2 <= len(tokens):
+            token_issue += 1
+            token_flight = 1
+
+        # literal queue read side
+        literal_head += literal_take
+        if literal_flight is not None:
+            reach_end = (literal_head // 8 + HALF_SLOTS) * 8
+            if literal_flight > reach_end:
+                literal_have = max(literal_have, reach_end)
+                literal_issue = literal_have
+            else:
+                literal_have = max(literal_have, literal_flight)
+            literal_flight = None
+        literal_issue = max(literal_issue, literal_have) if literal_issue < literal_have else literal_issue
+        collision = half_edge and (literal_accepted != literal_written or
+                                   (item is not None and item[1])) and \
+            abs(literal_issue // 8 - literal_written // 8) <= 1
+        if literal_issue < literal_seen and literal_issue // 8 - literal_head // 8 <= ISSUE_AHEAD \
+                and not collision:
+            literal_flight = min(literal_seen, (literal_issue // 8) * 8 + 16)
+            literal_issue = literal_flight
+
+        # pipeline: macro, merge, write lanes
+        reads_now = bank_reads
+        bank_reads = [None] * BANKS
+        if issue is not None:
+            for bank, rows in issue[2].items():
+                bank_reads[bank] = max(rows)
+            pipeline.append([issue[0], issue[1], 3])
+        if scheduled is not None:
+            conflict = any(len(rows) > 1 and banks[bank].reuse_row not in rows
+                           for bank, rows in scheduled[2].items())
+            stage_a = (scheduled[0], scheduled[1], scheduled[2], conflict)
+
+        lanes_now = bank_lanes
+        bank_lanes = [[] for _ in range(BANKS)]
+        still = []
+        for entry in pipeline:
+            entry[2] -= 1
+            if entry[2] == 0:
+                start, length = entry[0], entry[1]
+                for address in range(start, start + length):
+                    word = address // WORD_BYTES
+                    bank_lanes[word % BANKS].append((word // BANKS, 1 << (address % 4)))
+                written_position = start + length
+            else:
+                still.append(entry)
+        pipeline = still
+        for bank in range(BANKS):
+            grouped = {}
+            for row, mask in lanes_now[bank]:
+                grouped[row] = grouped.get(row, 0) | mask
+            banks[bank].step(reads_now[bank], sorted(grouped.items()))
+        checked_position = checked_next
+        checked_next = written_position
+
+        # beat pass, into the packer or a clk_eng beat FIFO
+        def row_ready(row):
+            if end_seen is not None and end_seen and row == (end_seen - 1) // 32:
+                return checked_seen >= end_seen, True
+            more = position // 32 > row + 1 or (position // 32 == row + 1 and position % 32)
+            return checked_seen // 32 > row and (more or end_seen is not None), False
+
+        passed = None
+        if design.beat_fifo:
+            if len(beat_fifo) < design.beat_fifo:
+                ready, last = row_ready(pass_row)
+                if ready:
+                    passed = (pass_row, last)
+        elif half_edge and (beat_register is None or len(packer) < design.packer_depth):
+            ready, last = row_ready(pass_row)
+            if ready:
+                passed = (pass_row, last)
+        if passed is not None:
+            row, last = passed
+            mark = None
+            if not last and pending_seen is not None and pending_seen[0] == row + 1:
+                mark = pending_seen
+                pending = None
+            beat = (row, last, mark)
+            pass_row += 1
+            if design.beat_fifo:
+                beat_fifo.append(beat)
+
+        if half_edge:
+            # m_out, always ready
+            if presented is not None:
+                if first_beat is None:
+                    first_beat = cycle
+                delivered += 1
+                release = presented[2]
+                if presented[1]:
+                    last_beat = cycle
+                presented = None
+            elif first_beat is not None:
+                lose("m_out idle slots")
+            if packer:
+                presented = packer.pop(0)
+            if design.beat_fifo:
+                if beat_fifo and len(packer) < design.packer_depth:
+                    packer.append(beat_fifo.pop(0))
+            else:
+                if beat_register is not None and len(packer) < design.packer_depth:
+                    packer.append(beat_register)
+                    beat_register = None
+                if passed is not None:
+                    beat_register = beat
+
+            # queue write side, freed one edge after the marked beat is accepted
+            if release_due is not None:
+                entries_released = release_due[1] // 2
+                literal_released = release_due[2]
+            release_due = release
+            release = None
+
+            token_space = entries_written - entries_released < QUEUE_ENTRIES
+            literal_space = literal_accepted - literal_released <= LITERAL_QUEUE_BYTES - 16
+            consumed = False
+            if item is not None:
+                if token_space and literal_space:
+                    consumed = True
+                    for group in item[0]:
+                        base = len(tokens)
+                        for slot in range(2):
+                            kind = group[slot] if slot < len(group) else None
+                            tokens.append(make_token(kind, base + slot, sequences))
+                        entries_written += 1
+                    literal_incoming = item[1]
+                else:
+                    losses["half cycles with a full queue"] = \
+                        losses.get("half cycles with a full queue", 0) + 1
+            literal_incoming = item[1] if consumed else 0
+            first_half = literal_written // 8
+            staged = literal_accepted - first_half * 8
+            literal_accepted += literal_incoming
+            literal_written = first_half * 8 + min(staged + literal_incoming, 16)
+
+            slot_beats = beats_received - \
+                (starts[parsed] if parsed < count else total_input) // 16
+            s_in_ready = slot_beats < 3
+
+            # parser decode
+            if item is None or consumed:
+                item = None
+                head_position = starts[parsed] if parsed < count else total_input
+                stored_end = min(beats_received * 16, total_input)
+                window_end = min(stored_end, (head_position // 16 + 2) * 16)
+                available = window_end - head_position
+                decoded = []
+                literals = 0
+                most = min(design.parser_sequences, 2 * design.entries_per_half)
+                while parsed + len(decoded) < count and len(decoded) < most:
+                    index = parsed + len(decoded)
+                    lit, match, _ = sequences[index]
+                    if match == 0:
+                        if not decoded and available >= sizes[index] and \
+                                stored_end == total_input:
+                            decoded.append(index)
+                            literals += lit
+                        break
+                    if starts[index + 1] - head_position > available:
+                        if decoded:
+                            losses["single items, window"] = \
+                                losses.get("single items, window", 0) + 1
+                        break
+                    if decoded and literals + lit > 16:
+                        losses["single items, literals over 16"] = \
+                            losses.get("single items, literals over 16", 0) + 1
+                        break
+                    if len(decoded) == 1 and starts[index + 1] - head_position > 22:
+                        break
+                    decoded.append(index)
+                    literals += lit
+                if decoded:
+                    groups = []
+                    entry = []
+                    for index in decoded:
+                        if sequences[index][1] == 0:
+                            entry = [("run", index), ("end", index)] if sequences[index][0] \
+                                else [("end", index)]
+                            groups.append(entry)
+                            entry = []
+                            break
+                        entry.append(("sequence", index))
+                        if len(entry) == 2:
+                            groups.append(entry)
+                            entry = []
+                    if entry:
+                        groups.append(entry)
+                    packed = []
+                    while groups:
+                        packed.append(groups.pop(0))
+                    item = (packed, literals)
+                    items_by_size[len(decoded)] = items_by_size.get(len(decoded), 0) + 1
+                    parsed += len(decoded)
+                elif first_beat is not None and parsed < count:
+                    losses["parser half cycles without a sequence"] = \
+                        losses.get("parser half cycles without a sequence", 0) + 1
+
+            # s_in: a beat is taken while the third slot is free
+            if beats_received < input_beats:
+                if s_in_ready:
+                    beats_received += 1
+                elif first_beat is not None:
+                    losses["s_in half cycles not ready"] = \
+                        losses.get("s_in half cycles not ready", 0) + 1
+
+        cycle += 1
+
+    window = (last_beat - first_beat) if last_beat is not None else 0
+    figure = 1000.0 * total_output / window if window else 0.0
+    losses["forced writes"] = sum(bank.forced for bank in banks)
+    losses["items"] = items_by_size
+    losses["window cycles"] = window
+    return figure, losses
+
+
+COPY_REASONS = (
+    "one match per cycle",
+    "two matches per cycle",
+    "bank stall, forced write",
+    "bank stall, two rows of one bank",
+    "overlapping match",
+    "row cut at a checkpoint",
+    "row end",
+    "literal buffer",
+    "literal run token",
+    "token load cycle",
+    "token supply, queue read",
+    "token supply, queue empty",
+    "bypass rows full",
+    "end",
+)
+
+CANDIDATES = (
+    ("frozen RTL", {}),
+    ("(a) two matches per cycle", {"matches_per_cycle": 2}),
+    ("(b) COPY_BYTES 12", {"copy_bytes": 12}),
+    ("(b) COPY_BYTES 20", {"copy_bytes": 20}),
+    ("(c) one sequence per clk_half cycle", {"parser_sequences": 1}),
+    ("(c) three sequences per clk_half cycle", {"parser_sequences": 3, "entries_per_half": 2}),
+    ("(d) match queue written on clk_eng", {"entries_per_half": 2}),
+    ("(e) beat FIFO of 4 on clk_eng", {"beat_fifo": 4}),
+    ("(e) packer FIFO of 4", {"packer_depth": 4}),
+    ("(f) token buffer 8, literal buffer 64", {"token_slots": 8, "literal_slots": 64}),
+    ("(a) + (b) 20", {"matches_per_cycle": 2, "copy_bytes": 20}),
+    ("(a) + (c) 3 + (d)", {"matches_per_cycle": 2, "parser_sequences": 3, "entries_per_half": 2}),
+    ("(a) to (f) together", {"matches_per_cycle": 2, "copy_bytes": 20, "parser_sequences": 3,
+                             "entries_per_half": 2, "beat_fifo": 4, "token_slots": 8,
+                             "literal_slots": 64}),
+)
+
+
+def rst_table(header, rows):
+    widths = [max(len(header[i]), max(len(row[i]) for row in rows)) for i in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(h.ljust(w) for h, w in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(cell.ljust(w) for cell, w in zip(row, widths)).rstrip() for row in rows]
+    lines.append(rule)
+    return "\n".join(lines)
+
+
+def limiting(losses):
+    copy = [(losses.get(reason, 0.0), reason) for reason in COPY_REASONS]
+    return max(copy)[1]
+
+
+def stages(seed, target):
+    sequences = [(len(lit), match, offset) for lit, match, offset in lzd_model.workload(seed, target)[0]]
+    results = [(name, cycle_model(sequences, Design(**changes))) for name, changes in CANDIDATES]
+
+    base = results[0][1][1]
+    rows = []
+    for reason in COPY_REASONS:
+        rows.append([reason, "%.0f" % base.get(reason, 0.0)])
+    loss_table = rst_table(["copy engine cycle ended by", "engine cycles lost"], rows)
+
+    counters = [
+        ("output window, engine cycles", base["window cycles"]),
+        ("m_out half cycles without a beat", base.get("m_out idle slots", 0)),
+        ("s_in half cycles not ready", base.get("s_in half cycles not ready", 0)),
+        ("parser items of two sequences", base["items"].get(2, 0)),
+        ("parser items of one sequence", base["items"].get(1, 0)),
+        ("one sequence, second not in the window", base.get("single items, window", 0)),
+        ("one sequence, literals over 16", base.get("single items, literals over 16", 0)),
+        ("parser half cycles without a sequence", base.get("parser half cycles without a sequence", 0)),
+        ("queue write half cycles refused, queue full", base.get("half cycles with a full queue", 0)),
+        ("forced bank writes", base["forced writes"]),
+    ]
+    counter_table = rst_table(["counter", "frozen RTL"], [[name, str(value)] for name, value in counters])
+
+    rows = []
+    for name, (figure, losses) in results:
+        rows.append([name, "%.0f" % figure, str(losses.get("s_in half cycles not ready", 0)),
+                     str(losses.get("m_out idle slots", 0)), limiting(losses)])
+    candidate_table = rst_table(["variant", "bytes per 1,000 cycles", "s_in waits",
+                                 "m_out gaps", "largest copy engine loss"], rows)
+    return loss_table, counter_table, candidate_table
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--target", type=int, default=32768)
     parser.add_argument("--out", default="runs/throughput_model.rst")
+    parser.add_argument("--stages", action="store_true",
+                        help="run the cycle model of the workload and print its tables")
     args = parser.parse_args()
+
+    if args.stages:
+        for table in stages(args.seed, args.target):
+            print(table + "\n")
+        return
 
     depths = (16, 32, 64, 128)
     match_highs = (10, 18, 28, 44)
