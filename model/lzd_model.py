@@ -123,21 +123,30 @@ def decode(block, partial=None):
     return bytes(out)
 
 
-def workload(seed, target=WINDOW):
-    """The 2:1 mix: returns (sequences, output)."""
+# rows of the 2:1 mix: (tenths, literals, match length)
+MIX = ((3, 0, 16), (4, 6, 8), (2, 8, 8), (1, 10, 14))
+SEQUENCE_MAX = 24
+END_MIN = 5
+
+
+def workload(seed, target=4 * WINDOW):
+    """The 2:1 mix: returns (sequences, output) of exactly max(target, END_MIN) output bytes."""
     random = Random(seed)
     sequences = []
     output = bytearray()
-    while len(output) < target:
-        if random.next() % 10 < 3 and output:
-            literal_count = 0
-        else:
-            literal_count = random.uniform(1, 13)
+    while target - len(output) >= SEQUENCE_MAX + END_MIN:
+        draw = random.next() % 10
+        for tenths, literal_count, match_length in MIX:
+            if draw < tenths:
+                break
+            draw -= tenths
+        # the first sequence needs literals for its match to copy
+        if not output and literal_count == 0:
+            literal_count, match_length = MIX[1][1], MIX[1][2]
         literals = bytes(random.next() & 0xFF for _ in range(literal_count))
         output += literals
-        match_length = random.uniform(4, 18)
         produced = len(output)
-        if random.next() % 3 == 0 or produced < 128:
+        if random.next() % 20 < 7 or produced < 128:
             offset = random.uniform(1, min(127, produced))
         else:
             offset = random.uniform(128, min(WINDOW - 1, produced))
@@ -145,7 +154,7 @@ def workload(seed, target=WINDOW):
         for index in range(match_length):
             output.append(output[start + index])
         sequences.append((literals, match_length, offset))
-    literal_count = random.uniform(5, 13)
+    literal_count = max(END_MIN, target - len(output))
     literals = bytes(random.next() & 0xFF for _ in range(literal_count))
     output += literals
     sequences.append((literals, 0, 0))
@@ -206,7 +215,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("command", choices=("stats", "digest", "test"))
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--target", type=int, default=2 * WINDOW)
+    parser.add_argument("--target", type=int, default=4 * WINDOW)
     parser.add_argument("--out", default="tests/cases/workload_digest.hex")
     args = parser.parse_args()
 

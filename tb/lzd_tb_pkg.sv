@@ -27,6 +27,10 @@ package lzd_tb_pkg;
     return (a < b) ? a : b;
   endfunction
 
+  function automatic int maximum(int a, int b);
+    return (a > b) ? a : b;
+  endfunction
+
   // the block being built and its output
   byte unsigned block[$];
   byte unsigned expected[$];
@@ -117,9 +121,18 @@ package lzd_tb_pkg;
     return expected.size();
   endfunction
 
-  // the 2:1 workload mix
+  // the 2:1 workload mix, rows of (tenths, literals, match length)
+  localparam int MIX_ROWS = 4;
+  localparam int MIX_TENTHS [MIX_ROWS] = '{3, 4, 2, 1};
+  localparam int MIX_LITERALS [MIX_ROWS] = '{0, 6, 8, 10};
+  localparam int MIX_MATCH [MIX_ROWS] = '{16, 8, 8, 14};
+  localparam int SEQUENCE_MAX = 24;
+  localparam int END_MIN = 5;
+
   function automatic void add_workload(int unsigned seed, int target);
     byte unsigned literal_pool[$];
+    int draw;
+    int row;
     int literal_count;
     int match_length;
     int offset;
@@ -127,19 +140,26 @@ package lzd_tb_pkg;
     bit short_offset;
 
     generator_seed(seed);
-    while (expected.size() < target) begin
+    while (target - expected.size() >= SEQUENCE_MAX + END_MIN) begin
       literal_pool.delete();
-      if (generator_next() % 10 < 3 && expected.size() > 0) begin
-        literal_count = 0;
-      end else begin
-        literal_count = generator_uniform(1, 13);
+      draw = int'(generator_next() % 10);
+      row = 0;
+      while (draw >= MIX_TENTHS[row]) begin
+        draw -= MIX_TENTHS[row];
+        row++;
+      end
+      literal_count = MIX_LITERALS[row];
+      match_length = MIX_MATCH[row];
+      // the first sequence needs literals for its match to copy
+      if (expected.size() == 0 && literal_count == 0) begin
+        literal_count = MIX_LITERALS[1];
+        match_length = MIX_MATCH[1];
       end
       for (int i = 0; i < literal_count; i++) begin
         literal_pool.push_back(8'(generator_next()));
       end
-      match_length = generator_uniform(4, 18);
       so_far = expected.size() + literal_count;
-      short_offset = (generator_next() % 3 == 0) || (so_far < 128);
+      short_offset = (generator_next() % 20 < 7) || (so_far < 128);
       if (short_offset) begin
         offset = generator_uniform(1, minimum(127, so_far));
       end else begin
@@ -147,7 +167,7 @@ package lzd_tb_pkg;
       end
       put_sequence(literal_pool, match_length, offset);
     end
-    add_end(generator_uniform(5, 13));
+    add_end(maximum(END_MIN, target - expected.size()));
   endfunction
 
   // random sequences with long lengths and offsets, for the random run
