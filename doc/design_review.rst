@@ -111,3 +111,33 @@ A later review of the specification worked the following cases.
    * - 6
      - No stage has headroom above 16 bytes per cycle, so bank conflicts and long sequences that need two tokens cost throughput that the 16-byte target cannot spare.
      - Still open and listed: the workload run gives 11,977 bytes per 1,000 engine cycles against 16,000 (sign-off bench check at commit b8e8b93), and the rate model about 13,500 at COPY_BYTES 16. The copy engine takes one match per cycle, not the two of DR-1, which accounts for most of the gap; the tests are the workload run (bytes_per_kcycle) and the banks run
+
+Review of the two-sequence copy cycle
+-------------------------------------
+
+The change to two sequences per copy cycle was reviewed against the requirements and the specification by working the following cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - failing case
+     - outcome
+   * - 1
+     - Splitting a cycle on two rows of one bank into two parts costs a whole cycle each time. Cycles whose two matches both read the banks meet in one bank about half the time on the workload.
+     - Fixed: the schedule defers the second match to the next cycle when the two windows could share a bank, so the cost is the room left before that match ("lzd_engine specification", section "History and parity")
+   * - 2
+     - A literal-free 16-byte match at offset 1 takes five cycles under the distance rule.
+     - Kept: replicating modulo the offset needs a divider per lane and match. The cost is stated in "Normal operation", and the workload run measures it
+   * - 3
+     - The copy engine's token slots and literal buffer are not named among the state that job_start clears and a replay discards, so a replay could copy tokens after the restart point first.
+     - Fixed in the text: both are emptied at job_start and at a replay, and the first token after a replay is the restart point's token with its stored offset
+   * - 4
+     - The second part of a split cycle can be served a reuse word loaded by the first part.
+     - No longer applies: cycles are not split
+   * - 5
+     - A window of 18 to 20 bytes spans six words, not five.
+     - Fixed: up to (COPY_BYTES + 6) / 4 words, rounded down
+   * - 6
+     - The sum of both distances for a byte of the second match sourced in the first match can exceed 16 bits and select the wrong source.
+     - Fixed in the text: such a byte is taken from the first match's source data at the lane of the sum modulo 32 and never classified again

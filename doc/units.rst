@@ -53,7 +53,7 @@ All rising edges of clk_half and clk_qtr are also clk_eng edges, and the timing 
 Job control
 -----------
 
-lzd_csr holds the job state. CTRL.START raises the unit enables, and one clk_half cycle later job_start is high for one clk_half cycle. Every unit clears its job state on job_start: positions, pointers, counters, the bypass, the reuse words and buffered words. job_abort is high from an error or a lone reset until the job ends. The job ends when end_accepted has been seen and input_done is high, and then the scrubber is started (scrub_start, one clk_half cycle) unless reset_eng is high. The enables fall one clk_half cycle after the job and the pass have ended, and stay on while refetch_busy or scrub_busy is high. The job also waits for refetch_busy to fall. A clk_qtr unit can miss the one-cycle job_start, so the refetch unit also resynchronizes its copy of drop_toggle while idle and whenever job_abort is high. job_abort is held high while reset_half is asserted, so a lone rst_half_n stops the clk_eng and clk_qtr units too. drop_toggle flips only for drop beats without m_out_tlast. refetch_error stays high from the end of the drain until job_abort is seen.
+lzd_csr holds the job state. CTRL.START raises the unit enables, and one clk_half cycle later job_start is high for one clk_half cycle. Every unit clears its job state on job_start: positions, pointers, counters, the copy engine's token slots and literal buffer, the bypass, the reuse words and buffered words. job_abort is high from an error or a lone reset until the job ends. The job ends when end_accepted has been seen and input_done is high, and then the scrubber is started (scrub_start, one clk_half cycle) unless reset_eng is high. The enables fall one clk_half cycle after the job and the pass have ended, and stay on while refetch_busy or scrub_busy is high. The job also waits for refetch_busy to fall. A clk_qtr unit can miss the one-cycle job_start, so the refetch unit also resynchronizes its copy of drop_toggle while idle and whenever job_abort is high. job_abort is held high while reset_half is asserted, so a lone rst_half_n stops the clk_eng and clk_qtr units too. drop_toggle flips only for drop beats without m_out_tlast. refetch_error stays high from the end of the drain until job_abort is seen.
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +217,7 @@ The packer takes a drop beat when its FIFO has room, like any other beat; taking
 Replay
 ------
 
-The copy engine keeps the restart point, the last checkpoint whose beat it has passed to the packer (or the job start), with the queue indices, the offset inside the token and the output position. A bank port's registered parity error leads, one cycle later, to replay: the copy engine discards every beat not yet passed, tells the bank ports to drop their buffered words (bank_clear), passes a drop beat, sets refetch_request with refetch_position (the restart position divided by 32), and waits for refetch_done. The refetch unit starts reading only after drop_toggle shows the drop beat accepted, writes every row from max(0, R - 65,536) up to R into all eight banks, and raises refetch_done, which stays high until refetch_request falls. The copy engine then replays from the restart point with the bypass empty, so bytes before the restart point come from the banks and bytes after it from the pipeline. The fourth parity error since the restart point last moved raises parity_fail instead.
+The copy engine keeps the restart point, the last checkpoint whose beat it has passed to the packer (or the job start), with the queue indices, the offset inside the token and the output position. A bank port's registered parity error leads, one cycle later, to replay: the copy engine discards every beat not yet passed, empties its token slots and literal buffer, tells the bank ports to drop their buffered words (bank_clear), passes a drop beat, sets refetch_request with refetch_position (the restart position divided by 32), and waits for refetch_done. The refetch unit starts reading only after drop_toggle shows the drop beat accepted, writes every row from max(0, R - 65,536) up to R into all eight banks, and raises refetch_done, which stays high until refetch_request falls. The copy engine then replays from the restart point with the bypass empty, so bytes before the restart point come from the banks and bytes after it from the pipeline. Its first token is the restart point's token, entered with the stored offset inside it. The fourth parity error since the restart point last moved raises parity_fail instead.
 
 Bank ports
 ----------
@@ -227,7 +227,7 @@ Each lzd_bank_port owns one fakeram7_2048x39 through lzd_history_ram. A word hol
 - a byte is read from a bank only if the write of its whole word completed at least one cycle before the read;
 - the bypass serves every other byte since the restart point, and its depth follows from the loop from a history read to the write-back of the words it completed, which is at most 8 clk_eng cycles;
 - a forced write takes the port, so a copy read of that bank stalls in that cycle, and a stalled cycle keeps its reads and repeats with the same bytes;
-- a copy cycle asks each bank for at most one row, so two matches that need different rows of one bank are read in two cycles, one for each part of the split cycle;
+- a copy cycle asks each bank for at most one row, because the schedule defers a second match whose window could share a bank with the first;
 - the reuse word of a bank is invalid after any write to its row, after job_start and after a parity error;
 - inject inverts parity bit 32 + inject_byte of the next word that the port writes, from any source, and the port reports the use on bank_inject_taken.
 
