@@ -72,11 +72,14 @@ module lzd_copy_engine
 
   typedef struct packed {
     logic [TOKEN_INDEX_BITS-1:0] index;
-    logic run;
     logic last;
     logic [10:0] literals;
     logic [8:0] match;
     logic [15:0] offset;
+    logic [5:0] literals_clipped;
+    logic [5:0] match_clipped;
+    logic [5:0] match_cap;
+    logic whole;
   } token_t;
 
   // a schedule cycle, from the address stage to the merge stage
@@ -86,14 +89,22 @@ module lzd_copy_engine
     logic [4:0] start;
     logic [5:0] literal_count;
     logic [5:0] match_stop;
+    logic [5:0] second_stop;
     logic [5:0] count;
     logic [4:0] tail_shift;
     logic [4:0] distance;
+    logic [4:0] second_distance;
+    logic [4:0] chain_distance;
     logic [4:0] window_slot;
+    logic [4:0] second_window_slot;
     logic [5:0] bank_bytes;
+    logic [5:0] second_bank_bytes;
     logic forward;
+    logic second_forward;
     logic [SLOT_BITS-1:0] row_first;
     logic [SLOT_BITS-1:0] row_second;
+    logic [SLOT_BITS-1:0] second_row_first;
+    logic [SLOT_BITS-1:0] second_row_second;
     logic [SLOT_BITS-1:0] row_slot;
     logic [SLOT_BITS-1:0] row_next;
     logic [ROW_BITS-1:0] write_row;
@@ -111,12 +122,17 @@ module lzd_copy_engine
 
   function automatic token_t decode(input logic [31:0] raw, input logic [TOKEN_INDEX_BITS-1:0] index);
     token_t token;
+    logic run;
+    run = raw[15:0] == 16'd0 && raw[23:22] == CONTROL_LITERALS;
     token.index = index;
     token.offset = raw[15:0];
-    token.run = raw[15:0] == 16'd0 && raw[23:22] == CONTROL_LITERALS;
     token.last = raw[15:0] == 16'd0 && raw[23:22] == CONTROL_END;
-    token.literals = token.run ? {raw[18:16], raw[31:24]} : {3'b000, raw[31:24]};
+    token.literals = run ? {raw[18:16], raw[31:24]} : {3'b000, raw[31:24]};
     token.match = raw[15:0] != 16'd0 ? {1'b0, raw[23:16]} + 9'(MATCH_BIAS) : 9'd0;
+    token.literals_clipped = clip(16'(token.literals));
+    token.match_clipped = clip(16'(token.match));
+    token.match_cap = smaller(token.match_clipped, clip(token.offset));
+    token.whole = token.match_clipped <= clip(token.offset);
     return token;
   endfunction
 
@@ -165,7 +181,12 @@ module lzd_copy_engine
   logic keep_second;
   logic [1:0] token_used;
   token_t head_token;
-  token_t arriving_token;
+  // the second token's clipped fields are read once it has moved to the head
+  /* verilator lint_off UNUSEDSIGNAL */
+  token_t second_token;
+  /* verilator lint_on UNUSEDSIGNAL */
+  token_t slot_view [TOKEN_SLOTS];
+  logic [1:0] head_next;
   logic [7:0] literal_slot [LITERAL_SLOTS];
   logic [5:0] literal_count;
   logic [LITERAL_INDEX_BITS-1:0] literal_index;
@@ -204,19 +225,31 @@ module lzd_copy_engine
   logic [5:0] literals_first;
   logic [5:0] match_first;
   logic [5:0] distance_first;
-  logic [5:0] room_after_literals;
-  logic [5:0] room_after_match;
-  logic [5:0] available_after;
-  logic [5:0] literals_next;
+  logic [5:0] match_cap_first;
+  logic [6:0] first_whole;
+  logic [6:0] literals_both;
+  logic [7:0] before_second_match;
+  logic [5:0] partial_first;
+  logic [5:0] literal_room_next;
+  logic [5:0] room_next;
+  logic [5:0] partial_next;
+  logic [5:0] second_room;
+  logic [5:0] second_length;
+  logic [7:0] second_end;
   logic literals_fit;
-  logic match_fit;
   logic done_first;
   logic next_usable;
+  logic next_fit;
   logic done_next;
+  logic second_allowed;
   logic [5:0] take_literals;
   logic [5:0] take_match;
   logic [5:0] take_next;
+  logic [5:0] take_second_match;
+  logic [5:0] match_stop;
+  logic [5:0] second_stop;
   logic [5:0] take_count;
+  logic [5:0] literals_used;
   logic [5:0] slot_end;
   logic cut_due;
   logic entries_near;
@@ -227,6 +260,22 @@ module lzd_copy_engine
   logic distance_grows;
   logic [9:0] match_done_after;
 
+  // bank conflict of the two matches, from a bound taken one cycle early
+  logic [8:0] bank_bound;
+  logic [POSITION_BITS-1:0] restart_after;
+  logic [POSITION_BITS-1:0] bound_distance;
+  logic [9:0] first_reach_limit;
+  logic [9:0] second_reach_limit;
+  logic first_may_read;
+  logic second_may_read;
+  logic [4:0] first_window_slot;
+  logic [4:0] second_window_slot;
+  logic [3:0] first_words;
+  logic [3:0] second_words;
+  logic [BANKS-1:0] first_banks;
+  logic [BANKS-1:0] second_banks;
+  logic second_conflict;
+
   // pipeline registers
   logic stage_a_valid;
   logic stage_a_last;
@@ -235,9 +284,15 @@ module lzd_copy_engine
   logic [5:0] stage_a_count;
   logic [5:0] stage_a_literals;
   logic [5:0] stage_a_match;
+  logic [5:0] stage_a_match_stop;
+  logic [5:0] stage_a_second_stop;
+  logic [5:0] stage_a_second_match;
   logic [15:0] stage_a_distance;
+  logic [15:0] stage_a_second_distance;
   logic signed [17:0] stage_a_reach_base;
+  logic signed [17:0] stage_a_second_reach_base;
   logic [15:0] stage_a_window_base;
+  logic [15:0] stage_a_second_window_base;
   logic [8*LANES-1:0] stage_a_data;
   cycle_t address;
   cycle_t stage_b;
@@ -262,20 +317,43 @@ module lzd_copy_engine
   logic signed [17:0] rows_back_signed;
   logic [16:0] rows_back_wide;
   logic [SLOT_BITS:0] row_first_wide;
+  logic signed [17:0] second_reach;
+  logic signed [18:0] second_bank_reach;
+  logic [15:0] second_window_start;
+  logic [2:0] second_first_bank;
+  logic [2:0] second_word_count;
+  logic [ROW_BITS-1:0] second_first_row;
+  logic [SLOT_BITS:0] second_rows_back;
+  logic signed [17:0] second_rows_back_signed;
+  logic [16:0] second_rows_back_wide;
+  logic [SLOT_BITS:0] second_row_first_wide;
+  logic [BANKS-1:0] first_needed;
+  logic [BANKS-1:0] second_needed;
+  logic [BANKS-1:0][ROW_BITS-1:0] first_rows;
+  logic [BANKS-1:0][ROW_BITS-1:0] second_rows;
   logic [BANKS-1:0][ROW_BITS-1:0] address_rows;
+  logic [BANKS-1:0] row_clash;
   logic [BANKS-1:0][ROW_BITS-1:0] stage_b_rows;
 
   // merge stage
   logic [7:0] bypass [ROWS][32];
   logic [SLOT_BITS-1:0] row_pick;
+  logic [SLOT_BITS-1:0] second_row_pick;
   logic [31:0] slot_copy;
+  logic [31:0] slot_second_copy;
+  logic [31:0] slot_chain;
   logic [31:0] slot_enable;
   logic [31:0] slot_first_row;
   logic [31:0] slot_bank;
   logic [31:0] slot_upper;
   logic [31:0] slot_forward;
+  logic [31:0] slot_second_bank;
+  logic [31:0] slot_second_upper;
+  logic [31:0] slot_second_forward;
   logic [7:0] history [32];
   logic [7:0] source [32];
+  logic [7:0] second_history [32];
+  logic [7:0] second_source [32];
   logic [7:0] merged [32];
   logic [31:0] merged_enable;
   logic [255:0] literal_head;
@@ -449,33 +527,81 @@ module lzd_copy_engine
     end
   end
 
-  // schedule: up to two tokens, one match, never past a 32-byte row
+  // schedule: the current token's literals and match, then the next token's, never past
+  // the room of the cycle
   always_comb begin
     room = CROSS_ROWS && !cut_due ? 6'(LANES) : smaller(6'd32 - 6'(position[4:0]), 6'(LANES));
     limit = smaller(room, literal_count);
     literals_first = clip(16'(current_literals_left));
     match_first = clip(16'(current_match_left));
     distance_first = clip(current_distance);
+    match_cap_first = smaller(match_first, distance_first);
+
+    // sums of the parts, all from registers
+    first_whole = 7'(literals_first) + 7'(match_first);
+    literals_both = 7'(literals_first) + 7'(head_token.literals_clipped);
+    before_second_match = 8'(first_whole) + 8'(head_token.literals_clipped);
+    partial_first = literals_first + match_cap_first;
+    literal_room_next = literal_count - literals_first;
+    room_next = room - first_whole[5:0];
+    partial_next = smaller(smaller(head_token.literals_clipped, room_next), literal_room_next);
+    second_room = room - before_second_match[5:0];
+    second_length = smaller(head_token.match_cap, second_room);
+    second_end = before_second_match + 8'(head_token.match_clipped);
+
+    // The second match is deferred when both windows may reach the banks and span a common
+    // bank. The bound is the bypass limit of the previous cycle's start, never above the
+    // present one, and each window is taken whole, so the test errs only towards deferring.
+    first_reach_limit = 10'(bank_bound) + 10'(literals_first);
+    second_reach_limit = 10'(bank_bound) + 10'(before_second_match);
+    first_may_read = current_distance > 16'(first_reach_limit);
+    second_may_read = head_token.offset > 16'(second_reach_limit);
+    first_window_slot = position[4:0] + literals_first[4:0] - current_distance[4:0];
+    second_window_slot = position[4:0] + before_second_match[4:0] - head_token.offset[4:0];
+    first_words = 4'((7'(first_window_slot[1:0]) + 7'(match_first) + 7'd3) >> 2);
+    second_words = 4'((7'(second_window_slot[1:0]) + 7'(second_length) + 7'd3) >> 2);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      first_banks[bank] = 4'(3'(3'(bank) - first_window_slot[4:2])) < first_words;
+      second_banks[bank] = 4'(3'(3'(bank) - second_window_slot[4:2])) < second_words;
+    end
+    second_conflict = first_may_read && second_may_read && |(first_banks & second_banks);
+
+    // which parts complete
     literals_fit = literals_first <= limit;
-    room_after_literals = room - literals_first;
-    match_fit = match_first <= distance_first && match_first <= room_after_literals;
-    take_literals = literals_fit ? literals_first : limit;
-    take_match = literals_fit ? smaller(smaller(match_first, distance_first), room_after_literals) : 6'd0;
-    done_first = literals_fit && match_fit;
-    room_after_match = room_after_literals - match_first;
-    available_after = literal_count - literals_first;
-    literals_next = clip(16'(head_token.literals));
+    done_first = literals_fit && match_first <= distance_first && first_whole <= 7'(room);
     next_usable = done_first && token_count != 3'd0 && !head_token.last;
-    take_next = next_usable ? smaller(smaller(literals_next, room_after_match), available_after) : 6'd0;
-    done_next = next_usable && head_token.run && literals_next <= room_after_match && literals_next <= available_after;
-    take_count = take_literals + take_match + take_next;
+    next_fit = next_usable && literals_both <= 7'(literal_count) && before_second_match <= 8'(room);
+    second_allowed = next_fit && !second_conflict;
+    done_next = second_allowed && head_token.whole && second_end <= 8'(room);
+
+    // bytes taken by each part
+    take_literals = literals_fit ? literals_first : limit;
+    take_match = !literals_fit ? 6'd0 : done_first ? match_first : smaller(match_cap_first, room - literals_first);
+    take_next = !next_usable ? 6'd0 : next_fit ? head_token.literals_clipped : partial_next;
+    take_second_match = second_allowed ? second_length : 6'd0;
+    match_stop = done_first ? first_whole[5:0] : literals_fit ? smaller(partial_first, room) : limit;
+    second_stop = next_fit ? before_second_match[5:0] : done_first ? first_whole[5:0] + take_next : match_stop;
+    take_count = second_allowed ? before_second_match[5:0] + second_length : second_stop;
+    literals_used = take_literals + take_next;
     slot_end = 6'(position[4:0]) + take_count;
+
     // An overlapping match takes at most its distance in bytes per cycle, so the merge stage
     // needs only a rotation. The distance doubles once the match has produced enough bytes
     // to repeat its own pattern, which lifts a short-offset copy to full rate in a few cycles.
     match_done_after = 10'(current_match_done) + 10'(take_match);
     distance_grows = current_distance < 16'(LANES)
                      && 17'(match_done_after) + 17'(current_offset) >= {current_distance, 1'b0};
+  end
+
+  assign restart_after = pass_row_go && row_marked ? {pending_row, 5'd0} : restart_position;
+  assign bound_distance = position - restart_after;
+
+  always_ff @(posedge clock) begin
+    if (reset || start_now || replay) begin
+      bank_bound <= '0;
+    end else begin
+      bank_bound <= bound_distance >= POSITION_BITS'(DEPTH) ? 9'(DEPTH) : bound_distance[8:0];
+    end
   end
 
   assign rows_free = 8'(position[12:5] - pass_row[7:0]) < 8'(CROSS_ROWS ? ROWS - 1 : ROWS);
@@ -489,50 +615,49 @@ module lzd_copy_engine
                                || literal_index[11:4] - previous_literal_entry >= 8'(CHECKPOINT_ENTRIES));
   assign since_restart = position - restart_position;
 
-  // the late term of each sum is added last
-  assign literal_low = literals_fit ? 6'(literal_index[4:0]) + literals_first + take_next
-                                    : 6'(literal_index[4:0]) + limit;
+  assign literal_low = 6'(literal_index[4:0]) + literals_used;
   assign literal_count_after = !schedule_go ? literal_count + literal_take
-                               : literals_fit ? literal_count + literal_take - literals_first - take_next
-                                              : literal_count + literal_take - limit;
+                                            : literal_count + literal_take - literals_used;
 
   always_comb begin
     token_used = '0;
     if (load_go) begin
       token_used = 2'd1;
-    end else if (schedule_go) begin
-      if (done_first && token_count != 3'd0) begin
-        token_used = 2'd1;
-      end
+    end else if (schedule_go && done_first && token_count != 3'd0) begin
+      token_used = done_next && token_count >= 3'd2 ? 2'd2 : 2'd1;
     end
   end
 
-  // The head slot is kept in its own register, loaded from the slot behind it or from the
-  // queue, because the schedule reads it at the start of its longest path.
-  assign arriving_token = keep_first ? decode(queue_token_0, queue_token_index)
-                                     : decode(queue_token_1, queue_token_index + TOKEN_INDEX_BITS'(1));
+  // the slots as they stand after this cycle's writes
+  always_comb begin
+    for (int slot = 0; slot < TOKEN_SLOTS; slot++) begin
+      slot_view[slot] = token_slot[slot];
+    end
+    if (keep_first) begin
+      slot_view[token_head + 2'(token_count)] = decode(queue_token_0, queue_token_index);
+    end
+    if (keep_second) begin
+      slot_view[token_head + 2'(token_count) + 2'(keep_first)] = decode(queue_token_1, queue_token_index + TOKEN_INDEX_BITS'(1));
+    end
+    head_next = token_head + token_used;
+  end
 
-  // token and literal buffer state
+  // The first two slots are kept in their own registers, because the schedule reads them
+  // at the start of its longest path.
   always_ff @(posedge clock) begin
     if (reset || flush) begin
       token_head <= '0;
       token_count <= '0;
       literal_count <= '0;
     end else begin
-      token_head <= token_head + token_used;
+      token_head <= head_next;
       token_count <= token_count + 3'(keep_first) + 3'(keep_second) - 3'(token_used);
       literal_count <= literal_count_after;
-      if (keep_first) begin
-        token_slot[token_head + 2'(token_count)] <= decode(queue_token_0, queue_token_index);
+      for (int slot = 0; slot < TOKEN_SLOTS; slot++) begin
+        token_slot[slot] <= slot_view[slot];
       end
-      if (keep_second) begin
-        token_slot[token_head + 2'(token_count) + 2'(keep_first)] <= decode(queue_token_1, queue_token_index + TOKEN_INDEX_BITS'(1));
-      end
-      if (token_used != 2'd0) begin
-        head_token <= token_count >= 3'd2 ? token_slot[token_head + 2'd1] : arriving_token;
-      end else if (token_count == 3'd0) begin
-        head_token <= arriving_token;
-      end
+      head_token <= slot_view[head_next];
+      second_token <= slot_view[head_next + 2'd1];
     end
   end
 
@@ -665,8 +790,17 @@ module lzd_copy_engine
           if (take_match != 6'd0 && distance_grows) begin
             current_distance <= {current_distance[14:0], 1'b0};
           end
-        end else if (token_count == 3'd0 || done_next) begin
+        end else if (token_count == 3'd0 || (done_next && token_count == 3'd1)) begin
           current_valid <= 1'b0;
+        end else if (done_next) begin
+          current_last <= second_token.last;
+          current_index <= second_token.index;
+          current_offset <= second_token.offset;
+          current_distance <= second_token.offset;
+          current_literals_left <= second_token.literals;
+          current_literals_done <= '0;
+          current_match_left <= second_token.match;
+          current_match_done <= '0;
         end else begin
           current_last <= head_token.last;
           current_index <= head_token.index;
@@ -674,8 +808,8 @@ module lzd_copy_engine
           current_distance <= head_token.offset;
           current_literals_left <= head_token.literals - 11'(take_next);
           current_literals_done <= 11'(take_next);
-          current_match_left <= head_token.match;
-          current_match_done <= '0;
+          current_match_left <= head_token.match - 9'(take_second_match);
+          current_match_done <= 9'(take_second_match);
         end
       end
     end
@@ -711,34 +845,51 @@ module lzd_copy_engine
       stage_a_count <= end_go ? 6'd0 : take_count;
       stage_a_literals <= take_literals;
       stage_a_match <= take_match;
+      stage_a_match_stop <= match_stop;
+      stage_a_second_stop <= second_stop;
+      stage_a_second_match <= take_second_match;
       stage_a_distance <= current_distance;
-      // distance terms of the address stage, leaving it only the literal count to take off
+      stage_a_second_distance <= head_token.offset;
+      // distance terms of the address stage, leaving it only the bytes before each match to take off
       stage_a_reach_base <= since_restart >= POSITION_BITS'(DEPTH) ? $signed({2'b00, current_distance}) - $signed(18'(DEPTH))
                                                                 : $signed({2'b00, current_distance}) - $signed({10'd0, since_restart[7:0]});
+      stage_a_second_reach_base <= since_restart >= POSITION_BITS'(DEPTH) ? $signed({2'b00, head_token.offset}) - $signed(18'(DEPTH))
+                                                                       : $signed({2'b00, head_token.offset}) - $signed({10'd0, since_restart[7:0]});
       stage_a_window_base <= position[15:0] - current_distance;
+      stage_a_second_window_base <= position[15:0] - head_token.offset;
       stage_a_data <= literal_view;
     end
   end
 
-  // address stage: split the match source between banks, bypass and this cycle's literals
+  // address stage: split each match source between banks, bypass and this cycle's bytes
   always_comb begin
     reach = $signed({2'b00, stage_a_distance}) - $signed({12'd0, stage_a_literals});
     bank_reach = 19'(stage_a_reach_base) - $signed({13'd0, stage_a_literals});
     window_start = stage_a_window_base + 16'(stage_a_literals);
     first_bank = window_start[4:2];
     first_row = window_start[15:5];
+    second_reach = $signed({2'b00, stage_a_second_distance}) - $signed({12'd0, stage_a_second_stop});
+    second_bank_reach = 19'(stage_a_second_reach_base) - $signed({13'd0, stage_a_second_stop});
+    second_window_start = stage_a_second_window_base + 16'(stage_a_second_stop);
+    second_first_bank = second_window_start[4:2];
+    second_first_row = second_window_start[15:5];
 
     address = '0;
     address.valid = stage_a_valid;
     address.last = stage_a_last;
     address.start = stage_a_position[4:0];
     address.literal_count = stage_a_literals;
-    address.match_stop = stage_a_literals + stage_a_match;
+    address.match_stop = stage_a_match_stop;
+    address.second_stop = stage_a_second_stop;
     address.count = stage_a_count;
     address.tail_shift = 5'(6'(stage_a_position[4:0]) + stage_a_match);
     address.distance = stage_a_distance[4:0];
+    address.second_distance = stage_a_second_distance[4:0];
+    address.chain_distance = stage_a_distance[4:0] + stage_a_second_distance[4:0];
     address.window_slot = window_start[4:0];
+    address.second_window_slot = second_window_start[4:0];
     address.forward = reach < $signed({12'd0, stage_a_match});
+    address.second_forward = second_reach < $signed({12'd0, stage_a_second_match});
     address.row_slot = stage_a_row_slot;
     address.row_next = stage_a_row_slot == SLOT_BITS'(ROWS - 1) ? '0 : stage_a_row_slot + SLOT_BITS'(1);
     address.write_row = stage_a_position[15:5];
@@ -751,14 +902,28 @@ module lzd_copy_engine
     end else begin
       address.bank_bytes = bank_reach[5:0];
     end
-    word_count = 3'((7'(window_start[1:0]) + 7'(address.bank_bytes) + 7'd3) >> 2);
-    for (int bank = 0; bank < BANKS; bank++) begin
-      address.needed[bank] = address.valid && address.bank_bytes != 6'd0
-                             && 3'(3'(bank) - first_bank) < word_count;
-      address_rows[bank] = 3'(bank) >= first_bank ? first_row : first_row + ROW_BITS'(1);
+    if (second_bank_reach <= 0 || stage_a_second_match == 6'd0) begin
+      address.second_bank_bytes = 6'd0;
+    end else if (second_bank_reach >= $signed({13'd0, stage_a_second_match})) begin
+      address.second_bank_bytes = stage_a_second_match;
+    end else begin
+      address.second_bank_bytes = second_bank_reach[5:0];
     end
+    word_count = 3'((7'(window_start[1:0]) + 7'(address.bank_bytes) + 7'd3) >> 2);
+    second_word_count = 3'((7'(second_window_start[1:0]) + 7'(address.second_bank_bytes) + 7'd3) >> 2);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      first_needed[bank] = address.valid && address.bank_bytes != 6'd0
+                           && 3'(3'(bank) - first_bank) < word_count;
+      second_needed[bank] = address.valid && address.second_bank_bytes != 6'd0
+                            && 3'(3'(bank) - second_first_bank) < second_word_count;
+      first_rows[bank] = 3'(bank) >= first_bank ? first_row : first_row + ROW_BITS'(1);
+      second_rows[bank] = 3'(bank) >= second_first_bank ? second_first_row : second_first_row + ROW_BITS'(1);
+      address_rows[bank] = first_needed[bank] ? first_rows[bank] : second_rows[bank];
+      row_clash[bank] = first_rows[bank] != second_rows[bank];
+    end
+    address.needed = first_needed | second_needed;
 
-    // bypass rows of the window, counted back from the row being written
+    // bypass rows of each window, counted back from the row being written
     rows_back_signed = $signed({2'b00, stage_a_distance}) + 18'sd31 - $signed({12'd0, stage_a_literals}) - $signed({13'd0, stage_a_position[4:0]});
     rows_back_wide = rows_back_signed < 0 ? '0 : 17'(rows_back_signed >>> 5);
     rows_back = rows_back_wide >= 17'(ROWS) ? '0 : (SLOT_BITS+1)'(rows_back_wide);
@@ -768,6 +933,16 @@ module lzd_copy_engine
     end
     address.row_first = SLOT_BITS'(row_first_wide);
     address.row_second = address.row_first == SLOT_BITS'(ROWS - 1) ? '0 : address.row_first + SLOT_BITS'(1);
+
+    second_rows_back_signed = $signed({2'b00, stage_a_second_distance}) + 18'sd31 - $signed({12'd0, stage_a_second_stop}) - $signed({13'd0, stage_a_position[4:0]});
+    second_rows_back_wide = second_rows_back_signed < 0 ? '0 : 17'(second_rows_back_signed >>> 5);
+    second_rows_back = second_rows_back_wide >= 17'(ROWS) ? '0 : (SLOT_BITS+1)'(second_rows_back_wide);
+    second_row_first_wide = (SLOT_BITS+1)'(stage_a_row_slot) + (SLOT_BITS+1)'(ROWS) - (SLOT_BITS+1)'(second_rows_back);
+    if (second_row_first_wide >= (SLOT_BITS+1)'(ROWS)) begin
+      second_row_first_wide = second_row_first_wide - (SLOT_BITS+1)'(ROWS);
+    end
+    address.second_row_first = SLOT_BITS'(second_row_first_wide);
+    address.second_row_second = address.second_row_first == SLOT_BITS'(ROWS - 1) ? '0 : address.second_row_first + SLOT_BITS'(1);
   end
 
   assign stage_b_ready = !stage_b.valid || issue_go;
@@ -798,12 +973,20 @@ module lzd_copy_engine
     for (int slot = 0; slot < 32; slot++) begin
       slot_copy[slot] <= 6'(5'(5'(slot) - stage_d.start)) >= stage_d.literal_count
                          && 6'(5'(5'(slot) - stage_d.start)) < stage_d.match_stop;
+      slot_second_copy[slot] <= 6'(5'(5'(slot) - stage_d.start)) >= stage_d.second_stop;
+      slot_chain[slot] <= stage_d.second_forward
+                          && 6'(5'(5'(slot) - stage_d.second_distance - stage_d.start)) >= stage_d.literal_count
+                          && 6'(5'(5'(slot) - stage_d.second_distance - stage_d.start)) < stage_d.match_stop;
       slot_first_row[slot] <= 5'(slot) >= stage_d.start;
       slot_bank[slot] <= 5'(5'(slot) - stage_d.window_slot) < 5'(stage_d.bank_bytes) && stage_d.bank_bytes != 6'd0;
       slot_upper[slot] <= 5'(slot) >= stage_d.window_slot;
+      slot_second_bank[slot] <= 5'(5'(slot) - stage_d.second_window_slot) < 5'(stage_d.second_bank_bytes)
+                                && stage_d.second_bank_bytes != 6'd0;
+      slot_second_upper[slot] <= 5'(slot) >= stage_d.second_window_slot;
       placed[slot] <= 6'(5'(5'(slot) - stage_d.start)) < stage_d.literal_count ? literal_head[8*slot+:8]
                                                                               : literal_tail[8*slot+:8];
       slot_forward[slot] <= stage_d.forward && 6'(5'(5'(slot) - stage_d.start)) < stage_d.literal_count;
+      slot_second_forward[slot] <= stage_d.second_forward && 6'(5'(5'(slot) - stage_d.start)) < stage_d.second_stop;
     end
     if (reset || flush) begin
       bank_read_request <= '0;
@@ -823,29 +1006,48 @@ module lzd_copy_engine
     end
   end
 
-  // merge stage: history from banks or bypass, this cycle's literals forwarded, then the
+  // merge stage: history from banks or bypass, this cycle's bytes forwarded, then each
   // match as a rotation by its distance, which the schedule keeps at or above its length
+  // A second-match byte whose source is a first-match byte takes the first match's source
+  // at the sum of both distances, so no byte passes two rotations in series.
   always_comb begin
     for (int slot = 0; slot < 32; slot++) begin
       row_pick = slot_upper[slot] ? stage_e.row_first : stage_e.row_second;
+      second_row_pick = slot_second_upper[slot] ? stage_e.second_row_first : stage_e.second_row_second;
       history[slot] = '0;
+      second_history[slot] = '0;
       for (int row = 0; row < ROWS; row++) begin
         if (row_pick == SLOT_BITS'(row)) begin
           history[slot] = bypass[row][slot];
         end
+        if (second_row_pick == SLOT_BITS'(row)) begin
+          second_history[slot] = bypass[row][slot];
+        end
       end
       if (slot_bank[slot]) begin
         history[slot] = bank_read_data[slot/4][8*(slot%4)+:8];
+      end
+      if (slot_second_bank[slot]) begin
+        second_history[slot] = bank_read_data[slot/4][8*(slot%4)+:8];
       end
       if (slot_forward[slot]) begin
         source[slot] = placed[slot];
       end else begin
         source[slot] = history[slot];
       end
+      if (slot_second_forward[slot]) begin
+        second_source[slot] = placed[slot];
+      end else begin
+        second_source[slot] = second_history[slot];
+      end
     end
     for (int slot = 0; slot < 32; slot++) begin
       if (slot_copy[slot]) begin
         merged[slot] = source[5'(5'(slot) - stage_e.distance)];
+      end else if (slot_second_copy[slot] && slot_chain[slot]) begin
+        merged[slot] = source[5'(5'(slot) - stage_e.chain_distance)];
+      end else if (slot_second_copy[slot]) begin
+        merged[slot] = second_source[5'(5'(slot) - stage_e.second_distance)];
       end else begin
         merged[slot] = placed[slot];
       end
@@ -1009,6 +1211,8 @@ module lzd_copy_engine
     if (!reset) begin
       assert (!(take_checkpoint && pending_valid))
         else $error("copy engine: a second checkpoint while one waits for its beat");
+      assert (!(|(first_needed & second_needed & row_clash)))
+        else $error("copy engine: two rows of one bank in one cycle");
       assert (!(stage_e.valid && |(stage_e.needed & ~bank_read_valid)))
         else $error("copy engine: bank data missing at the merge stage");
       assert (!(literal_take != 6'd0 && queue_literal_index != literal_index + LITERAL_INDEX_BITS'(literal_count)))
