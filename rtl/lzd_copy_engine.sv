@@ -205,6 +205,9 @@ module lzd_copy_engine
   logic [10:0] current_literals_done;
   logic [8:0] current_match_done;
   logic [15:0] current_distance;
+  logic [5:0] current_literals_clipped;
+  logic [5:0] current_match_clipped;
+  logic [5:0] current_distance_clipped;
   logic skip_pending;
 
   // schedule
@@ -532,9 +535,9 @@ module lzd_copy_engine
   always_comb begin
     room = CROSS_ROWS && !cut_due ? 6'(LANES) : smaller(6'd32 - 6'(position[4:0]), 6'(LANES));
     limit = smaller(room, literal_count);
-    literals_first = clip(16'(current_literals_left));
-    match_first = clip(16'(current_match_left));
-    distance_first = clip(current_distance);
+    literals_first = current_literals_clipped;
+    match_first = current_match_clipped;
+    distance_first = current_distance_clipped;
     match_cap_first = smaller(match_first, distance_first);
 
     // sums of the parts, all from registers
@@ -669,10 +672,13 @@ module lzd_copy_engine
       current_index <= '0;
       current_offset <= '0;
       current_literals_left <= '0;
+      current_literals_clipped <= '0;
       current_match_left <= '0;
+      current_match_clipped <= '0;
       current_literals_done <= '0;
       current_match_done <= '0;
       current_distance <= '0;
+      current_distance_clipped <= '0;
       skip_pending <= 1'b0;
       position <= '0;
       row_slot <= '0;
@@ -750,10 +756,13 @@ module lzd_copy_engine
         current_index <= head_token.index;
         current_offset <= head_token.offset;
         current_distance <= head_token.offset;
+        current_distance_clipped <= clip(16'(head_token.offset));
         if (skip_pending) begin
           skip_pending <= 1'b0;
           current_literals_left <= head_token.literals - restart_literals_done;
+          current_literals_clipped <= clip(16'(head_token.literals - restart_literals_done));
           current_match_left <= head_token.match - restart_match_done;
+          current_match_clipped <= clip(16'(head_token.match - restart_match_done));
           current_literals_done <= restart_literals_done;
           current_match_done <= restart_match_done;
           if (!head_token.last) begin
@@ -761,7 +770,9 @@ module lzd_copy_engine
           end
         end else begin
           current_literals_left <= head_token.literals;
+          current_literals_clipped <= clip(16'(head_token.literals));
           current_match_left <= head_token.match;
+          current_match_clipped <= clip(16'(head_token.match));
           current_literals_done <= '0;
           current_match_done <= '0;
         end
@@ -784,11 +795,14 @@ module lzd_copy_engine
         end
         if (!done_first) begin
           current_literals_left <= current_literals_left - 11'(take_literals);
+          current_literals_clipped <= clip(16'(current_literals_left - 11'(take_literals)));
           current_literals_done <= current_literals_done + 11'(take_literals);
           current_match_left <= current_match_left - 9'(take_match);
+          current_match_clipped <= clip(16'(current_match_left - 9'(take_match)));
           current_match_done <= current_match_done + 9'(take_match);
           if (take_match != 6'd0 && distance_grows) begin
             current_distance <= {current_distance[14:0], 1'b0};
+            current_distance_clipped <= clip(16'({current_distance[14:0], 1'b0}));
           end
         end else if (token_count == 3'd0 || (done_next && token_count == 3'd1)) begin
           current_valid <= 1'b0;
@@ -797,18 +811,24 @@ module lzd_copy_engine
           current_index <= second_token.index;
           current_offset <= second_token.offset;
           current_distance <= second_token.offset;
+          current_distance_clipped <= clip(16'(second_token.offset));
           current_literals_left <= second_token.literals;
+          current_literals_clipped <= clip(16'(second_token.literals));
           current_literals_done <= '0;
           current_match_left <= second_token.match;
+          current_match_clipped <= clip(16'(second_token.match));
           current_match_done <= '0;
         end else begin
           current_last <= head_token.last;
           current_index <= head_token.index;
           current_offset <= head_token.offset;
           current_distance <= head_token.offset;
+          current_distance_clipped <= clip(16'(head_token.offset));
           current_literals_left <= head_token.literals - 11'(take_next);
+          current_literals_clipped <= clip(16'(head_token.literals - 11'(take_next)));
           current_literals_done <= 11'(take_next);
           current_match_left <= head_token.match - 9'(take_second_match);
+          current_match_clipped <= clip(16'(head_token.match - 9'(take_second_match)));
           current_match_done <= 9'(take_second_match);
         end
       end
