@@ -110,7 +110,7 @@ A later review of the specification worked the following cases.
      - Fixed: the first refetch read follows the acceptance of the drop beat, and the consumer accepts a drop beat only when the bytes up to its last mark are readable (integration notes). The checkpoint model reproduces the case when either rule is dropped
    * - 6
      - No stage has headroom above 16 bytes per cycle, so bank conflicts and long sequences that need two tokens cost throughput that the 16-byte target cannot spare.
-     - Still open and listed: the workload run gives 11,977 bytes per 1,000 engine cycles against 16,000 (sign-off bench check at commit b8e8b93), and the rate model about 13,500 at COPY_BYTES 16. The copy engine takes one match per cycle, not the two of DR-1, which accounts for most of the gap; the tests are the workload run (bytes_per_kcycle) and the banks run
+     - Still open and listed: with two sequences per copy cycle the workload run gives 13,878 bytes per 1,000 engine cycles against 16,000 (make bench at commit f1afc42), from 13,381 with one match per cycle on the same testbench. Most of the remaining loss is the schedule waiting on forced bank write-backs (run record "Two sequences per copy cycle"). The tests are the workload run (bytes_per_kcycle) and the banks run
 
 Review of the two-sequence copy cycle
 -------------------------------------

@@ -114,3 +114,21 @@ One line per run that decided something. Setup is at SS with 5% derates and 30 p
      - 0 router markers, 0 DRC violations
      - 47,838 / 280.3 x 233.8
      - signoff.rst, signoff.csv, ir_first.rst
+   * - two sequences per copy cycle, first synthesis, commit 842ab6d (``make place``)
+     - global placement with setup repair; bench 16 of 16, 13,878 bytes per 1,000 engine cycles
+     - -22.3 placed
+     - -1,648
+     - not timed
+     - not routed
+     - not routed
+     - 56,250 / 280.3 x 233.8
+     - two_sequences.rst
+   * - the current token's counts clipped in registers, commit f1afc42 (``make place``, ``make mutants``)
+     - global placement with setup repair; bench 16 of 16, 13,878; mutants 86.7% / 70%
+     - +8.4 placed
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 56,179 / 280.3 x 233.8
+     - two_sequences.rst

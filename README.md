@@ -35,7 +35,7 @@ RTL freeze: the RTL is frozen at commit 1e4d216, the RTL of every run since. A l
 Open items, each listed in signoff/pending with its figure:
 
 - Static IR drop: 4.3% on VDD and 7.5% on VSS against 2.5%, at the queue macros. Each draws 6 mW on 281 um2, about 15 times the block's mean density, and its VSS strap lies 43 um from the nearest VSS bump of the assumed array. Carrying the M8 cross straps over the macros took the drop down from 50.9% and 75.5% (runs/ir_first.rst).
-- Throughput. The copy engine takes one match per cycle, not the two of DR-1, so the 2:1 workload gives 11,977 bytes per 1,000 engine cycles against 16,000.
+- Throughput. The table's figure is from the run at 2430c07, with one match per copy cycle. With two sequences per copy cycle the 2:1 workload gives 13,878 bytes per 1,000 engine cycles against 16,000 (make bench at f1afc42), and most of the rest is lost while the schedule waits on forced bank write-backs (runs/two_sequences.rst). The change takes the synthesized cell count from 47,838 to 56,179.
 
 Known weak: the mutant bars are met with no margin; no bench run toggles scan_clk (the chains are flushed by the project's own scan shift check on the final netlist); setup slack at SS is +5.6 ps; IR drop at the queue macros is open.
 
