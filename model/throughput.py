@@ -157,6 +157,141 @@ def simulate(sequences, copy_bytes, queue_depth):
     return 1000.0 * total_output / (last_beat - first_beat + 1)
 
 
+def byte_sources(sequences):
+    """Offset of every output byte, zero for a literal."""
+    offsets = []
+    for literal_count, match_length, offset in sequences:
+        offsets += [0] * literal_count + [offset] * match_length
+    return offsets
+
+
+def bank_budget(sequences, lanes=16, bypass=160):
+    """Bank accesses of an unbroken flow of lanes bytes a cycle, and a greedy byte schedule.
+
+    The flow counts what the schedule asks of each bank when no cycle is lost. The greedy
+    schedule takes bytes in order while the port rules allow, with any number of matches, a
+    write placed in the first free cycle of its four and the cycle cut before a byte that
+    needs a second row of a bank or a bank whose write is due.
+    """
+    offsets = byte_sources(sequences)
+    total = len(offsets)
+
+    def reads_of(start, stop):
+        rows = {}
+        for position in range(start, stop):
+            offset = offsets[position]
+            if offset and start - (position - offset) > bypass:
+                word = (position - offset) // WORD_BYTES
+                rows.setdefault(word % BANKS, set()).add(word // BANKS)
+        return rows
+
+    # unbroken flow
+    cycles = (total + lanes - 1) // lanes
+    demand = {}
+    two_rows = 0
+    reads_total = 0
+    hits = 0
+    free = [[True] * (cycles + 8) for _ in range(BANKS)]
+    reuse = [None] * BANKS
+    releases = [[] for _ in range(BANKS)]
+    for cycle in range(cycles):
+        start = cycle * lanes
+        stop = min(total, start + lanes)
+        rows = reads_of(start, stop)
+        two_rows += any(len(set_) > 1 for set_ in rows.values())
+        port = [0] * BANKS
+        for bank, set_ in rows.items():
+            for row in sorted(set_):
+                if row == reuse[bank]:
+                    hits += 1
+                    continue
+                port[bank] += 1
+                reuse[bank] = row
+            if port[bank]:
+                free[bank][cycle + 1] = False
+        for word in range(start // WORD_BYTES, stop // WORD_BYTES):
+            bank = word % BANKS
+            port[bank] += 1
+            releases[bank].append((cycle + 4, word // BANKS))
+            if reuse[bank] == word // BANKS:
+                reuse[bank] = None
+        reads_total += sum(port) - (stop // WORD_BYTES - start // WORD_BYTES)
+        for bank in range(BANKS):
+            demand[port[bank]] = demand.get(port[bank], 0) + 1
+
+    # earliest free cycle among the four, in entry order
+    misses = 0
+    waits = {}
+    for bank in range(BANKS):
+        taken = set()
+        for release, _ in releases[bank]:
+            slot = next((c for c in range(release, release + 4)
+                         if c < len(free[bank]) and free[bank][c] and c not in taken), None)
+            if slot is None:
+                misses += 1
+                waits["forced"] = waits.get("forced", 0) + 1
+            else:
+                taken.add(slot)
+                waits[slot - release] = waits.get(slot - release, 0) + 1
+
+    # greedy byte schedule under the port rules
+    position = 0
+    cycle = 0
+    pending = [[] for _ in range(BANKS)]
+    entering = {}
+    reuse = [None] * BANKS
+    cuts = {"second row of a bank": 0, "write due": 0}
+    while position < total:
+        for bank, row, due in entering.pop(cycle, []):
+            pending[bank].append([row, due])
+        due_banks = {bank for bank in range(BANKS) if pending[bank] and pending[bank][0][1] == cycle}
+        start = position
+        chosen = {}
+        stop = min(total, start + lanes)
+        for byte in range(start, stop):
+            offset = offsets[byte]
+            if offset and start - (byte - offset) > bypass:
+                word = (byte - offset) // WORD_BYTES
+                bank, row = word % BANKS, word // BANKS
+                if bank in due_banks and row != reuse[bank]:
+                    cuts["write due"] += 1
+                    stop = byte
+                    break
+                if chosen.get(bank, row) != row and row != reuse[bank]:
+                    cuts["second row of a bank"] += 1
+                    stop = byte
+                    break
+                if row != reuse[bank]:
+                    chosen[bank] = row
+        for bank in range(BANKS):
+            if bank in chosen:
+                reuse[bank] = chosen[bank]
+            elif pending[bank]:
+                row = pending[bank].pop(0)[0]
+                if reuse[bank] == row:
+                    reuse[bank] = None
+        for word in range((start + WORD_BYTES - 1) // WORD_BYTES, stop // WORD_BYTES + 1):
+            if word * WORD_BYTES + WORD_BYTES - 1 < stop and word * WORD_BYTES + WORD_BYTES - 1 >= start:
+                entering.setdefault(cycle + 4, []).append((word % BANKS, word // BANKS, cycle + 7))
+        position = stop
+        cycle += 1
+
+    bank_cycles = sum(demand.values())
+    return {
+        "cycles": cycles,
+        "reads per cycle": reads_total / cycles,
+        "reuse hits per cycle": hits / cycles,
+        "writes per cycle": total / WORD_BYTES / cycles,
+        "demand": {count: demand[count] / bank_cycles for count in sorted(demand)},
+        "two rows of one bank": two_rows,
+        "writes": total // WORD_BYTES,
+        "misses": misses,
+        "waits": waits,
+        "greedy cycles": cycle,
+        "greedy figure": 1000.0 * total / cycle,
+        "greedy cuts": cuts,
+    }
+
 
 class Design:
     """Sizes and rates of one engine variant, the frozen RTL by default."""
@@ -170,6 +305,10 @@ class Design:
         self.beat_fifo = 0
         self.token_slots = 4
         self.literal_slots = 32
+        self.write_depth = 2
+        self.cut = None
+        self.defer_conflict = False
+        self.late_busy = False
         for name, value in changes.items():
             if not hasattr(self, name):
                 raise KeyError(name)
@@ -195,9 +334,10 @@ class Token:
 
 class BankPort:
     __slots__ = ("buffer", "assembly_row", "assembly_mask", "busy", "force", "reuse_row",
-                 "forced", "written")
+                 "forced", "written", "depth", "busy_full", "force_full", "forced_full", "reads", "hits",
+                 "waits", "late")
 
-    def __init__(self):
+    def __init__(self, depth=2, late=False):
         self.buffer = []
         self.assembly_row = None
         self.assembly_mask = 0
@@ -206,16 +346,39 @@ class BankPort:
         self.reuse_row = None
         self.forced = 0
         self.written = 0
+        self.depth = depth
+        self.busy_full = False
+        self.force_full = False
+        self.forced_full = 0
+        self.reads = 0
+        self.hits = 0
+        self.waits = {}
+        self.late = late
+
+    def copy(self):
+        twin = BankPort(self.depth, self.late)
+        for name in self.__slots__:
+            setattr(twin, name, getattr(self, name))
+        twin.buffer = [list(entry) for entry in self.buffer]
+        twin.waits = {}
+        return twin
 
     def step(self, read_row, lanes):
-        forced = self.force and bool(self.buffer)
+        if self.late:
+            forced = bool(self.buffer) and self.buffer[0][1] >= 3
+        else:
+            forced = self.force and bool(self.buffer)
         hit = read_row is not None and read_row == self.reuse_row
         take_read = not forced and read_row is not None and not hit
         pop = forced or (not take_read and bool(self.buffer))
+        self.reads += take_read
+        self.hits += hit
         if pop:
-            self.buffer.pop(0)
+            age = self.buffer.pop(0)[1]
+            self.waits[age] = self.waits.get(age, 0) + 1
             self.written += 1
             self.forced += forced
+            self.forced_full += forced and self.force_full
         if take_read:
             self.reuse_row = read_row
 
@@ -238,7 +401,73 @@ class BankPort:
         if push is not None:
             self.buffer.append([push, 0])
         self.force = self.busy
-        self.busy = age_limit or len(self.buffer) >= 2
+        self.force_full = self.busy_full
+        full = len(self.buffer) >= self.depth
+        self.busy = age_limit or full
+        self.busy_full = full and not age_limit
+
+
+def split_cycle(cycle, busy):
+    """Issue the bytes before the first byte read from a busy bank and keep the rest."""
+    position, count, _, _, byte_banks = cycle
+    cut = min(offset for offset, bank, _ in byte_banks if bank in busy)
+    if cut == 0:
+        return None, cycle
+    head = {}
+    tail = {}
+    rest = []
+    for offset, bank, row in byte_banks:
+        if offset < cut:
+            head.setdefault(bank, set()).add(row)
+        else:
+            tail.setdefault(bank, set()).add(row)
+            rest.append((offset - cut, bank, row))
+    return (position, cut, head, False, []), (position + cut, count - cut, tail, False, rest)
+
+
+def grouped_lanes(lanes):
+    grouped = {}
+    for row, mask in lanes:
+        grouped[row] = grouped.get(row, 0) | mask
+    return sorted(grouped.items())
+
+
+def write_due(bank, read_row, lanes):
+    """Late busy: the head word reaches its bound in the next cycle."""
+    twin = bank.copy()
+    twin.step(read_row, grouped_lanes(lanes))
+    return bool(twin.buffer) and twin.buffer[0][1] >= 3
+
+
+def forced_forecast(banks, reads_now, lanes_now, issue, waiting, pipeline):
+    """Banks whose write will be forced when a cycle scheduled now reaches the macros."""
+    twins = [bank.copy() for bank in banks]
+
+    def reads_of(cycle):
+        reads = [None] * BANKS
+        if cycle is not None:
+            for bank, rows in cycle[2].items():
+                reads[bank] = max(rows)
+        return reads
+
+    def lanes_at(countdown):
+        lanes = [[] for _ in range(BANKS)]
+        for start, length, left in pipeline:
+            if left == countdown:
+                for address in range(start, start + length):
+                    word = address // WORD_BYTES
+                    lanes[word % BANKS].append((word // BANKS, 1 << (address % 4)))
+        return lanes
+
+    steps = [(reads_now, lanes_now), (reads_of(issue), lanes_at(1))]
+    if banks[0].late:
+        steps.append((reads_of(waiting), lanes_at(2)))
+    for reads, lanes in steps:
+        for bank in range(BANKS):
+            twins[bank].step(reads[bank], grouped_lanes(lanes[bank]))
+    if banks[0].late:
+        return {bank for bank in range(BANKS) if twins[bank].buffer and twins[bank].buffer[0][1] >= 3}
+    return {bank for bank in range(BANKS) if twins[bank].busy}
 
 
 def make_token(kind, index, sequences):
@@ -314,7 +543,7 @@ def cycle_model(sequences, design):
     written_position = 0
     checked_position = 0
     checked_next = 0
-    banks = [BankPort() for _ in range(BANKS)]
+    banks = [BankPort(design.write_depth, design.late_busy) for _ in range(BANKS)]
     bank_reads = [None] * BANKS
     bank_lanes = [[] for _ in range(BANKS)]
 
@@ -358,12 +587,19 @@ def cycle_model(sequences, design):
         issue = None
         hold = "bank stall, forced write"
         if stage_b is not None:
+            if design.late_busy:
+                busy = {bank for bank in stage_b[2]
+                        if write_due(banks[bank], bank_reads[bank], bank_lanes[bank])}
+            else:
+                busy = {bank for bank in stage_b[2] if banks[bank].busy}
             if stage_b[3]:
-                stage_b = (stage_b[0], stage_b[1], stage_b[2], False)
+                stage_b = stage_b[:3] + (False,) + stage_b[4:]
                 hold = "bank stall, two rows of one bank"
-            elif not any(banks[bank].busy for bank in stage_b[2]):
+            elif not busy:
                 issue = stage_b
                 stage_b = None
+            elif design.cut == "issue":
+                issue, stage_b = split_cycle(stage_b, busy)
         stage_b_ready = stage_b is None
         if stage_b_ready:
             stage_b = stage_a
@@ -380,62 +616,6 @@ def cycle_model(sequences, design):
         cycle_bytes = 0
         reason = None
         if schedule:
-            room = lanes if design.cross_rows and not cut_due else min(32 - position % 32, lanes)
-            room_cause = "row cut at a checkpoint" if design.cross_rows else "row end"
-            limit = min(room, literal_count)
-            literals_first = min(current["literals"], 32)
-            match_first = min(current["match"], 32)
-            distance_first = min(current["distance"], 32)
-            literals_fit = literals_first <= limit
-            take_literals = literals_first if literals_fit else limit
-            take_match = 0
-            take_next = 0
-            next_match = 0
-            done_first = False
-            done_next = False
-            if literals_fit:
-                after_literals = room - literals_first
-                take_match = min(match_first, distance_first, after_literals)
-                done_first = match_first <= distance_first and match_first <= after_literals
-                if not done_first:
-                    reason = "overlapping match" if match_first > distance_first and \
-                        take_match == distance_first else room_cause
-            else:
-                reason = "literal buffer" if limit < room else room_cause
-            sources = []
-            if take_match:
-                sources.append((take_literals, take_match, current["distance"]))
-            if done_first:
-                after_match = after_literals - match_first
-                available_after = literal_count - literals_first
-                usable = bool(buffer) and not buffer[0].last
-                if not usable:
-                    reason = "token supply" if not buffer else "end"
-                else:
-                    head = buffer[0]
-                    literals_next = min(head.literals, 32)
-                    take_next = min(literals_next, after_match, available_after)
-                    if take_next < literals_next:
-                        reason = "literal buffer" if available_after < after_match else room_cause
-                    elif head.run:
-                        done_next = True
-                        reason = "literal run token"
-                    elif design.matches_per_cycle == 1:
-                        reason = "one match per cycle"
-                    else:
-                        after_next = after_match - take_next
-                        next_match = min(head.match, head.offset, after_next)
-                        done_next = head.match <= head.offset and head.match <= after_next
-                        if not done_next:
-                            reason = "overlapping match" if head.match > head.offset and \
-                                next_match == min(head.offset, 32) else room_cause
-                        else:
-                            reason = "two matches per cycle"
-                        if next_match:
-                            sources.append((take_literals + take_match + take_next, next_match,
-                                            head.offset))
-            cycle_bytes = take_literals + take_match + take_next + next_match
-
             since_restart = position
             if pending_seen is None and position % 32 == 0 and position != previous_position and \
                     (current["literals"] == 0 or literal_count) and \
@@ -451,18 +631,100 @@ def cycle_model(sequences, design):
             else:
                 checkpoint = False
 
-            needed = {}
-            for offset_in_cycle, length, distance in sources:
-                reach = distance - design.bypass if since_restart >= design.bypass else \
-                    distance - since_restart % 256
-                reach -= offset_in_cycle
-                bank_bytes = max(0, min(reach, length))
-                source = position + offset_in_cycle - distance
-                for address in range(source, source + bank_bytes):
-                    word = address // WORD_BYTES
-                    needed.setdefault(word % BANKS, set()).add(word // BANKS)
+            room = lanes if design.cross_rows and not cut_due else min(32 - position % 32, lanes)
+            room_cause = "row cut at a checkpoint" if design.cross_rows else "row end"
+            matches_allowed = design.matches_per_cycle
+            forecast = forced_forecast(banks, bank_reads, bank_lanes, issue, stage_b, pipeline) \
+                if design.cut == "schedule" else set()
+            cut_reason = None
+            while True:
+                limit = min(room, literal_count)
+                literals_first = min(current["literals"], 32)
+                match_first = min(current["match"], 32)
+                distance_first = min(current["distance"], 32)
+                literals_fit = literals_first <= limit
+                take_literals = literals_first if literals_fit else limit
+                take_match = 0
+                take_next = 0
+                next_match = 0
+                done_first = False
+                done_next = False
+                if literals_fit:
+                    after_literals = room - literals_first
+                    take_match = min(match_first, distance_first, after_literals)
+                    done_first = match_first <= distance_first and match_first <= after_literals
+                    if not done_first:
+                        reason = "overlapping match" if match_first > distance_first and \
+                            take_match == distance_first else room_cause
+                else:
+                    reason = "literal buffer" if limit < room else room_cause
+                sources = []
+                if take_match:
+                    sources.append((take_literals, take_match, current["distance"]))
+                if done_first:
+                    after_match = after_literals - match_first
+                    available_after = literal_count - literals_first
+                    usable = bool(buffer) and not buffer[0].last
+                    if not usable:
+                        reason = "token supply" if not buffer else "end"
+                    else:
+                        head = buffer[0]
+                        literals_next = min(head.literals, 32)
+                        take_next = min(literals_next, after_match, available_after)
+                        if take_next < literals_next:
+                            reason = "literal buffer" if available_after < after_match else room_cause
+                        elif head.run:
+                            done_next = True
+                            reason = "literal run token"
+                        elif matches_allowed == 1:
+                            reason = "one match per cycle"
+                        else:
+                            after_next = after_match - take_next
+                            next_match = min(head.match, head.offset, after_next)
+                            done_next = head.match <= head.offset and head.match <= after_next
+                            if not done_next:
+                                reason = "overlapping match" if head.match > head.offset and \
+                                    next_match == min(head.offset, 32) else room_cause
+                            else:
+                                reason = "two matches per cycle"
+                            if next_match:
+                                sources.append((take_literals + take_match + take_next, next_match,
+                                                head.offset))
+                cycle_bytes = take_literals + take_match + take_next + next_match
+
+                needed = {}
+                first_byte = {}
+                byte_banks = []
+                for offset_in_cycle, length, distance in sources:
+                    reach = distance - design.bypass if since_restart >= design.bypass else \
+                        distance - since_restart % 256
+                    reach -= offset_in_cycle
+                    bank_bytes = max(0, min(reach, length))
+                    source = position + offset_in_cycle - distance
+                    for address in range(source, source + bank_bytes):
+                        word = address // WORD_BYTES
+                        needed.setdefault(word % BANKS, set()).add(word // BANKS)
+                        byte_banks.append((offset_in_cycle + address - source, word % BANKS, word // BANKS))
+                        first_byte.setdefault(word % BANKS, offset_in_cycle + address - source)
+
+                # second match only when it needs no second row of a bank
+                if design.defer_conflict and matches_allowed == 2 and \
+                        any(len(rows) > 1 for rows in needed.values()):
+                    matches_allowed = 1
+                    cut_reason = "second match deferred"
+                    continue
+
+                # stop before the first byte of a bank whose write will be forced
+                stops = [first_byte[bank] for bank in forecast if bank in first_byte]
+                if stops and min(stops) < cycle_bytes:
+                    room = min(stops)
+                    cut_reason = "bank cut, forced write"
+                    continue
+                break
+            if cut_reason is not None and cycle_bytes < lanes:
+                reason = cut_reason
             if cycle_bytes:
-                scheduled = (position, cycle_bytes, needed)
+                scheduled = (position, cycle_bytes, needed, byte_banks)
 
             if (position % 32) + cycle_bytes >= 32 and not checkpoint and rows_to_cut:
                 rows_to_cut -= 1
@@ -482,7 +744,7 @@ def cycle_model(sequences, design):
             else:
                 head = buffer.pop(0)
                 used = 1
-                if done_next and design.matches_per_cycle == 1:
+                if done_next and matches_allowed == 1:
                     current = None
                 elif done_next:
                     current = None
@@ -567,7 +829,7 @@ def cycle_model(sequences, design):
         if scheduled is not None:
             conflict = any(len(rows) > 1 and banks[bank].reuse_row not in rows
                            for bank, rows in scheduled[2].items())
-            stage_a = (scheduled[0], scheduled[1], scheduled[2], conflict)
+            stage_a = (scheduled[0], scheduled[1], scheduled[2], conflict, scheduled[3])
 
         lanes_now = bank_lanes
         bank_lanes = [[] for _ in range(BANKS)]
@@ -747,6 +1009,7 @@ def cycle_model(sequences, design):
     window = (last_beat - first_beat) if last_beat is not None else 0
     figure = 1000.0 * total_output / window if window else 0.0
     losses["forced writes"] = sum(bank.forced for bank in banks)
+    losses["forced full"] = sum(bank.forced_full for bank in banks)
     losses["items"] = items_by_size
     losses["window cycles"] = window
     return figure, losses
@@ -757,6 +1020,8 @@ COPY_REASONS = (
     "two matches per cycle",
     "bank stall, forced write",
     "bank stall, two rows of one bank",
+    "bank cut, forced write",
+    "second match deferred",
     "overlapping match",
     "row cut at a checkpoint",
     "row end",
@@ -785,6 +1050,21 @@ CANDIDATES = (
     ("(a) to (f) together", {"matches_per_cycle": 2, "copy_bytes": 20, "parser_sequences": 3,
                              "entries_per_half": 2, "beat_fifo": 4, "token_slots": 8,
                              "literal_slots": 64}),
+    ("(g) cut at the issue stage", {"cut": "issue"}),
+    ("(h) forced write known to the schedule", {"cut": "schedule"}),
+    ("(j) busy only for a word still due", {"late_busy": True}),
+    ("(j) write buffer of 4 words", {"write_depth": 4}),
+    ("(a) + (g)", {"matches_per_cycle": 2, "cut": "issue"}),
+    ("(a) + (h)", {"matches_per_cycle": 2, "cut": "schedule"}),
+    ("(a) + (i)", {"matches_per_cycle": 2, "defer_conflict": True}),
+    ("(a) + (j)", {"matches_per_cycle": 2, "late_busy": True}),
+    ("(a) + (h) + (i)", {"matches_per_cycle": 2, "cut": "schedule", "defer_conflict": True}),
+    ("(a) + (i) + (j)", {"matches_per_cycle": 2, "defer_conflict": True, "late_busy": True}),
+    ("(a) + (h) + (i) + (j)", {"matches_per_cycle": 2, "cut": "schedule", "defer_conflict": True,
+                               "late_busy": True}),
+    ("(a) + (c) 3 + (d) + (i) + (j)", {"matches_per_cycle": 2, "parser_sequences": 3,
+                                       "entries_per_half": 2, "defer_conflict": True,
+                                       "late_busy": True}),
 )
 
 
@@ -823,6 +1103,7 @@ def stages(seed, target):
         ("parser half cycles without a sequence", base.get("parser half cycles without a sequence", 0)),
         ("queue write half cycles refused, queue full", base.get("half cycles with a full queue", 0)),
         ("forced bank writes", base["forced writes"]),
+        ("forced bank writes, buffer full", base["forced full"]),
     ]
     counter_table = rst_table(["counter", "frozen RTL"], [[name, str(value)] for name, value in counters])
 
@@ -832,7 +1113,28 @@ def stages(seed, target):
                      str(losses.get("m_out idle slots", 0)), limiting(losses)])
     candidate_table = rst_table(["variant", "bytes per 1,000 cycles", "s_in waits",
                                  "m_out gaps", "largest copy engine loss"], rows)
-    return loss_table, counter_table, candidate_table
+
+    budget = bank_budget(sequences)
+    rows = [
+        ["bank reads per cycle", "%.2f" % budget["reads per cycle"]],
+        ["reuse word hits per cycle", "%.2f" % budget["reuse hits per cycle"]],
+        ["bank writes per cycle", "%.2f" % budget["writes per cycle"]],
+        ["accesses per bank per cycle", "%.3f" % ((budget["reads per cycle"] +
+                                                   budget["writes per cycle"]) / BANKS)],
+    ]
+    for count, share in budget["demand"].items():
+        rows.append(["bank cycles asked for %d accesses" % count, "%.1f%%" % (100 * share)])
+    rows.append(["cycles needing two rows of one bank", str(budget["two rows of one bank"])])
+    for wait, words in budget["waits"].items():
+        label = "words with no free cycle in four" if wait == "forced" else \
+            "words written in free cycle %d of four" % (wait + 1)
+        rows.append([label, str(words)])
+    rows.append(["greedy schedule, engine cycles", str(budget["greedy cycles"])])
+    for cause, count in budget["greedy cuts"].items():
+        rows.append(["greedy cycles cut, %s" % cause, str(count)])
+    rows.append(["greedy schedule, bytes per 1,000 cycles", "%.0f" % budget["greedy figure"]])
+    budget_table = rst_table(["bank access budget at 16 bytes a cycle", "model estimate"], rows)
+    return loss_table, counter_table, candidate_table, budget_table
 
 
 def main():

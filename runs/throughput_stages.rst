@@ -1,29 +1,31 @@
 Throughput by stage
 ===================
 
-The cycle model in model/throughput.py follows the frozen RTL through one run of the 2:1 workload job. It steps clk_eng and acts on every second edge for clk_half, and it keeps the parser's three input slots and two-sequence decode, one match queue entry per clk_half cycle, the literal staging and the two-half literal reads, the copy engine's token and literal buffers and its schedule, the five-stage copy pipeline, the eight bank ports with their assembly word, two-word write buffer, busy flag and forced write, the beat pass on clk_half edges, the packer FIFO and the release of queue entries one edge after a marked beat is accepted on m_out. It leaves out parity errors, replays, the scrubber, refetch writes and the literal read collision at byte level. Every figure here is a model estimate, not a simulation of the RTL.
+The cycle model in model/throughput.py follows the frozen RTL through one run of the workload job. It steps clk_eng and acts on every second edge for clk_half, and it keeps the parser's three input slots and two-sequence decode, one match queue entry per clk_half cycle, the literal staging and the two-half literal reads, the copy engine's token and literal buffers and its schedule, the five-stage copy pipeline, the eight bank ports with their assembly word, two-word write buffer, reuse word, busy flag and forced write, the beat pass on clk_half edges, the packer FIFO and the release of queue entries one edge after a marked beat is accepted on m_out. It leaves out parity errors, replays, the scrubber, refetch writes and the literal read collision at byte level. Every figure here is a model estimate, not a simulation of the RTL.
 
-The tables were made by ``python3 model/throughput.py --stages --seed 1 --target 131072``, which reads the same job as the testbench's workload run (seed 1, 131,083 output bytes from 64,838 compressed bytes, 8,231 sequences). That job is drawn by the reference model, with literal counts of 0 (30%) or 1 to 13 and match lengths of 4 to 18, and not from the four-row mix of the plan's section "Workload"; its job is 131,083 bytes, not 262,144. The older rate table is unchanged and still made by ``python3 model/throughput.py --seed 1 --target 32768`` (see "Throughput model").
+The tables were made by ``python3 model/throughput.py --stages --seed 1 --target 262144``, which reads the same job as the testbench's workload run: the four-row mix of the plan's section "Workload", seed 1, 262,144 output bytes from 131,066 compressed bytes, 16,392 sequences. The older rate table is unchanged and still made by ``python3 model/throughput.py --seed 1 --target 32768`` (see "Throughput model").
 
 Agreement with the RTL
 ----------------------
 
-The model gives 12,008 bytes per 1,000 engine cycles over a window of 10,916 engine cycles. The sign-off's workload run gives 11,977, so the model is 0.3% high. The remaining difference is expected from what the model simplifies: the copy pipeline's issue-to-checked latency and the crossing of the queue pointers are taken as whole cycles, and the literal read collision is judged by half index only. The old rate model gave about 13,500 mainly because it lets the copy engine take two sequences with both of their matches in one cycle.
+The model gives 13,419 bytes per 1,000 engine cycles over a window of 19,536 engine cycles. The testbench's workload run on the frozen RTL gives 13,381, so the model is 0.3% high. The difference is expected from what the model simplifies: the pipeline latency and the crossing of the queue pointers are taken as whole cycles, and the literal read collision is judged by half index only.
 
 Losses of the frozen RTL
 ------------------------
 
-At COPY_BYTES 16 the copy engine and m_out have the same capacity, so every engine cycle in which the copy engine schedules fewer than 16 bytes is lost output. The table charges each short or empty copy cycle to the rule that ended it, in engine cycles (missing bytes divided by 16). The losses add up to the 2,723 cycles between the 10,916-cycle window and the 8,193 cycles of an ideal run.
+At COPY_BYTES 16 the copy engine and m_out have the same capacity, so every engine cycle in which the copy engine schedules fewer than 16 bytes is lost output. The table charges each short or empty copy cycle to the rule that ended it, in engine cycles (missing bytes divided by 16). The losses add up to the 3,152 cycles between the 19,536-cycle window and the 16,384 cycles of an ideal run.
 
 ================================  ==================
 copy engine cycle ended by        engine cycles lost
 ================================  ==================
-one match per cycle               2082
+one match per cycle               1485
 two matches per cycle             0
-bank stall, forced write          391
+bank stall, forced write          1218
 bank stall, two rows of one bank  0
-overlapping match                 179
-row cut at a checkpoint           69
+bank cut, forced write            0
+second match deferred             0
+overlapping match                 330
+row cut at a checkpoint           117
 row end                           0
 literal buffer                    0
 literal run token                 0
@@ -34,65 +36,116 @@ bypass rows full                  0
 end                               1
 ================================  ==================
 
-The counters of the other stages are below. s_in and the parser wait because the match queue is full, and the queue is full because the copy engine drains it more slowly than s_in fills it. The parser therefore never starves the copy engine on this workload, even though a quarter of its items carry one sequence.
+The counters of the other stages are below. s_in and the parser wait because the match queue is full, and the queue is full because the copy engine drains it more slowly than s_in fills it.
 
 ===========================================  ==========
 counter                                      frozen RTL
 ===========================================  ==========
-output window, engine cycles                 10916
-m_out half cycles without a beat             1362
-s_in half cycles not ready                   1302
-parser items of two sequences                3532
-parser items of one sequence                 1167
-one sequence, second not in the window       797
-one sequence, literals over 16               369
+output window, engine cycles                 19536
+m_out half cycles without a beat             1577
+s_in half cycles not ready                   1481
+parser items of two sequences                7488
+parser items of one sequence                 1417
+one sequence, second not in the window       1132
+one sequence, literals over 16               283
 parser half cycles without a sequence        0
-queue write half cycles refused, queue full  656
-forced bank writes                           1608
+queue write half cycles refused, queue full  770
+forced bank writes                           5027
+forced bank writes, buffer full              0
 ===========================================  ==========
 
-Each stage needs the following to let the output run without a gap.
+Why the banks bind
+------------------
 
-- s_in and the parser must take 16 bytes and one sequence per clk_half cycle on average. The parser decodes two sequences in 75% of its items and loses the rest to the 32-byte window of its two oldest slots and to the 16-literal limit of one item. That is about 1.75 sequences per item against a demand of 2.0, and the match queue (128 entries, about 2 KiB of output) covers the difference on this job. A third sequence per cycle gives no gain while the copy engine limits.
-- The match queue must hold the entries since the last checkpoint (up to 96) plus the lead that covers the workload's random walk (about 1 KiB of output, some 40 entries). At 128 entries it is just large enough, and the 656 refused writes are a consequence of the copy engine's rate.
-- The copy engine needs more than 16 bytes per cycle on average. With one match per cycle, every cycle that ends on a match that is followed by another token's match loses the rest of its lanes. This is 2,082 cycles, three quarters of the loss.
-- The bank ports lose 391 cycles to forced writes (1,608 of them), because a bank that is read in every cycle can retire its buffered words only by force.
-- The beat pass, the packer and m_out lose nothing of their own. The copy engine never waited on a full bypass, and a deeper packer FIFO changes nothing, since m_out is always ready.
+The table below counts what the schedule asks of the banks when the output runs at 16 bytes in every cycle with no cycle lost and any number of matches per cycle. Writes are 4 words per cycle, one word every second cycle in each bank. Reads are the words of matches whose source lies more than the 160-byte bypass behind the cycle, 2.30 a cycle after the reuse word has served 0.23. A bank is therefore asked for 0.79 accesses per cycle on average, which a single port can carry. The load is uneven, though. A bank-sourced match of 8 to 16 bytes reads 3 to 5 neighbouring banks, so 14% of bank cycles are asked for two accesses and 1% for three, and 1,723 of the 16,384 cycles (10.5%) need two rows of one bank, which one port cannot read in one cycle.
+
+A buffered word may be written in four cycles. The bound follows from the loop from history read to write-back, which the specification fixes at 8 engine cycles: the schedule, the macro read, the parity check and rotation, and the merge take cycles 0 to 3, so the write must fall in cycles 4 to 7, and the 160-byte bypass is sized for exactly that. Under the rule that a word takes the first cycle in which its bank is not read, 64% of words are written in the first free cycle, 24% in the second, 8% in the third and 2% in the fourth, and 448 words (0.7%) find no free cycle and must be forced onto a read.
+
+=======================================  ==============
+bank access budget at 16 bytes a cycle   model estimate
+=======================================  ==============
+bank reads per cycle                     2.30
+reuse word hits per cycle                0.23
+bank writes per cycle                    4.00
+accesses per bank per cycle              0.787
+bank cycles asked for 0 accesses         36.4%
+bank cycles asked for 1 accesses         49.2%
+bank cycles asked for 2 accesses         13.6%
+bank cycles asked for 3 accesses         0.8%
+cycles needing two rows of one bank      1723
+words written in free cycle 1 of four    42164
+words written in free cycle 2 of four    15995
+words written in free cycle 3 of four    5525
+words written in free cycle 4 of four    1404
+words with no free cycle in four         448
+greedy schedule, engine cycles           17063
+greedy cycles cut, second row of a bank  1260
+greedy cycles cut, write due             491
+greedy schedule, bytes per 1,000 cycles  15363
+=======================================  ==============
+
+The frozen bank port forces far more often than that: 5,027 forced writes on the same job. Busy is raised at the end of a word's second cycle, and the issue stage then holds any read of that bank, before it is known whether the word can still be written in its third cycle. A word that would have gone in the third free cycle (about 8% of words) therefore still costs a held cycle, and the forced write then takes the port whether or not the word is still there. None of the forced writes is caused by a full buffer, because a bank receives at most one word every second cycle, so a deeper write buffer changes nothing.
+
+Upper bound with these macros
+-----------------------------
+
+The input stream limits the job to 16,000 bytes per 1,000 cycles (131,066 compressed bytes at 16 bytes per clk_half cycle), and that figure needs a full 16-byte copy cycle in every one of the 16,384 cycles. A single-port bank cannot give that on this workload, because 10.5% of the cycles of the unbroken flow need two rows of one bank. A greedy schedule that keeps every bank rule (any number of matches per cycle, a cut before the first byte that needs a second row of a bank or a bank whose write is due, writes in the first free cycle of four, no other loss) needs 17,063 cycles, which is 15,363 bytes per 1,000 cycles. The greedy schedule is not proven optimal, so a better one lies between 15,363 and 16,000. 16,000 is therefore not reachable with these macros and this loop, and about 15,400 is the practical ceiling that the bank ports leave, before the losses of the copy engine and the parser.
 
 Candidate changes
 -----------------
 
-Each change was run alone and in the combinations shown. The last column names the largest remaining copy engine loss of the variant. In (a) the token after the next becomes current in the same cycle when the next token completes, and a cycle that needs two rows of one bank (neither in its reuse word) is held one cycle. A parser of three sequences needs two queue entries per clk_half cycle, so (c) with three sequences includes (d). It keeps the limit of 16 literals per item.
+Candidates (a) to (f) are unchanged. The bank port changes are modelled as follows.
+
+- (g) The issue stage issues the bytes before the first byte read from a busy bank, and the rest of the cycle issues in the next cycle. The schedule is not rewound.
+- (h) The schedule knows which banks will have a forced write when its reads reach the macros, and ends the cycle before the first byte of such a bank. The next cycle starts at the cut with full lanes. With the pipeline of schedule, address and issue stages this needs the notice two cycles ahead of today's busy, and the model uses an exact forecast, so (h) is the best case of an early notice.
+- (i) With (a), the second match is taken only when no bank would need a second row, and is otherwise left to the next cycle. The next token's literals are still taken.
+- (j) Busy is raised only for a word that will reach its fourth cycle, that is, when its bank is read in the third cycle as well, and the forced write takes only such a word. The bound of four cycles and the loop are unchanged, and the issue stage sees the bank read already in flight, so no notice is needed earlier than today. A write buffer of four words was also run, as the budget suggested it would give nothing.
 
 ======================================  ======================  ==========  ==========  ================================
 variant                                 bytes per 1,000 cycles  s_in waits  m_out gaps  largest copy engine loss
 ======================================  ======================  ==========  ==========  ================================
-frozen RTL                              12008                   1302        1362        one match per cycle
-(a) two matches per cycle               13069                   874         919         bank stall, two rows of one bank
-(b) COPY_BYTES 12                       9985                    2388        2468        one match per cycle
-(b) COPY_BYTES 20                       11028                   1778        1847        one match per cycle
-(c) one sequence per clk_half cycle     7965                    4173        4133        token load cycle
-(c) three sequences per clk_half cycle  12008                   1319        1362        one match per cycle
-(d) match queue written on clk_eng      12008                   1302        1362        one match per cycle
-(e) beat FIFO of 4 on clk_eng           12008                   1301        1362        one match per cycle
-(e) packer FIFO of 4                    12008                   1302        1362        one match per cycle
-(f) token buffer 8, literal buffer 64   12008                   1302        1362        one match per cycle
-(a) + (b) 20                            12841                   963         1008        row end
-(a) + (c) 3 + (d)                       13012                   912         941         bank stall, two rows of one bank
-(a) to (f) together                     12907                   952         982         row end
+frozen RTL                              13419                   1481        1577        one match per cycle
+(a) two matches per cycle               13510                   1416        1511        bank stall, two rows of one bank
+(b) COPY_BYTES 12                       10340                   4354        4485        one match per cycle
+(b) COPY_BYTES 20                       11476                   3115        3230        row end
+(c) one sequence per clk_half cycle     7997                    8195        8200        token load cycle
+(c) three sequences per clk_half cycle  13419                   1498        1577        one match per cycle
+(d) match queue written on clk_eng      13419                   1481        1577        one match per cycle
+(e) beat FIFO of 4 on clk_eng           13419                   1480        1577        one match per cycle
+(e) packer FIFO of 4                    13419                   1481        1577        one match per cycle
+(f) token buffer 8, literal buffer 64   13419                   1481        1577        one match per cycle
+(a) + (b) 20                            13500                   1424        1518        row end
+(a) + (c) 3 + (d)                       13493                   1446        1523        bank stall, two rows of one bank
+(a) to (f) together                     13513                   1432        1509        row end
+(g) cut at the issue stage              13431                   1472        1568        one match per cycle
+(h) forced write known to the schedule  13488                   1430        1527        one match per cycle
+(j) busy only for a word still due      14051                   1048        1137        one match per cycle
+(j) write buffer of 4 words             13419                   1481        1577        one match per cycle
+(a) + (g)                               13524                   1407        1501        bank stall, two rows of one bank
+(a) + (h)                               13581                   1364        1460        bank stall, two rows of one bank
+(a) + (i)                               13926                   1129        1221        bank stall, forced write
+(a) + (j)                               14006                   1079        1167        bank stall, two rows of one bank
+(a) + (h) + (i)                         14133                   993         1083        bank cut, forced write
+(a) + (i) + (j)                         14693                   713         730         second match deferred
+(a) + (h) + (i) + (j)                   14707                   713         721         second match deferred
+(a) + (c) 3 + (d) + (i) + (j)           14697                   661         727         second match deferred
 ======================================  ======================  ==========  ==========  ================================
 
-With (a) alone the figure rises to 13,069. Its loss then lies in the banks: 843 cycles of two-row stalls and 439 of forced writes, with 275 cycles in which two matches fill fewer than 16 bytes and 136 for overlapping matches. COPY_BYTES 20 loses by itself, because above 16 bytes a cycle never crosses a row (1,753 cycles at row ends), and COPY_BYTES 12 falls to 9,985. A deeper beat FIFO, packer FIFO or copy engine buffer and a faster queue write port change nothing while the copy engine limits.
+(g) gains 12 bytes per 1,000 cycles. Cutting at the issue stage does not help, because the rest of the cycle still takes the next issue slot. (h) gains 69, since a cut cycle still loses the lanes after the cut (919 cycles of cuts against 1,218 of held cycles). (j) gains 632 alone, because it removes the held cycles of words that are written in their third cycle after all, and forced writes fall from 5,027 to 1,608. With (a), the two-row stall of 1,742 cycles takes over, and (i) turns it into 560 cycles of deferred second matches, so (a) and (i) together give 13,926 and with (j) 14,693. (h) adds 14 on top of (a), (i) and (j), and a faster parser with (d) adds nothing there.
 
-The model ranks the changes by the cycles they recover as follows:
+Worth building
+--------------
 
-#. A second match per copy cycle (a): 1,061 more bytes per 1,000 cycles, of the 4,000 missing.
-#. Fewer bank stalls behind it: the two-row stalls and forced writes of (a) cost 1,282 cycles, which a second read port per bank, a deeper write buffer or writes that yield to reads for longer would have to recover. None of these was modelled.
-#. Crossing rows at COPY_BYTES 20 would be needed before a wider copy engine helps.
+In order of the cycles that the model says they recover:
 
-No single change or combination listed reaches 16,000 in the model. The best is 13,069.
+#. (j) Busy only for a word still due: 632 bytes per 1,000 cycles alone (880 cycles), a small change in the bank port and the issue stage.
+#. (a) with (i) Two matches per cycle, the second only without a second row of a bank: 642 more on top of (j) (14,051 to 14,693, 814 cycles). (a) without (i) gives almost nothing, because its two-row stalls eat what it gains.
+#. (h) A forecast of forced writes for the schedule: 14 more on top of (a), (i) and (j). Not worth its forecast logic.
+#. (g) Cutting at the issue stage: 12 alone. Not worth building.
+
+The best combination, (a) with (i) and (j), reaches 14,693 in the model. Its remaining losses are 560 cycles of deferred second matches, 441 of forced writes, 267 of overlapping matches and 112 of row cuts at a checkpoint. The gap to the 15,363 of the greedy schedule is mostly those overlapping matches and the cycles in which two matches of 16 bytes do not fill the lanes.
 
 Not run or not checked
 ----------------------
 
-The model was not compared with the RTL stage by stage, since the testbench prints only the figure, the cycles and the mark count. The candidate figures are not backed by RTL runs. The plan's four-row mix was not run, because the testbench does not use it.
+The model was not compared with the RTL stage by stage, since the testbench prints only the figure, the cycles and the mark count. None of the candidate figures (a) to (j) is backed by an RTL run. The forecast of (h) is exact in the model and was not designed as logic. The budget and the greedy schedule use an unbroken flow at fixed 16-byte cycles and treat the reuse word as the last row read, and the greedy schedule is not a proven optimum. Only seed 1 was run.
