@@ -64,6 +64,8 @@ Mode pins
 
 scan_mode and scan_en are held at 0 in mode func. In mode shift both are 1, scan_clk clocks every register except the reset synchronizers, and the 16 chains run from scan_in[i] to scan_out[i]. The chains invert, because the scan flops have only an inverted output. In mode func scan_out is driven by the chains' last flops and has no meaning.
 
+With scan_mode at 1 and scan_en at 0, as in a scan capture cycle, scan_clk takes the place of clk_eng at the root, the reset pins pass the synchronizers through their bypass and the gates follow their enables. Every port then behaves as in mode func, with scan_clk in place of clk_eng. Neither mode's constraints time this setting, which is used at the 10 ns of scan_clk.
+
 Registers
 ---------
 

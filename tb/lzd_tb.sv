@@ -174,6 +174,10 @@ module lzd_tb;
   real period_ns = 0.943;
   int period_ps = 943;
   int high_ps = 471;
+  int eng_period_ps = 943;
+  int scan_period_ps = 10000;
+  bit scan_root = 1'b0;
+  bit scan_request = 1'b0;
   int drive_ps = 100;
   int guard_ps = 60;
   longint eng_cycle = 0;
@@ -982,9 +986,21 @@ module lzd_tb;
     if ($value$plusargs("period_ns=%f", period_ns)) begin
       period_ps = int'(period_ns * 1000.0);
     end
+    eng_period_ps = period_ps;
     high_ps = period_ps / 2;
     forever begin
-      clk_eng = 1'b1;
+      // the root mux changes over while both clocks are low, and clk_eng stops
+      if (scan_request != scan_root) begin
+        scan_root = scan_request;
+        scan_mode = scan_root;
+        period_ps = scan_root ? scan_period_ps : eng_period_ps;
+        high_ps = period_ps / 2;
+      end
+      if (scan_root) begin
+        scan_clk = 1'b1;
+      end else begin
+        clk_eng = 1'b1;
+      end
       eng_cycle++;
       #(real'(drive_ps) / 1000.0);
       clk_sync = sync_enable && is_sync_edge(eng_cycle + 1);
@@ -1003,6 +1019,7 @@ module lzd_tb;
       end
       #(real'(high_ps - drive_ps) / 1000.0);
       clk_eng = 1'b0;
+      scan_clk = 1'b0;
       #(real'(period_ps - high_ps - guard_ps) / 1000.0);
       sample_engine(eng_cycle + 1);
       if (is_half(eng_cycle + 1)) begin

@@ -1230,6 +1230,38 @@
     wait_eng(16);
     edge_check_enable = 1'b1;
     small_job();
+    scan_root_jobs();
+  endtask
+
+  // With scan_mode at 1 and scan_en at 0 the root is scan_clk, the gates follow their
+  // enables and the resets pass the synchronizers by the bypass. The engine must then
+  // decode and replay as it does on clk_eng.
+  task automatic scan_root_jobs();
+    wait_scrub_idle();
+    edge_check_enable = 1'b0;
+    wait_eng(2);
+    #0.013;
+    rst_eng_n = 1'b0;
+    rst_half_n = 1'b0;
+    rst_qtr_n = 1'b0;
+    wait_eng(8);
+    scan_request = 1'b1;
+    wait_eng(24);
+    #0.013;
+    rst_eng_n = 1'b1;
+    rst_half_n = 1'b1;
+    rst_qtr_n = 1'b1;
+    wait_half(24);
+    edge_check_enable = 1'b1;
+    if (!scan_mode || scan_en || clk_eng) begin
+      fail("the bench did not move the root to scan_clk");
+    end
+    check_reset_values("after a reset with scan_clk at the root");
+    csr_stall_percent = 0;
+    input_stall_percent = 0;
+    out_stall_percent = 0;
+    small_job();
+    parity_job(5, 2, 2600, 8, 0);
   endtask
 
   // bank access patterns

@@ -38,7 +38,7 @@ Open items, each listed in signoff/pending with its figure:
 - Throughput. The copy engine takes one match per cycle, not the two of DR-1, so the 2:1 workload gives 11,977 bytes per 1,000 engine cycles against 16,000.
 - The locked planned size of 96,000 cells is twice the requirements' estimate of about 48,000.
 
-Known weak: the mutant bars are met with no margin; the scrubber pass is 4,098 cycles; no bench run toggles scan_clk (the chains are flushed by the project's own scan shift check on the final netlist); setup slack at SS is +5.6 ps; IR drop at the queue macros is open.
+Known weak: the control mutant bar is met with no margin (14 of 20, run record "Mutants"); the scrubber pass is 4,098 cycles; no bench run is in mode shift, since the chains exist only in the layout (the project's own scan shift check flushes them on the final netlist); setup slack at SS is +5.6 ps; IR drop at the queue macros is open.
 
 ## Use
 
