@@ -41,10 +41,10 @@ set route_iterations 64
 
 # eco
 # A round runs while a slack lies under its margin. Sign-off times one corner a session and
-# read hold 6.5 ps worse at FF than the two-corner session of the flow, on a port path that the
-# flow had at +2.2 ps.
+# has read setup up to 7.6 ps worse at SS and hold up to 6.5 ps worse at FF than the
+# two-corner session of the flow.
 set eco_rounds 2
-set eco_setup_margin 5
+set eco_setup_margin 12
 set eco_hold_margin 10
 
 # fill

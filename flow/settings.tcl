@@ -46,7 +46,7 @@ set queue_gap 2.0
 set north_strip 28.0
 set south_strip 45.0
 set west_column 30.0
-set east_column 25.0
+set east_column 8.0
 set macro_blocked_layers {M1 M2 M3 M4}
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
