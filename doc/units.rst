@@ -228,4 +228,4 @@ Each lzd_bank_port owns one fakeram7_2048x39 through lzd_history_ram. A word hol
 - the reuse word of a bank is invalid after any write to its row, after job_start and after a parity error;
 - inject inverts parity bit 32 + inject_byte of the next word that the port writes, from any source, and the port reports the use on bank_inject_taken.
 
-The copy engine and bank ports implement these rules as follows. Read data returns two cycles after the request, with its parity result one cycle after the data. busy in cycle t means that no copy read may be requested for cycle t + 1, and a complete word is written within 4 cycles of entering the port's two-word buffer. The reuse word is kept inside the bank port. A beat counts as passed to the packer once it is loaded into the beat register, and the queue entries since a checkpoint are counted from the token and literal indices at the row boundary.
+The copy engine and bank ports implement these rules as follows. Read data returns two cycles after the request, with its parity result one cycle after the data. busy in cycle t means that no copy read may be requested for cycle t + 1. It is not a register. The port asserts it in cycle t when the word that will be the oldest in its two-word buffer in cycle t + 1 would then be in its last cycle, because the access of cycle t (refetch write, forced write-back or copy read not served by the reuse word) does not write it. The last cycle is the fourth after the word entered the buffer at COPY_BYTES 16 or less, and the third above 16. The port writes that word in cycle t + 1 as a forced write-back, so a complete word is written within 4 cycles of entering the buffer. busy depends on the read request and read row of cycle t through the reuse word compare, and reaches the issue stage within the same cycle. The reuse word is kept inside the bank port. A beat counts as passed to the packer once it is loaded into the beat register, and the queue entries since a checkpoint are counted from the token and literal indices at the row boundary.
