@@ -32,9 +32,11 @@ module lzd_bank_port
 );
 
   // A complete word is written within WRITE_BOUND cycles of entering the buffer. Reads go
-  // first, but a word that is still buffered after its second cycle raises busy, the copy
-  // engine keeps its reads off this bank in the cycle after, and the word is forced then.
+  // first, and busy is raised only in the cycle before a word's last one, when this cycle's
+  // access does not write it. Above 16 bytes a cycle a bank can take three words in four
+  // cycles, so the last cycle moves one earlier to keep two entries enough.
   localparam int WRITE_BOUND = 4;
+  localparam int LAST_AGE = COPY_BYTES > 16 ? WRITE_BOUND - 2 : WRITE_BOUND - 1;
   localparam int DEPTH = 2;
 
   // word assembly
@@ -58,7 +60,6 @@ module lzd_bank_port
   logic [1:0] buffer_age [DEPTH];
   logic [DEPTH-1:0] valid_after_pop;
   logic [1:0] count_next;
-  logic age_limit;
   logic force_pending;
 
   // arbitration
@@ -227,21 +228,21 @@ module lzd_bank_port
     end
   end
 
-  // busy in this cycle means a forced write in the next one
+  // busy when the next oldest word would start its last cycle unwritten
+  // It is combinational on this cycle's read request and reuse compare, and the copy engine
+  // uses it in the same cycle, because a registered busy would hold reads a cycle early.
   always_comb begin
     if (pop) begin
-      age_limit = buffer_valid[1] && buffer_age[1] >= 2'(WRITE_BOUND - 3);
+      busy = buffer_valid[1] && buffer_age[1] >= 2'(LAST_AGE - 1);
     end else begin
-      age_limit = buffer_valid[0] && buffer_age[0] >= 2'(WRITE_BOUND - 3);
+      busy = buffer_valid[0] && buffer_age[0] >= 2'(LAST_AGE - 1);
     end
   end
 
   always_ff @(posedge clock) begin
     if (reset || clear) begin
-      busy <= 1'b0;
       force_pending <= 1'b0;
     end else begin
-      busy <= age_limit || count_next == 2'(DEPTH);
       force_pending <= busy;
     end
   end
@@ -322,6 +323,8 @@ module lzd_bank_port
         else $error("bank %0d: scrubber access not served", BANK);
       assert (!(push && count_next > 2'(DEPTH)))
         else $error("bank %0d: write buffer overflow", BANK);
+      assert (!(buffer_valid[0] && buffer_age[0] >= 2'(LAST_AGE) && !pop))
+        else $error("bank %0d: buffered word missed its last cycle", BANK);
       assert (!(read_request && ((buffer_valid[0] && buffer_row[0] == read_row)
                                  || (buffer_valid[1] && buffer_row[1] == read_row))))
         else $error("bank %0d: read of a row whose word is still buffered", BANK);
