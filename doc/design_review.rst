@@ -111,3 +111,27 @@ A later review of the specification worked the following cases.
    * - 6
      - No stage has headroom above 16 bytes per cycle, so bank conflicts and long sequences that need two tokens cost throughput that the 16-byte target cannot spare.
      - Still open and listed: the workload run gives 11,977 bytes per 1,000 engine cycles against 16,000 (sign-off bench check at commit b8e8b93), and the rate model about 13,500 at COPY_BYTES 16. The copy engine takes one match per cycle, not the two of DR-1, which accounts for most of the gap; the tests are the workload run (bytes_per_kcycle) and the banks run
+
+Review of the bank port busy rule
+---------------------------------
+
+The rule that a bank port asserts busy only for a word that would reach its last cycle unwritten was reviewed the same way, against the requirements and the sections "History and parity" and "Bank ports". The cases below were found in the text, and none of them showed a fault in the rule itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - failing case
+     - outcome
+   * - 1
+     - The bypass derivation counted a read in the cycle that schedules it, while the stage table has the macro read one cycle later, so the bound of 6 x COPY_BYTES + 3 bytes was called exact where 5 x COPY_BYTES + 3 is.
+     - Fixed: the derivation counts the read where it reaches the bank and gives 5 x COPY_BYTES + 3, and the 6 x COPY_BYTES + 3 of the pipeline model is explained by its reads in the schedule cycle. The depth of max(9 x COPY_BYTES + 4, 128) is unchanged. The pipeline model was not rerun at the new bound
+   * - 2
+     - The texts disagreed on whether busy of one bank holds a cycle that reads only other banks, whether a held cycle with a two-row conflict still issues reads, and whether a reuse hit counts.
+     - Fixed: a cycle is held only when it needs the busy bank, a reuse hit included, and a held cycle issues no read at all. The bank port asserts that no copy read meets a forced write-back
+   * - 3
+     - busy was said to depend on the read request of cycle t, which can be read as a loop through the issue stage.
+     - Fixed: busy depends on the read requested in cycle t - 1 and its reuse compare, and on no signal of the issue stage
+   * - 4
+     - The spacing of a bank's words above COPY_BYTES 16 rested on a row cut, not on the byte count that gives it in any case.
+     - Fixed: the spacing is derived from the bytes that one cycle can carry. No testbench run was checked for a bank that takes words in consecutive cycles at COPY_BYTES 20

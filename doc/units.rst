@@ -224,8 +224,8 @@ Each lzd_bank_port owns one fakeram7_2048x39 through lzd_history_ram. A word hol
 
 - a byte is read from a bank only if the write of its whole word completed at least one cycle before the read;
 - the bypass serves every other byte since the restart point, and its depth follows from the loop from a history read to the write-back of the words it completed, which is at most 8 clk_eng cycles;
-- a forced write takes the port, so a copy read of that bank stalls in that cycle, and a stalled cycle keeps its reads and repeats with the same bytes;
+- no copy read of a bank is requested for a cycle in which its port makes a forced write-back, and a cycle held for that keeps its bytes and repeats;
 - the reuse word of a bank is invalid after any write to its row, after job_start and after a parity error;
 - inject inverts parity bit 32 + inject_byte of the next word that the port writes, from any source, and the port reports the use on bank_inject_taken.
 
-The copy engine and bank ports implement these rules as follows. Read data returns two cycles after the request, with its parity result one cycle after the data. busy in cycle t means that no copy read may be requested for cycle t + 1. It is not a register. The port asserts it in cycle t when the word that will be the oldest in its two-word buffer in cycle t + 1 would then be in its last cycle, because the access of cycle t (refetch write, forced write-back or copy read not served by the reuse word) does not write it. The last cycle is the fourth after the word entered the buffer at COPY_BYTES 16 or less, and the third above 16. The port writes that word in cycle t + 1 as a forced write-back, so a complete word is written within 4 cycles of entering the buffer. busy depends on the read request and read row of cycle t through the reuse word compare, and reaches the issue stage within the same cycle. The reuse word is kept inside the bank port. A beat counts as passed to the packer once it is loaded into the beat register, and the queue entries since a checkpoint are counted from the token and literal indices at the row boundary.
+The copy engine and bank ports implement these rules as follows. Read data returns two cycles after the request, with its parity result one cycle after the data. busy in cycle t means that no copy read of that bank may be requested for cycle t + 1, and the issue stage holds the whole cycle, with no read of any bank, when the cycle needs that bank. It is not a register. The port asserts it in cycle t when the word that will be the oldest in its two-word buffer in cycle t + 1 would then be in its last cycle, because the access of cycle t (refetch write, forced write-back or copy read not served by the reuse word) does not write it. The last cycle is the fourth after the word entered the buffer at COPY_BYTES 16 or less, and the third above 16. The port writes that word in cycle t + 1 as a forced write-back, so a complete word is written within 4 cycles of entering the buffer. busy depends on the copy read requested in cycle t - 1 (read_request and read_row in cycle t) and its reuse word compare, and on no signal of the issue stage in cycle t. It reaches the issue stage within the same cycle. The reuse word is kept inside the bank port. A beat counts as passed to the packer once it is loaded into the beat register, and the queue entries since a checkpoint are counted from the token and literal indices at the row boundary.
