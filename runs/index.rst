@@ -114,3 +114,12 @@ One line per run that decided something. Setup is at SS with 5% derates and 30 p
      - 0 router markers, 0 DRC violations
      - 47,838 / 280.3 x 233.8
      - signoff.rst, signoff.csv, ir_first.rst
+   * - bank busy only for due words, placement of commit 75825e2 (``make place``, 4 threads)
+     - detailed placement, equivalence, early sign-off
+     - +34.9
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 47,307 / 280.3 x 233.8
+     - bank_busy.rst

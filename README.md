@@ -10,7 +10,7 @@ The picture is the routed design (doc/images/layout_small.png, scaled from doc/i
 
 The design is not signed off. The whole sign-off run ends SIGNOFF OPEN with two items open: the static IR drop at the macros and the throughput goal. Everything else that the sign-off judges passes in modes func and shift at SS, TT and FF, and so do the project's own checks. The figures below come from `make signoff SIGNOFF_FLAGS=--record THREADS=6` on a clean checkout of commit 2430c07 (runs/signoff.csv); sign-off report excerpts are in runs/signoff.rst. The lock check, which needs the project's own folder, passed there on its own.
 
-RTL freeze: the RTL is frozen at commit 1e4d216, the RTL of every run since. A later RTL change needs a reason from a report, a review or a failing test. The routed die is 282.474 x 235.980 um and the core 280.314 x 233.820 um.
+RTL freeze: the RTL is frozen at commit 1e4d216, the RTL of every run since. A later RTL change needs a reason from a report, a review or a failing test. The bank ports' busy rule has since changed for the throughput goal (run record "Bank busy for due words"): the workload gives 14,030 bytes per 1,000 engine cycles on the bench, and the figures in the table below come from the frozen RTL. The routed die is 282.474 x 235.980 um and the core 280.314 x 233.820 um.
 
 | target | limit | measured | run |
 |---|---|---|---|
