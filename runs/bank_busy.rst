@@ -46,7 +46,7 @@ Placement report lines after the change::
 
 The worst clk_eng path lies in the copy engine's schedule. busy now depends on the read request, the read row and the reuse row of the same cycle. The worst path that starts at a port's reuse row register, whose compare feeds busy, ends at the schedule's current_literals_left with +52.9 ps, and the worst paths from the copy engine's read row and read request registers have +63.6 and +80.5 ps. The cell count fell by 531. Only a few registers and the full-buffer compare left the bank ports, so most of that difference is synthesis restructuring the copy engine differently, as seen before between runs (run record "COPY_BYTES from the trial synthesis").
 
-The mutant of buffer_age that survived before (109) is now caught, by the new assertion in the reset_min run. The other survivors are those listed in the run record "Mutants". With busy held low, the new assertion fails in 5 of the 12 bench runs (workload, resets, reset_min, csr, banks). The flow's floorplan check passes 7 of 7, the early sign-off on the placed DEF passes, and the placed netlist is equivalent to the RTL.
+The mutant of buffer_age that survived before (109) is now caught, by the new assertion in the reset_min run. The other survivors are those listed in the run record "Mutants". With busy held low, the new assertion fails in 5 of the 12 bench runs (workload, resets, reset_min, csr, banks). The flow's floorplan check passes 7 of 7, the early sign-off on the placed DEF passes, and the placed netlist is equivalent to the RTL. busy is no longer a register, so the four-state run was repeated, and no control output is unknown after reset on the RTL or on the synthesized netlist.
 
 COPY_BYTES 12 and 20
 --------------------
