@@ -10,7 +10,7 @@ The picture is the routed design (doc/images/layout_small.png, scaled from doc/i
 
 The design is not signed off. The whole sign-off run ends SIGNOFF OPEN with two items open: the static IR drop at the macros and the throughput goal. Everything else that the sign-off judges passes in modes func and shift at SS, TT and FF, and so do the project's own checks. The figures below come from `make signoff SIGNOFF_FLAGS=--record THREADS=6` on a clean checkout of commit 2430c07 (runs/signoff.csv); sign-off report excerpts are in runs/signoff.rst. The lock check, which needs the project's own folder, passed there on its own.
 
-RTL freeze: the RTL is frozen at commit 1e4d216, the RTL of every run since. A later RTL change needs a reason from a report, a review or a failing test. The routed die is 282.474 x 235.980 um and the core 280.314 x 233.820 um.
+RTL freeze: the RTL is frozen at commit 1e4d216, the RTL of every run since. A later RTL change needs a reason from a report, a review or a failing test. The bank ports' busy rule has since changed for the throughput goal (run record "Bank busy for due words"): the workload gives 14,030 bytes per 1,000 engine cycles on the bench, and the figures in the table below come from the frozen RTL. The routed die is 282.474 x 235.980 um and the core 280.314 x 233.820 um.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -37,7 +37,7 @@ Open items, each listed in signoff/pending with its figure:
 - Static IR drop: 4.3% on VDD and 7.5% on VSS against 2.5%, at the queue macros. Each draws 6 mW on 281 um2, about 15 times the block's mean density, and its VSS strap lies 43 um from the nearest VSS bump of the assumed array. Carrying the M8 cross straps over the macros took the drop down from 50.9% and 75.5% (runs/ir_first.rst).
 - Throughput. The table's figure is from the run at 2430c07, with one match per copy cycle. With two sequences per copy cycle the 2:1 workload gives 13,878 bytes per 1,000 engine cycles against 16,000 (make bench at f1afc42), and most of the rest is lost while the schedule waits on forced bank write-backs (runs/two_sequences.rst). The change takes the synthesized cell count from 47,838 to 56,179.
 
-Known weak: the mutant bars are met with no margin; no bench run toggles scan_clk (the chains are flushed by the project's own scan shift check on the final netlist); setup slack at SS is +5.6 ps; IR drop at the queue macros is open.
+Known weak: the control mutant bar is met with no margin (14 of 20, run record "Mutants"); no bench run is in mode shift, since the chains exist only in the layout (the project's own scan shift check flushes them on the final netlist); setup slack at SS is +5.6 ps; IR drop at the queue macros is open.
 
 ## Use
 
