@@ -75,4 +75,4 @@ The bank ports now limit throughput. Their busy flag rises for a word at the end
 Not run or not checked
 ----------------------
 
-Routing, the routed timing and the whole sign-off were not run on this RTL. The Murphi pipeline model was not changed and was not run, so it still checks one match per cycle. The reference model's throughput model still follows the frozen RTL. The counters above were a probe and are not kept. The ten surviving mutants are the same changes as those listed in the run record "Mutants", with the same reasons. For the two that disable a reuse word the reason now rests on the deferral, because no cycle asks a bank for two rows. No testbench case checks the rate of a short-offset match or that a deferred match costs no more than its cycle's room.
+The early sign-off on the placed DEF (``make flow-early``: placement, exceptions, constrained, sdc) passed, and equivalence of the placed netlist with the RTL (``make equiv``) ended EQUIVALENT, both at f1afc42. Routing, the routed timing and the whole sign-off were not run on this RTL. The Murphi pipeline model was not changed and was not run, so it still checks one match per cycle. The reference model's throughput model still follows the frozen RTL. The counters above were a probe and are not kept. The ten surviving mutants are the same changes as those listed in the run record "Mutants", with the same reasons. For the two that disable a reuse word the reason now rests on the deferral, because no cycle asks a bank for two rows. No testbench case checks the rate of a short-offset match or that a deferred match costs no more than its cycle's room.
