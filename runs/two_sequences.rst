@@ -47,6 +47,11 @@ Every figure below comes from ``make bench THREADS=4``, ``make place THREADS=4``
 
 The cell count grows by 8,341 (17%). Most of it is the second history select and the two added rotations of the merge stage, 256 bits each. The outline is the one fixed at RTL freeze, and the floorplan check passes in it (7 of 7). Writing the three rotations as byte shifts of a doubled vector gave 57,382 cells and -49.8 ps, and a rewrite of the schedule's sums as precomputed minima gave -59.6 ps. Both were dropped.
 
+Other widths and seeds
+----------------------
+
+Scratch builds of the same testbench with LZD_COPY_BYTES set to 12 and to 20 passed all 12 runs at seed 1. Their workload runs gave 11,286 and 13,612 bytes per 1,000 engine cycles. At 20 every row end cuts the cycle, so 16 stays the planned width. At COPY_BYTES 16 the random, offsets, literals, parity, refetch and banks runs also passed at seeds 2 to 9 (48 runs). The sign-off's bench runs seed 1 only.
+
 Where the cycles go
 -------------------
 
