@@ -79,19 +79,38 @@ layout-picture: finish
 	LAYOUT_DEF=$(BACKEND_DIR)/final.def LAYOUT_PICTURE=$(LAYOUT_PICTURE) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(BACKEND_THREADS) -exit scripts/layout_picture.tcl \
 	  > $(BACKEND_DIR)/picture.log 2>&1 || { tail -20 $(BACKEND_DIR)/picture.log; exit 1; }
 
-# hand-off views: LEF, Liberty at each corner, SPEF, netlists, constraints and GDS
+# Hand-off views from the final routed database, each timing view in a session of its own
+# corner. The Liberty views are written from the func constraints without set_driving_cell,
+# which write_timing_model would count into every arc from a port. The constraints of both
+# modes are resolved at each corner by flow/view_sdc.tcl in openroad, the sign-off's timer.
 VIEWS_DIR := $(BACKEND_DIR)/views
+VIEWS_WORK := $(BACKEND_DIR)/views_work
 VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
 views: gds
-	mkdir -p $(VIEWS_DIR)
-	grep -v '^set_driving_cell' constraints/lzd_engine_func.sdc > $(VIEWS_DIR)/lzd_engine_views.sdc
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	grep -v '^set_driving_cell' constraints/lzd_engine_func.sdc > $(VIEWS_WORK)/lzd_engine_timing_model.sdc
 	@for corner in $(VIEW_CORNERS); do \
-	  echo "views: corner $$corner, log in $(VIEWS_DIR)/views_$$corner.log"; \
+	  echo "views: corner $$corner, log in $(VIEWS_WORK)/views_$$corner.log"; \
 	  LAYOUT_DIR=$(BACKEND_DIR) LAYOUT_VIEWS=$(VIEWS_DIR) LAYOUT_VIEW_CORNER=$$corner \
-	    $(call BACKEND_RUN,flow/views.tcl,$(VIEWS_DIR)/views_$$corner.log) > /dev/null 2>&1 \
-	    || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
-	  if grep -E '$(BACKEND_LOG_FAULTS)' $(VIEWS_DIR)/views_$$corner.log; then exit 1; fi; \
+	    LAYOUT_VIEW_SDC=$(VIEWS_WORK)/lzd_engine_timing_model.sdc \
+	    $(call BACKEND_RUN,flow/views.tcl,$(VIEWS_WORK)/views_$$corner.log) > /dev/null 2>&1 \
+	    || { tail -20 $(VIEWS_WORK)/views_$$corner.log; exit 1; }; \
+	  if grep -E '$(BACKEND_LOG_FAULTS)' $(VIEWS_WORK)/views_$$corner.log; then exit 1; fi; \
+	  for mode in $(VIEW_MODES); do \
+	    echo "views: constraints of mode $$mode at corner $$corner, log in $(VIEWS_WORK)/sdc_$${mode}_$$corner.log"; \
+	    LAYOUT_DIR=$(BACKEND_DIR) LAYOUT_VIEWS=$(VIEWS_DIR) LAYOUT_VIEW_CORNER=$$corner LAYOUT_VIEW_MODE=$$mode \
+	      openroad -no_init -no_splash -threads $(BACKEND_THREADS) -exit flow/view_sdc.tcl > $(VIEWS_WORK)/sdc_$${mode}_$$corner.log 2>&1 \
+	      || { tail -20 $(VIEWS_WORK)/sdc_$${mode}_$$corner.log; exit 1; }; \
+	    if grep -E '$(BACKEND_LOG_FAULTS)' $(VIEWS_WORK)/sdc_$${mode}_$$corner.log; then exit 1; fi; \
+	    grep '^view SDC' $(VIEWS_WORK)/sdc_$${mode}_$$corner.log; \
+	  done; \
 	done
-	cp $(BACKEND_DIR)/final.gds $(BACKEND_DIR)/final.v $(BACKEND_DIR)/final.sdc $(VIEWS_DIR)/
-	cp constraints/lzd_engine_func.sdc constraints/lzd_engine_shift.sdc $(VIEWS_DIR)/
+	python3 scripts/check_lef.py --lef $(VIEWS_DIR)/lzd_engine.lef --netlist $(BACKEND_DIR)/final.v
+	cp $(BACKEND_DIR)/final.gds $(VIEWS_DIR)/lzd_engine.gds
+	cp $(BACKEND_DIR)/final.odb $(VIEWS_DIR)/lzd_engine.odb
+	cp $(BACKEND_DIR)/final.def $(VIEWS_DIR)/lzd_engine.def
+	cp $(BACKEND_DIR)/final.v $(VIEWS_DIR)/lzd_engine.v
+	cp $(BACKEND_DIR)/final_power.v $(VIEWS_DIR)/lzd_engine_power.v
 	ls $(VIEWS_DIR)
