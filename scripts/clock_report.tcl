@@ -48,11 +48,8 @@ puts "sinks: [dict size $sink_clock] clock pins of the functional clocks, $unclo
 
 # insertion and skew by clock
 set failures {}
-set report [open $out_dir/insertion_$corner.txt w]
-puts $report "# clock insertion delay from the clk_eng port and skew within each clock, corner $corner"
-puts $report "# parasitics: $::own_parasitics"
-puts $report "# insertion is counted from the clk_eng port with the SDC's driving cell, derates off"
-puts $report "# columns: clock, sinks, least, mean and greatest insertion (ps), skew (ps), latest and earliest clock pin"
+set report [open $out_dir/clocks_$corner.csv w]
+puts $report "corner,clock,sinks,least_ps,mean_ps,greatest_ps,skew_ps,latest_pin,earliest_pin"
 foreach name $functional_clocks {
   set count 0
   set total 0.0
@@ -81,10 +78,9 @@ foreach name $functional_clocks {
     own_fail "clock $name reaches no sink"
   }
   set skew [expr {$greatest - $least}]
-  set line [format "%-8s %6d %8.1f %8.1f %8.1f %8.1f %s %s" $name $count $least [expr {$total / $count}] \
-    $greatest $skew $latest $earliest]
-  puts $report $line
-  puts "insertion $corner: $line"
+  set mean [expr {$total / $count}]
+  puts $report [format "%s,%s,%d,%.1f,%.1f,%.1f,%.1f,%s,%s" $corner $name $count $least $mean $greatest $skew $latest $earliest]
+  puts [format "insertion $corner: %-8s %6d %8.1f %8.1f %8.1f %8.1f %s %s" $name $count $least $mean $greatest $skew $latest $earliest]
   if {$skew > $skew_limit} {
     lappend failures [format "skew %.1f ps within %s over %.0f ps" $skew $name $skew_limit]
   }
@@ -93,13 +89,8 @@ close $report
 
 # Register pairs crossing between clk_eng and a divided clock, found from the fan-in of each
 # sink's data pins. Scan inputs are left out, because scan_en holds them off in mode func.
-set pairs_file [open $out_dir/crossing_pairs_$corner.txt w]
-puts $pairs_file "# register pairs crossing between clk_eng and a divided clock, corner $corner"
-puts $pairs_file "# parasitics: $::own_parasitics"
-puts $pairs_file "# launch and capture name the clock pins of the two registers or macros"
-puts $pairs_file "# arrivals (ps) are those of the rising edge at the clock pins, from the clk_eng port with the SDC's driving cell, derates off"
-puts $pairs_file "# skew is launch arrival minus capture arrival; a positive skew takes time from setup"
-puts $pairs_file "# columns: corner launch capture launch_clock capture_clock launch_ps capture_ps skew_ps"
+set pairs_file [open $out_dir/crossing_pairs_$corner.csv w]
+puts $pairs_file "corner,launch_pin,capture_pin,launch_clock,capture_clock,launch_ps,capture_ps,skew_ps"
 set pair_count 0
 set seen [dict create]
 set worst_skew 0.0
@@ -146,7 +137,7 @@ dict for {instance clock_pins} $instance_pins {
       set launch_arrival [dict get $sink_arrival $launch]
       set capture_arrival [dict get $sink_arrival $capture]
       set skew [expr {$launch_arrival - $capture_arrival}]
-      puts $pairs_file [format "%s %s %s %s %s %.1f %.1f %.1f" $corner $launch $capture $launch_clock \
+      puts $pairs_file [format "%s,%s,%s,%s,%s,%.1f,%.1f,%.1f" $corner $launch $capture $launch_clock \
         $capture_clock $launch_arrival $capture_arrival $skew]
       incr pair_count
       if {abs($skew) > abs($worst_skew)} {

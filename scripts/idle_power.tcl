@@ -90,6 +90,11 @@ proc own_window_power {window file} {
   puts [format "power $window: standard cells %.4f mW (sequential %.4f, combinational %.4f, clock %.4f), macros %.4f mW left out" \
     $cells [expr {[dict get $groups Sequential] * 1000.0}] [expr {[dict get $groups Combinational] * 1000.0}] \
     [expr {[dict get $groups Clock] * 1000.0}] [expr {[dict get $groups Macro] * 1000.0}]]
+  set ::own_window_groups($window) [list [expr {[dict get $groups Sequential] * 1000.0}] \
+    [expr {[dict get $groups Combinational] * 1000.0}] [expr {[dict get $groups Clock] * 1000.0}] \
+    [expr {[dict get $groups Macro] * 1000.0}]]
+  set ::own_window_nets($window) [list $::own_activity_nets $::own_activity_set $::own_activity_missing \
+    [expr {$::own_activity_window_ps / 1000.0}]]
   return [list $cells $report $::own_activity_set $::own_activity_missing]
 }
 
@@ -121,6 +126,29 @@ puts $report [format "idle window: standard cells %.4f mW" $idle_mw]
 puts $report [format "idle / sustained: %.2f%% against a limit of %.0f%%" $ratio $idle_limit_pct]
 puts $report "\nsustained window:\n[lindex $sustained 1]\nidle window:\n[lindex $idle 1]"
 close $report
+
+# one row a window for the hand-off record
+set window_times [dict create]
+foreach line [split $window_text "\n"] {
+  if {[regexp {^FIGURE (sustained|idle)_(start|end)_ns\s+(\S+)$} [string trim $line] -> name edge time]} {
+    dict set window_times $name $edge $time
+  }
+}
+set table [open $out_dir/idle_power_windows.csv w]
+puts $table "window,start_ns,end_ns,activity_ns,activity_file,simulated_nets,nets_applied,nets_missing,sequential_mw,combinational_mw,clock_mw,standard_cells_mw,macros_mw"
+foreach {window result file} [list sustained $sustained $sustained_activity idle $idle $idle_activity] {
+  foreach edge {start end} {
+    if {![dict exists $window_times $window $edge]} {
+      own_fail "no ${window}_${edge}_ns line in $windows"
+    }
+  }
+  lassign $::own_window_nets($window) simulated applied missing activity_ns
+  lassign $::own_window_groups($window) sequential combinational clock macros
+  puts $table [format "%s,%s,%s,%.1f,%s,%d,%d,%d,%.4f,%.4f,%.4f,%.4f,%.4f" $window \
+    [dict get $window_times $window start] [dict get $window_times $window end] $activity_ns $file \
+    $simulated $applied $missing $sequential $combinational $clock [lindex $result 0] $macros]
+}
+close $table
 
 puts [format "idle / sustained standard-cell power: %.4f / %.4f mW = %.2f%%, limit %.0f%%" $idle_mw $sustained_mw $ratio $idle_limit_pct]
 if {$ratio > $idle_limit_pct} {

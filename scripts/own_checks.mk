@@ -42,13 +42,14 @@ own-parasitics: $(OWN_SPEF)
 # insertion and skew, and the per-pair hand-off report, at every corner
 own-clock-report: $(OWN_SPEF)
 	mkdir -p $(OWN_DIR)/clock
+	rm -f $(OWN_DIR)/clock/clocks_*.csv $(OWN_DIR)/clock/crossing_pairs_*.csv
 	@failed=0; for corner in $(OWN_CORNERS); do \
 	  LZD_CORNER=$$corner LZD_SDC=$(OWN_SDC_FUNC) LZD_OUT=$(OWN_DIR)/clock $(OWN_TIMING_ENV) \
 	    $(OWN_OPENROAD) scripts/clock_report.tcl > $(OWN_DIR)/clock/clock_report_$$corner.log 2>&1 || failed=1; \
 	  grep -E '^(insertion|crossings|parasitics|  |PASS|FAIL)' $(OWN_DIR)/clock/clock_report_$$corner.log; \
 	  grep -qx "PASS: clock insertion and skew within the limits at corner $$corner" $(OWN_DIR)/clock/clock_report_$$corner.log || failed=1; \
 	done; \
-	cat $(foreach corner,$(OWN_CORNERS),$(OWN_DIR)/clock/insertion_$(corner).txt) > $(OWN_DIR)/clock_report.txt 2>/dev/null; \
+	cat $(foreach corner,$(OWN_CORNERS),$(OWN_DIR)/clock/clocks_$(corner).csv) > $(OWN_DIR)/clock_report.txt 2>/dev/null; \
 	if [ $$failed -ne 0 ]; then echo "FAIL: clock insertion or skew" | tee -a $(OWN_DIR)/clock_report.txt; exit 1; fi; \
 	echo "PASS: clock insertion and skew at $(OWN_CORNERS)" | tee -a $(OWN_DIR)/clock_report.txt
 
@@ -70,6 +71,7 @@ own-clock-slew: $(OWN_SPEF)
 OWN_POWER_DIR := $(OWN_DIR)/power
 own-idle-power: $(OWN_SPEF)
 	mkdir -p $(OWN_POWER_DIR)
+	rm -f $(OWN_DIR)/idle_power_windows.csv $(OWN_POWER_DIR)/idle_power.log
 	$(OWN_SIM_MAKE) own-sim-workload OWN_SIM_NETLIST=$(OWN_FINAL_NETLIST) OWN_SIM_SEED=$(OWN_POWER_SEED) \
 	  OWN_SIM_LOG=$(OWN_POWER_DIR)/workload.log || { tail -5 $(OWN_POWER_DIR)/workload.log; exit 1; }
 	@grep -qx 'BENCH PASS' $(OWN_POWER_DIR)/workload.log || { echo "FAIL: the workload run did not pass"; tail -5 $(OWN_POWER_DIR)/workload.log; exit 1; }
@@ -114,3 +116,23 @@ own-checks:
 	  if $(MAKE) -s -f $(firstword $(MAKEFILE_LIST)) $$check > $(OWN_DIR)/$$check.log 2>&1; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
 	  echo "$$verdict $$check (log $(OWN_DIR)/$$check.log)" | tee -a $(OWN_DIR)/own_checks.txt; \
 	done; exit $$failed
+
+# Hand-off records of the clock report and the idle power check, written to runs/handoff. Both
+# checks run first, and a record is written even where its check fails, because its verdict
+# line is part of the record.
+RECORD_DIR ?= runs/handoff
+RECORD_RUN ?= the routed design of commit $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- rtl constraints flow tools signoff design.json || echo ' with uncommitted changes')
+RECORD_SOURCES = --run "$(RECORD_RUN)" --command "make handoff-records" --out $(RECORD_DIR) \
+  --netlist $(OWN_FINAL_NETLIST) --parasitics "$(OWN_SPEF), extracted from $(OWN_FINAL_DEF) with the kit's rules" \
+  --sdc $(OWN_SDC_FUNC)
+
+.PHONY: handoff-records
+handoff-records:
+	@mkdir -p $(OWN_DIR); status=0; \
+	$(MAKE) -s -f $(firstword $(MAKEFILE_LIST)) own-clock-report > $(OWN_DIR)/own-clock-report.log 2>&1 || status=1; \
+	python3 scripts/handoff_records.py $(RECORD_SOURCES) --verdict $(OWN_DIR)/clock_report.txt \
+	  clock --clock-dir $(OWN_DIR)/clock --corners $(OWN_CORNERS) || status=1; \
+	$(MAKE) -s -f $(firstword $(MAKEFILE_LIST)) own-idle-power > $(OWN_DIR)/own-idle-power.log 2>&1 || status=1; \
+	python3 scripts/handoff_records.py $(RECORD_SOURCES) --verdict $(OWN_POWER_DIR)/idle_power.log \
+	  power --windows $(OWN_DIR)/idle_power_windows.csv --corner $(OWN_POWER_CORNER) --seed $(OWN_POWER_SEED) || status=1; \
+	exit $$status
