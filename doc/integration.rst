@@ -1,12 +1,73 @@
 Integration notes
 =================
 
-lzd_engine is one flat hard block with its pins on all four edges: s_in and csr on the west edge next to the DMA engine, m_out on the east edge towards the crossbar, m_rf on the north edge towards the memory fabric, and the clock, reset and test pins at the middle of the south edge where clk_eng arrives from the spine. The ports and registers are specified in the chapter "lzd_engine interface". This chapter states what the chip around the block must provide and what the block hands over.
+lzd_engine is one flat hard block of 282.474 x 235.980 um with its pins on all four edges: s_in and csr on the west edge next to the DMA engine, m_out on the east edge towards the crossbar, m_rf on the north edge towards the memory fabric, and the clock, reset and test pins at the middle of the south edge, where clk_eng arrives from the spine. The ports and registers are specified in the chapter "lzd_engine interface". This chapter states what the chip around the block must provide and what the block hands over.
+
+Figures in this chapter come from the hand-off run, ``make place layout views handoff-records`` with 4 threads on commit 8a097cf, whose layout inputs are unchanged since commit fc8c8e5. The whole sign-off was not run on that build. Figures from the last whole sign-off run (commit 2430c07, the run record "Whole sign-off run") are marked as such.
+
+Pins and layers
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - interfaces
+     - pins
+     - layer
+   * - west
+     - s_in (y 112.5 to 159.5 um), csr (y 111.3 to 233.7 um)
+     - 254
+     - M4
+   * - east
+     - m_out
+     - 293
+     - M4
+   * - north
+     - m_rf
+     - 348
+     - M5
+   * - south
+     - clk_eng, scan_clk, rst_eng_n, rst_half_n, rst_qtr_n, clk_sync, scan_mode, scan_en, scan_in, scan_out
+     - 40
+     - M5
+
+Every signal pin is one minimum-width shape at the die edge, and the LEF gives each position. clk_eng is centred at x = 141.228 um, within 9 nm of the middle of the south edge, with scan_clk beside it at 141.420 um.
+
+Inside the block, signals are routed on M1 to M7 over the whole area, the M1 and M2 rails carry the supply to the rows, and the grid has M8 cross straps every 10 rows and M9 straps over the whole height. The LEF therefore blocks M1 to M9 over the whole block, and the top routes no signal across it. The supply pins are the M9 straps: 26 of VDD and 26 of VSS, each 1.6 um wide and running over the whole height (y = 1.0 um to 234.9 um), at 10.8 um pitch for each net with the nets 5.4 um apart (the first VSS strap centred at x = 2.08 um, the first VDD strap at 7.48 um). The top connects to them on M9 only.
 
 Clocks
 ------
 
-clk_eng is the only functional clock input. clk_half and clk_qtr are made inside the block, and every port on them is timed against that clock at the boundary. The neighbours run on the chip's own 530 MHz and 265 MHz clocks, so the chip must drive clk_sync from its divider. clk_sync is high for exactly one clk_eng cycle, the cycle that ends at a rising edge common to the chip's 530 MHz and 265 MHz clocks, and it may repeat every four clk_eng cycles or less often. It is timed on clk_eng like any other input. The first pulse after power-on must come before the first transfer on any port, because until then the divided clocks can be a whole engine period off the neighbours' clocks while static timing still passes, and because the realignment itself can shorten one clk_half period to a single engine cycle. Sending the pulse on every common edge is the simplest way to meet this.
+clk_eng is the only functional clock input. clk_half and clk_qtr are made inside the block by the branch gates next to the root, so their rising edges coincide with clk_eng edges, and every port on them is timed against that clock at the boundary. The insertion delay from the clk_eng pin to the registers is the figure that the top must match: the chip's own clocks must reach the neighbours' registers this much later than they reach the clk_eng pin, because every port budget counts from the mean arrival at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clk_eng mean insertion (least to greatest)
+     - clk_half mean
+     - clk_qtr mean
+     - worst skew at a crossing pair
+   * - SS
+     - 306.3 ps (292.8 to 329.3)
+     - 307.1 ps
+     - 298.6 ps
+     - 38.6 ps
+   * - TT
+     - 230.0 ps (219.5 to 249.6)
+     - 231.4 ps
+     - 223.8 ps
+     - 29.4 ps
+   * - FF
+     - 189.8 ps (181.0 to 206.5)
+     - 191.3 ps
+     - 184.2 ps
+     - 24.0 ps
+
+The arrivals are counted from the clk_eng pin driven through a BUFx4_ASAP7_75t_R, the driving cell of the constraints, with the derates taken off. The per-pair tables and the skew within each clock are in runs/handoff (see "Hand-over" below). The limits are those of the specification, section "Clocks".
+
+The neighbours run on the chip's own 530 MHz and 265 MHz clocks, so the chip must drive clk_sync from its divider. clk_sync is high for exactly one clk_eng cycle, the cycle that ends at a rising edge common to the chip's 530 MHz and 265 MHz clocks, and it may repeat every four clk_eng cycles or less often. It is timed on clk_eng with the 660 ps budget of the other south-edge inputs. A misaligned divider is corrected by the first pulse, which can shorten one clk_half period to one clk_eng cycle and one clk_qtr period to three, so the first pulse must come before any reset is released (chapter "lzd_engine interface", section "Clocks and phase"). While all three resets are asserted together the divider passes every clk_eng edge and does not look at clk_sync, and after their release it is realigned by the next pulse. The chip should therefore send clk_sync on every common edge from power-on, as the testbench does.
 
 .. list-table::
    :header-rows: 1
@@ -35,48 +96,125 @@ clk_eng is the only functional clock input. clk_half and clk_qtr are made inside
 Resets
 ------
 
-Every AXI4 partner must share the reset of its interface's domain, as in the table above. The block withdraws a valid before its handshake only while that interface's own reset is asserted, and a partner on another reset would see a withdrawn valid or a lost beat. Each reset must be held for at least its minimum length in the chapter "lzd_engine interface", section "Resets". When the divider must restart from a known phase, all three resets are asserted together.
+rst_eng_n, rst_half_n and rst_qtr_n are active low and asynchronous, and each must be held for at least 4 clk_qtr cycles (16 clk_eng cycles) with clk_eng running, because every register behind the synchronizers resets synchronously. The derivation is in the specification, section "Resets". The three may be asserted and released in any order. At power-on all three are asserted together, which also starts the divider from a known phase, and clk_sync is already being sent when the first of them is released. Later, a reset of one domain alone aborts a running job in all three domains, and what each domain then reports is stated in the chapter "lzd_engine interface", section "Resets".
 
-Output consumer
----------------
+Every AXI4 partner must share the reset of its interface's domain, as in the table above. The block withdraws a valid before its handshake only while that interface's own reset is asserted, and a partner on another reset would see a withdrawn valid or a lost beat.
+
+AXI4 partners
+-------------
+
+The source of s_in sends one LZ4 block per job, with kept bytes contiguous from byte 0 and s_in_tlast on the last beat. The block accepts beats only while a job runs. After a format error it goes on accepting and discarding beats up to s_in_tlast, so the source is never left holding part of a block.
+
+The master of csr issues one write and one read at a time. An access takes at least three clk_half edges from its valid to its response, the first one after a reset included.
 
 The consumer of m_out writes the decompressed bytes to the job's output buffer at OUT_BASE and keeps the checkpoint and drop marks:
 
 - On a beat with m_out_tuser[0] set, it records the end of that beat as its last mark.
-- On a drop beat (m_out_tuser[1] set, m_out_tkeep zero), it discards every byte after its last mark (every byte of the job if it has seen no mark). The stream then resumes at that mark. A drop beat with m_out_tlast also ends the job in error.
-- It must make every byte up to and including its last mark readable through the refetch path before it accepts a drop beat, that is before m_out_tready is high while the drop beat is presented. Writes still in flight towards memory, in a write buffer or in a cache that m_rf does not see, must have landed by then.
+- On a drop beat (m_out_tuser[1] set, m_out_tkeep zero), it discards every byte after its last mark, or every byte of the job if it has seen no mark. The stream then resumes at that mark. A drop beat with m_out_tlast also ends the job in error.
+- It must make every byte up to and including its last mark readable through m_rf before it accepts a drop beat, that is before m_out_tready is high while the drop beat is presented. Writes still on their way to memory, in a write buffer or in a cache that m_rf does not see, must have landed by then.
 
-The engine issues no m_rf read before its drop beat is accepted, and it delivers every beat up to its last mark before the drop beat. The two rules together mean that the refetch reads only bytes that the consumer has written. A consumer that accepts a drop beat early can receive wrong history with good parity, and the output is then silently wrong.
+The engine issues no m_rf read before its drop beat is accepted, and it delivers every beat up to its last mark before the drop beat. The two rules together mean that the refetch reads only bytes that the consumer has written. A consumer that accepts a drop beat early can return wrong history with good parity, and the output is then silently wrong.
 
-The output buffer must be readable on m_rf from OUT_BASE up to the job's output length. The refetch reads at most the 64 KiB before the restart point, in incrementing bursts of at most 128 beats of 32 bytes that do not cross 4 KiB, with ID 0 and at most two bursts outstanding, and it expects data in order.
+The memory behind m_rf must make the output buffer readable from OUT_BASE up to the job's output length. The refetch reads at most the 64 KiB before the restart point, in incrementing bursts of at most 128 beats of 32 bytes that do not cross 4 KiB, with ID 0 and at most two bursts outstanding. It expects data in order. An error response ends the job with REFETCH after every beat of every issued burst has arrived.
 
 Power and IR drop
 -----------------
 
-The static IR-drop analysis takes its feed points on an assumed bump array with one VDD and one VSS bump every 50 um in each direction over the block, the VSS bumps 25 um east of the VDD bumps. Each bump has a 16 um pad that lands on every M9 strap of its net beneath it, over the pad's whole height. It charges 3 mW to each fakeram7_2048x39 bank and 1.5 mW to each fakeregfile_128x64 queue macro (28.5 mW for the 11 macros) on top of the standard cells at the sustained workload. The block must meet its 2.5% per rail from those feed points. The drop from the package to the bumps is not included, because drops of the levels add, and the chip must budget it from its own share.
+The static IR-drop analysis takes its feed points on an assumed bump array with one VDD and one VSS bump every 50 um in each direction over the block. The VDD bumps stand at x = 25, 75, ... 275 um and y = 25, 75, ... 225 um, and the VSS bumps 25 um east of them. Each bump has a 16 um pad that lands on every M9 strap of its net beneath it, over the pad's whole height (signoff/power_sources.toml, written from the final DEF by ``make power-sources``). The analysis charges 3 mW to each fakeram7_2048x39 bank and 1.5 mW to each fakeregfile_128x64 queue macro (28.5 mW for the 11 macros) on top of the standard cells at the sustained workload.
 
-Hand-over
----------
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - contents
-   * - layout
-     - routed database and GDS
-   * - views
-     - LEF, Liberty, gate netlist, SPEF
-   * - constraints
-     - SDC for mode func and for mode shift
-   * - skew report
-     - inter-clock skew for every register pair crossing between clk_eng and a divided clock, per corner
-   * - idle power
-     - the idle-power figure with the activity it was measured from
-   * - documents
-     - this chapter, the specification, "lzd_engine interface" and "Unit interfaces"
+The specification's 2.5% per rail is the whole share of this level, measured from those bumps to the cells. In a hierarchy the drops of the levels add, so the chip's drop from the package to the bumps comes on top of it and must be held to the chip's own share. The chip's bump array must be at least as dense as the assumed one over the block, or the block's drop must be analysed again. The drop is open at this level: 4.3% on VDD and 7.5% on VSS at the queue macros in the last whole sign-off run, against 2.5%.
 
 Scan
 ----
 
 In mode shift scan_mode and scan_en are 1, scan_clk (100 MHz) clocks every register except the reset synchronizers, and the 16 chains run from scan_in[i] to scan_out[i]. The chains invert. The pins have a 3 ns budget in mode shift.
+
+Constraints at the top
+----------------------
+
+The constraints in constraints/ are written for the block's own flow and sign-off. They source the sign-off's SDC procedures, whose at_mean_arrival finds each clock's reference register once the tree is built, so a top does not read them directly. ``make views`` writes, for each mode and corner, a copy that a top reads without those procedures: lzd_engine_func_SS.sdc and so on. Each holds the generated clocks clk_half and clk_qtr with their edges on clk_eng, the case analysis of the mode pins, the port budgets counted from a named reference register (the one nearest the clock's mean arrival at that corner), the derates and the reset exceptions, with the reason for each in a comment. Besides the case analysis and the generated clocks, the only exceptions are those of the three reset pins: a bound of one engine period from each pin, because the pins are asynchronous and clear the synchronizers' first two stages, and no hold check from them.
+
+A top that times the block flat reads lzd_engine.v with the SPEF and the SDC of the same corner for the block's instance, with the instance path put in front of every pin name. A top that times the block through its Liberty model must add what the model cannot hold. Every arc of the model is relative to a rising edge of clk_eng at the block's pin, and the model does not know which of those edges are clk_half or clk_qtr edges. Paths between the chip's 530 MHz registers and the s_in, csr and m_out pins therefore need a multicycle of 2 clk_eng cycles for setup and 1 for hold, and paths between the chip's 265 MHz registers and the m_rf pins a multicycle of 4 for setup and 3 for hold, because the block samples and drives those pins only on clk_half or clk_qtr edges, which clk_sync aligns with the chip's. The multicycles count in capture cycles (-end) on paths into the block and in launch cycles (-start) on paths out of it.
+
+Hand-over
+---------
+
+``make views`` builds every view from the final routed database into build/flow/views, which is never committed. ``make handoff-records`` runs the clock report and the idle power check and writes the records in runs/handoff, which are committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - made from
+     - leaves out
+   * - layout
+     - lzd_engine.gds, lzd_engine.odb, lzd_engine.def
+     - the final routed database, with the GDS merged from the final DEF and the kit's cell layouts
+     - the layout of the 11 macros, which the kit provides as empty cells only
+   * - abstract
+     - lzd_engine.lef
+     - the final routed database, clk_eng and scan_clk marked as clock pins
+     - every inner shape (M1 to M9 are blocked whole) and antenna data, of which the kit has none
+   * - timing models
+     - lzd_engine_SS.lib, lzd_engine_TT.lib, lzd_engine_FF.lib
+     - the routed design with its extracted parasitics and the func constraints without set_driving_cell, one session a corner
+     - mode shift, the clk_half and clk_qtr edges (see above) and power; the reset pins carry only their one-period bound, as a setup arc; the macros' timing rests on typical-only views, so every arc through a macro is an estimate
+   * - netlists
+     - lzd_engine.v, lzd_engine_power.v
+     - the final routed database, fillers left out; the second has the supply connections
+     -
+   * - parasitics
+     - lzd_engine_SS.spef, lzd_engine_TT.spef, lzd_engine_FF.spef
+     - extraction of the final database with the kit's rules, one session a corner
+     - corner dependence: the kit has one set of extraction rules, so the three files carry the same total capacitance on every net and differ only in the numbering of some inner nodes and the last digit of some values (at most 166 lines)
+   * - constraints
+     - lzd_engine_func_CORNER.sdc, lzd_engine_shift_CORNER.sdc
+     - constraints/ by flow/view_sdc.tcl on the routed design at each corner
+     - the sign-off's SDC procedures, whose choice of reference register they record
+   * - skew report
+     - runs/handoff/crossing_pairs_CORNER.csv, runs/handoff/clock_summary.txt
+     - the clock report (scripts/clock_report.tcl) on the final netlist with parasitics extracted from the final DEF
+     - hold and setup slack of the pairs, which the sign-off's timing checks judge
+   * - idle power
+     - runs/handoff/idle_power.txt, runs/handoff/idle_power.csv, and the SAIF of each window in build/own/power
+     - the idle power check (scripts/idle_power.tcl) at TT on the final netlist, with the activity of the testbench's workload run on that netlist
+     - the macros' power, which the check leaves out of both windows
+   * - documents
+     - this chapter, the specification, "lzd_engine interface" and "Unit interfaces"
+     -
+     -
+
+Runs behind the hand-over
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ``make place layout``
+     - routed to GDS, placed clk_eng slack +47.8 ps at SS, the flow's own final timing +13.2 ps setup at SS and +12.3 ps hold at FF
+   * - ``make views``
+     - every view above, the LEF passing scripts/check_lef.py (935 signal pins on their edges and layers, 26 VDD and 26 VSS straps on M9, M1 to M9 blocked)
+   * - ``make handoff-records``
+     - clock report passing at SS, TT and FF (7,922 crossing pairs at each corner), idle power 1.11 mW at TT, 3.62% of the 30.7 mW of the sustained window against 15%
+
+Each view SDC was read back in openroad on lzd_engine.v and the SPEF of its corner, and gave the same worst slack as the mode's own SDC read with the sign-off's SDC procedures after the same parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup slack SS / TT / FF
+     - hold slack SS / TT / FF
+   * - func
+     - +13.8 / +90.9 / +129.5 ps
+     - +37.2 / +23.5 / +12.9 ps
+   * - shift
+     - +793.1 / +844.3 / +870.1 ps
+     - +52.2 / +29.1 / +16.9 ps
+
+These figures use the views' own extraction. The sign-off extracts again with its own via resistance, and its last whole run gave +5.6 ps setup at SS and +13.1 ps hold at FF.
+
+Not run on this build: the whole sign-off, so its IR drop, DRC and LVS figures are those of the last whole sign-off run. No top has read the views yet, the read-back above being done on the block alone. The timing models were not compared with flat timing of the netlist, and whether their arcs include the constraints' clock uncertainty was not checked.

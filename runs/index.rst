@@ -114,3 +114,12 @@ One line per run that decided something. Setup is at SS with 5% derates and 30 p
      - 0 router markers, 0 DRC violations
      - 47,838 / 280.3 x 233.8
      - signoff.rst, signoff.csv, ir_first.rst
+   * - ``make place layout views handoff-records`` on commit 8a097cf (layout inputs of fc8c8e5)
+     - GDS, hand-off views and records; whole sign-off not run
+     - +47.8 placed, +13.2 (flow's own final timing, SS)
+     - 0
+     - +12.3 (flow's own, FF)
+     - 0
+     - 0 router markers
+     - 47,838 / 280.3 x 233.8
+     - handoff_views.rst, handoff/

@@ -47,6 +47,18 @@ None of these inputs is committed.
      - per-flop chain order with positions 5 and 6 of chain 3 swapped
      - 1
      - chain 3 positions 5 and 6 holding other bits than predicted
+   * - check_lef.py
+     - the first abstract written by ``make views``, whose clock inputs were plain signals
+     - 1
+     - clk_eng and scan_clk with USE SIGNAL
+   * - check_lef.py
+     - the abstract with the pin m_rf_araddr[5] and the M6 obstruction taken out
+     - 1
+     - m_rf_araddr[5] without a pin, no obstruction over the whole block on M6
+   * - handoff_records.py
+     - the crossing pairs of TT with the last field of one row cut off
+     - 1
+     - the line of that row with 7 fields instead of 8
 
 Commands and output
 -------------------
@@ -136,6 +148,33 @@ this input passed it, because two swapped flops hold the predicted bits by chanc
 four. The flops are now compared in each of the last 32 cycles. The same version also declared
 its per-chain counters with initial values inside a static procedure, so they were set only
 once. Both faults were fixed before the runs above.
+
+Hand-off abstract, first as written and then with a pin and an obstruction taken out of a copy::
+
+   python3 scripts/check_lef.py --lef build/flow/views/lzd_engine.lef --netlist build/flow/final.v
+
+   lef: lzd_engine 282.474 x 235.98 um, 937 pins, obstructions over the whole block on LVTN, LVTP, M1, M2, ...
+     clock pin clk_eng has USE SIGNAL
+     clock pin scan_clk has USE SIGNAL
+   FAIL: 2 faults in build/flow/views/lzd_engine.lef
+
+   python3 scripts/check_lef.py --lef build/own/negative/lzd_engine_bad.lef --netlist build/flow/final.v
+
+   lef: north edge 347 pins on M5
+     port m_rf_araddr[5] has no pin
+     no obstruction over the whole block on M6
+   FAIL: 2 faults in build/own/negative/lzd_engine_bad.lef
+
+The first fault was mended in flow/views.tcl, which now marks both clock inputs before it
+writes the abstract.
+
+Hand-off records, with one row of the TT pair table cut short::
+
+   python3 scripts/handoff_records.py --run test --command test --out build/own/negative/records \
+     --netlist x --parasitics x --sdc x --verdict build/own/clock_report.txt \
+     clock --clock-dir build/own/negative/clock --corners SS TT FF
+
+   FAIL: build/own/negative/clock/crossing_pairs_TT.csv line 100: 7 fields, 8 expected
 
 Results on the present design
 -----------------------------

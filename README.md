@@ -47,7 +47,10 @@ Known weak: the mutant bars are met with no margin; the scrubber pass is 4,098 c
 | `make check` | the test command (CI runs it through .ci/run): the sign-off's lock, design, bench, mutants and coverage checks, the flow through global placement, equivalence of its netlist with the RTL, the early sign-off on the placed DEF and the floorplan check |
 | `make model` | the Murphi models of the checkpoint protocol and the copy pipeline (outside CI) |
 | `make signoff` | every stage from a clean checkout to GDS and the hand-off views, then the whole sign-off and the project's own checks (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv) |
-| `make views` | the hand-off views: LEF, Liberty at SS, TT and FF, SPEF, netlist, constraints and GDS |
+| `make views` | the hand-off views in build/flow/views from the final routed database: GDS, routed database and DEF, LEF, Liberty, SPEF and constraints of both modes at SS, TT and FF, and the netlists |
+| `make handoff-records` | the clock report and the idle power check, with their hand-off records written to runs/handoff (per-pair skew at each corner, clock summary, idle-power record) |
+
+The views are build products and are never committed. What each view is made from and what it leaves out is listed in the chapter "Integration notes", section "Hand-over".
 
 The project needs the installed `signoff` command, the project's sign-off, and the tools listed in tools/README.rst, which names the tool that runs each step.
 
