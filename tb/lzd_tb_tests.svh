@@ -220,6 +220,8 @@
     input_stall_percent = 40;
     run_job();
     input_stall_percent = 0;
+
+    test_two_sequence_offsets();
   endtask
 
   // literal runs
@@ -538,6 +540,8 @@
     out_stall_percent = 0;
     refetch_arready_percent = 70;
     refetch_rvalid_percent = 70;
+
+    test_two_sequence_parity();
   endtask
 
   // refetch port
@@ -1300,5 +1304,311 @@
       add_sequence(3, 12, 207 + shift);
       add_end(5);
       run_job();
+    end
+
+    test_two_sequence_banks();
+  endtask
+
+  // two sequences per copy cycle and bank port timing
+
+  // engine cycles at which the consumer's output first reached each position
+  int stretch_marks[$];
+  longint stretch_cycles[$];
+
+  task automatic run_job_timed();
+    int waited;
+    start_job();
+    stretch_cycles.delete();
+    waited = 0;
+    foreach (stretch_marks[i]) begin
+      while (out_position < stretch_marks[i] && !out_done) begin
+        wait_half(1);
+        waited++;
+        if (waited > 400000) begin
+          fail($sformatf("output held at %0d before %0d", out_position, stretch_marks[i]));
+        end
+      end
+      stretch_cycles.push_back(eng_cycle);
+    end
+    finish_job();
+  endtask
+
+  // a source address at least distance bytes back that starts at this bank and lane
+  function automatic int bank_source(int distance, int bank, int lane);
+    int source;
+    source = produced() - distance;
+    return source - ((source - (4 * bank + lane)) & 31);
+  endfunction
+
+  task automatic add_bank_match(int literal_count, int length, int source);
+    add_sequence(literal_count, length, produced() + literal_count - source);
+  endtask
+
+  // a literal-free bypass match that moves the pairing of the tokens after it by one
+  task automatic maybe_shift(bit shift);
+    if (shift) begin
+      add_sequence(0, 8, bench_uniform(17, 64));
+    end
+  endtask
+
+  // long history of random literals and long matches up to a position
+  task automatic history_to(int position);
+    add_sequence(2048, 4, 1);
+    while (produced() < position - 400) begin
+      add_sequence(8, 259, bench_uniform(300, minimum(produced() + 8, 60000)));
+    end
+    fill_to(position);
+  endtask
+
+  // overlapping and forwarded matches, run from test_offsets
+
+  task automatic test_two_sequence_offsets();
+    int gap;
+    int first_length;
+    int first_offset;
+    int literal_first;
+    int literal_second;
+    int reach;
+    int low;
+    int high;
+    longint cycles;
+
+    // 16-byte matches at offsets 1 to 15 after a 16-byte literal run, at every output phase
+    job_clear();
+    stretch_marks.delete();
+    add_sequence(64, 4, 1);
+    for (int offset = 1; offset <= 15; offset++) begin
+      stretch_marks.push_back((produced() + 31) & ~31);
+      for (int phase = 0; phase < 32; phase++) begin
+        gap = (phase - 16 - produced()) & 31;
+        if (gap < 8) begin
+          gap += 32;
+        end
+        add_sequence(gap - 8, 8, 24);
+        add_sequence(16, 16, offset);
+        for (int i = 0; i < 6; i++) begin
+          add_sequence(0, 16, offset);
+        end
+      end
+      stretch_marks.push_back(produced() & ~31);
+    end
+    add_end(5);
+    run_job_timed();
+    for (int offset = 1; offset <= 15; offset++) begin
+      cycles = stretch_cycles[2 * offset - 1] - stretch_cycles[2 * offset - 2];
+      $display("offset %0d: 224 matches of 16 bytes, %0d output bytes in %0d engine cycles",
+               offset, stretch_marks[2 * offset - 1] - stretch_marks[2 * offset - 2], cycles);
+    end
+
+    // second match sourced in the first match or in either literal run of the cycle
+    job_clear();
+    add_sequence(400, 4, 1);
+    for (int pair = 0; pair < 1600; pair++) begin
+      maybe_shift(chance(50));
+      literal_first = bench_uniform(0, 3);
+      first_length = bench_uniform(4, 8);
+      case (bench_uniform(0, 2))
+        0: first_offset = bench_uniform(1, 8);
+        1: first_offset = bench_uniform(9, 96);
+        default: first_offset = bench_uniform(300, minimum(produced(), 5000));
+      endcase
+      add_sequence(literal_first, first_length, first_offset);
+      literal_second = bench_uniform(0, 3);
+      reach = literal_first + first_length + literal_second;
+      add_sequence(literal_second, bench_uniform(4, 16), bench_uniform(1, reach));
+    end
+    add_end(6);
+    run_job();
+
+    // second match whose source word may still be in its write buffer
+    job_clear();
+    add_sequence(300, 4, 1);
+    low = 5 * lzd_pkg::COPY_BYTES;
+    high = BYPASS_DEPTH + 8;
+    for (int offset = low; offset <= high; offset++) begin
+      for (int phase = 0; phase < 16; phase++) begin
+        maybe_shift(bench_uniform(0, 3) == 0);
+        add_sequence(0, 4 + phase, bench_uniform(300, minimum(produced(), 3000)));
+        add_sequence(bench_uniform(0, 2), bench_uniform(4, 12), offset);
+      end
+    end
+    add_end(5);
+    run_job();
+  endtask
+
+  // bank conflicts, reuse words and forced write-backs, run from test_banks
+
+  task automatic test_two_sequence_banks();
+    int start;
+    int source;
+    int row_first;
+    int row_second;
+    int length;
+    int lane;
+    longint cycles;
+
+    // the review's four sequences 64 times from a checkpoint
+    job_clear();
+    stretch_marks.delete();
+    start = 97 * 1024;
+    history_to(start);
+    for (int round = 0; round < 64; round++) begin
+      add_sequence(6, 8, 1000);
+      add_sequence(0, 16, 3086);
+      add_sequence(8, 8, 200);
+      add_sequence(6, 8, 5000);
+    end
+    stretch_marks.push_back(start + 32);
+    stretch_marks.push_back(start + 64 * 60);
+    add_end(5);
+    run_job_timed();
+    cycles = stretch_cycles[1] - stretch_cycles[0];
+    $display("four sequences 64 times: %0d output bytes in %0d engine cycles, %0d per 1,000",
+             64 * 60 - 32, cycles, longint'(64 * 60 - 32) * 1000 / cycles);
+
+    // one bank read for one row, another row, then the first row again, with and without
+    // forced write-backs of that bank before, and two matches on one word
+    job_clear();
+    add_sequence(4096, 4, 1);
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int variant = 0; variant < 8; variant++) begin
+        if (variant[0]) begin
+          for (int i = 0; i < 12; i++) begin
+            add_bank_match(0, 8, bank_source(bench_uniform(300, 4000), bank, 0));
+          end
+        end
+        maybe_shift(variant[1]);
+        row_first = bank_source(bench_uniform(300, 4000), bank, 0);
+        row_second = bank_source(bench_uniform(300, 4000), bank, 0);
+        if (variant[2]) begin
+          add_bank_match(0, 8, row_first);
+          add_bank_match(0, 4, row_second);
+          add_bank_match(0, 4, row_second);
+        end else begin
+          add_bank_match(0, 8, row_second);
+          add_bank_match(0, 4, row_first);
+          add_bank_match(0, 4, row_second);
+        end
+        add_sequence(bench_uniform(1, 12), 4, 1);
+      end
+    end
+    add_end(5);
+    run_job();
+
+    // one bank read in every cycle for many cycles: new rows, one row, and 16-byte windows
+    job_clear();
+    add_sequence(4096, 4, 1);
+    for (int bank = 0; bank < 8; bank++) begin
+      row_first = bank_source(bench_uniform(300, 4000), bank, 0);
+      for (int i = 0; i < 48; i++) begin
+        add_bank_match(0, 8, bank_source(bench_uniform(300, 4000), bank, bench_uniform(0, 3)));
+      end
+      for (int i = 0; i < 48; i++) begin
+        add_bank_match(0, 8, row_first + bench_uniform(0, 3));
+      end
+      for (int i = 0; i < 32; i++) begin
+        add_bank_match(0, 16, bank_source(bench_uniform(300, 4000), bank, bench_uniform(0, 3)));
+      end
+      add_sequence(bench_uniform(1, 12), 4, 1);
+    end
+    add_end(5);
+    run_job();
+    out_stall_percent = 30;
+    run_job();
+    out_stall_percent = 0;
+
+    // 16-byte matches 512 + 48k bytes back from a row boundary, so banks 0 to 3 are read in
+    // every cycle and take a forced write-back every other cycle
+    for (int round = 0; round < 2; round++) begin
+      job_clear();
+      add_sequence(1024, 4, 1);
+      fill_to(1024 + 32 * (round + 1));
+      for (int repeat_count = 0; repeat_count < 4; repeat_count++) begin
+        for (int k = 0; k < 16; k++) begin
+          add_sequence(0, 16, 512 + 48 * k);
+        end
+      end
+      add_end(5);
+      run_job();
+    end
+
+    // windows of 18 to 20 bytes at every source alignment, back to back
+    job_clear();
+    add_sequence(4096, 4, 1);
+    for (int first = 0; first < 32; first++) begin
+      for (int second = 0; second < 32; second++) begin
+        maybe_shift(second % 2 == 1);
+        length = bench_uniform(18, 24);
+        source = produced() - 300 - bench_uniform(0, 3000);
+        add_bank_match(0, length, source - ((source - first) & 31));
+        length = bench_uniform(18, 24);
+        source = produced() - 300 - bench_uniform(0, 3000);
+        add_bank_match(0, length, source - ((source - second) & 31));
+      end
+    end
+    add_end(5);
+    run_job();
+
+    // a match at offset 65,535 and in the same cycle one at offsets 1 to 15, at every
+    // output phase of the join
+    job_clear();
+    history_to(65600);
+    for (int offset = 1; offset <= 15; offset++) begin
+      for (int phase = 0; phase < 32; phase++) begin
+        length = 16 + ((phase - produced() - 16) & 31);
+        add_sequence(0, length, 65535);
+        add_sequence(0, 16, offset);
+        lane = bench_uniform(0, 2);
+        if (lane != 0) begin
+          add_sequence(lane, 4, 1);
+        end
+      end
+    end
+    add_end(5);
+    run_job();
+  endtask
+
+  // parity errors while the token slots are full, run from test_parity
+
+  // literal-free 8-byte matches at offset 300 between 6-literal ones, up to a position
+  task automatic slot_fill_to(int position);
+    while (position - produced() > 40) begin
+      add_sequence(0, 8, 300);
+      add_sequence(6, 8, 300);
+    end
+    add_sequence(0, position - produced(), 300);
+  endtask
+
+  task automatic test_two_sequence_parity();
+    int first_bank;
+    int second_bank;
+    int first_delay;
+    int second_lead;
+
+    // one bad read just after the checkpoint at 2,048, one just before the one at 3,072
+    for (int round = 0; round < 6; round++) begin
+      first_bank = round % 4;
+      second_bank = first_bank + 4;
+      first_delay = 16 * round;
+      second_lead = 16 + 16 * (round % 3);
+      job_clear();
+      add_sequence(64, 4, 1);
+      add_sequence(0, 259, 64);
+      add_sequence(0, 16, 64);
+      slot_fill_to(2048 + first_delay);
+      add_bank_match(0, 8, 4 * first_bank);
+      slot_fill_to(3072 - second_lead);
+      add_bank_match(0, 8, 4 * second_bank);
+      slot_fill_to(produced() + 600);
+      add_end(5);
+      out_stall_percent = 50;
+      out_hold_drop = 1'b1;
+      start_job(CODE_NONE, -1, 1'b1);
+      fork
+        rearm_on_drops(second_bank, round % 4, 1);
+      join_none
+      arm_and_go(first_bank, 3 - round % 4);
+      finish_job(CODE_NONE, 2);
+      out_stall_percent = 0;
     end
   endtask
