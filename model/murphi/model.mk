@@ -1,13 +1,14 @@
 MODEL_SOURCE := model/murphi
 MODEL_OUT := $(BUILD)/model
 MODEL_THREADS := 2
+MODEL_FLAGS := --threads $(MODEL_THREADS) --deadlock-detection stuttering --pack-state off --set-capacity 1073741824
 
 PARTIAL := s/^  COPY : 2;/  COPY : 1;/; s/^  ROWS : 6;/  ROWS : 4;/; s/^  PARTIAL_CYCLES : false;/  PARTIAL_CYCLES : true;/
 
 # name, source, configuration
 define model_pass
 	sed -e '$(3)' $(MODEL_SOURCE)/$(2).m > $(MODEL_OUT)/$(1).m
-	rumur --threads $(MODEL_THREADS) --deadlock-detection stuttering --output $(MODEL_OUT)/$(1).c $(MODEL_OUT)/$(1).m
+	rumur $(MODEL_FLAGS) --output $(MODEL_OUT)/$(1).c $(MODEL_OUT)/$(1).m
 	cc -O2 -mcx16 -o $(MODEL_OUT)/$(1) $(MODEL_OUT)/$(1).c -lpthread
 	( time $(MODEL_OUT)/$(1) ) > $(MODEL_OUT)/$(1).log 2>&1 || { tail -60 $(MODEL_OUT)/$(1).log; exit 1; }
 	grep -q 'No error found' $(MODEL_OUT)/$(1).log
@@ -18,7 +19,7 @@ endef
 define model_fault
 	sed -e 's/^  $(2) : false;/  $(2) : true;/' -e '$(4)' $(MODEL_SOURCE)/$(1).m > $(MODEL_OUT)/$(1)_$(2).m
 	grep -q '^  $(2) : true;' $(MODEL_OUT)/$(1)_$(2).m
-	rumur --threads $(MODEL_THREADS) --deadlock-detection stuttering --output $(MODEL_OUT)/$(1)_$(2).c $(MODEL_OUT)/$(1)_$(2).m
+	rumur $(MODEL_FLAGS) --output $(MODEL_OUT)/$(1)_$(2).c $(MODEL_OUT)/$(1)_$(2).m
 	cc -O2 -mcx16 -o $(MODEL_OUT)/$(1)_$(2) $(MODEL_OUT)/$(1)_$(2).c -lpthread
 	if $(MODEL_OUT)/$(1)_$(2) > $(MODEL_OUT)/$(1)_$(2).log 2>&1; then echo "$(1) $(2): no counterexample"; exit 1; fi
 	grep -A2 'error trace for the error' $(MODEL_OUT)/$(1)_$(2).log | grep -q -F '$(3)' || { tail -40 $(MODEL_OUT)/$(1)_$(2).log; exit 1; }
@@ -46,3 +47,5 @@ model: model-tools
 	$(call model_fault,pipeline,SHORT_BYPASS,bank read before the write of its word completed,$(PARTIAL))
 	$(call model_fault,pipeline,REUSE_KEPT_ON_WRITE,reuse word holds an older write of its row)
 	$(call model_fault,pipeline,REPLAY_WITHOUT_BYPASS,bank read before the write of its word completed)
+	$(call model_fault,pipeline,ONE_READ_ANY_ROW,byte served from a word of another row)
+	$(call model_fault,pipeline,STALL_WITHOUT_REUSE,a part stalled twice)

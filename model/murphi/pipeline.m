@@ -21,6 +21,8 @@ const
   SHORT_BYPASS : false;
   REUSE_KEPT_ON_WRITE : false;
   REPLAY_WITHOUT_BYPASS : false;
+  ONE_READ_ANY_ROW : false;
+  STALL_WITHOUT_REUSE : false;
 
 type
   position : 0..POSITIONS-1;
@@ -31,6 +33,7 @@ type
   byte_count : 0..COPY;
   stage_number : 1..OUTPUT_STAGES;
   source : 0..WINDOW;
+  reach : 0..WINDOW+1;
   age : 0..WRITE_BOUND-1;
   buffer_count : 0..BUFFER_WORDS;
   buffer_slot : 0..BUFFER_WORDS-1;
@@ -61,7 +64,9 @@ var
   reuse : array [bank_number] of reuse_word;
   held : boolean;
   held_count : byte_count;
-  held_source : array [0..1] of source;
+  held_source : array [0..1] of reach;
+  split : boolean;
+  split_source : reach;
   picked : boolean;
   picked_source : source;
 
@@ -135,6 +140,8 @@ begin
   held := false;
   undefine held_count;
   undefine held_source;
+  split := false;
+  undefine split_source;
   picked := false;
   undefine picked_source;
 end;
@@ -156,7 +163,7 @@ begin
   return offset - index > bypass;
 end;
 
-function source_at(offset : source; index : 0..1) : position;
+function source_at(offset : reach; index : 0..1) : position;
 begin
   return (next + index + POSITIONS - offset) % POSITIONS;
 end;
@@ -210,15 +217,17 @@ begin
   buffer_used[bank] := buffer_used[bank] - 1;
 end;
 
--- one engine cycle: reads, write-backs, then the pipeline moves on
-procedure cycle(count : byte_count; source_0 : source; source_1 : source);
+-- one engine cycle: reads, write-backs, then the pipeline moves on; a nonzero
+-- source is a byte that the schedule sent to the banks
+procedure cycle(count : byte_count; source_0 : reach; source_1 : reach; second : boolean);
 var
-  sources : array [0..1] of source;
+  sources : array [0..1] of reach;
   want : array [0..1] of boolean;
   at : array [0..1] of position;
   read : array [bank_number] of boolean;
   read_row : array [bank_number] of row_number;
   stall : boolean;
+  parted : boolean;
   leaving : byte_count;
   first : position;
   out : position;
@@ -236,12 +245,26 @@ begin
 
   -- bytes that the banks must serve
   for index : 0..1 do
-    want[index] := index < taken & needs_bank(sources[index], index);
+    want[index] := index < taken & sources[index] > 0;
     if want[index] then
       at[index] := source_at(sources[index], index);
     else
       undefine at[index];
     end;
+  end;
+
+  -- two rows of one bank split the cycle before the second match
+  parted := second & want[0] & want[1]
+    & word_bank(at[0]) = word_bank(at[1])
+    & word_row(at[0]) != word_row(at[1])
+    & !ONE_READ_ANY_ROW;
+  if parted then
+    split := true;
+    split_source := sources[1];
+    sources[1] := 0;
+    want[1] := false;
+    undefine at[1];
+    taken := 1;
   end;
 
   -- reuse hits, then one read per bank
@@ -255,7 +278,7 @@ begin
           stall := true;
         elsif read[bank] then
           if read_row[bank] != word_row(at[index]) then
-            stall := true;
+            error "byte served from a word of another row";
           end;
         else
           read[bank] := true;
@@ -266,12 +289,25 @@ begin
     end;
   end;
 
-  -- a stalled cycle keeps its reads in the reuse words and repeats
+  -- a stalled part keeps its reads in the reuse words and repeats; the repeat
+  -- splits exactly as this cycle did, so it needs no second flag
   if stall then
+    if held then
+      error "a part stalled twice";
+    end;
+    if STALL_WITHOUT_REUSE then
+      for bank : bank_number do
+        if read[bank] then
+          reuse[bank].valid := false;
+          undefine reuse[bank].row;
+          undefine reuse[bank].gen;
+        end;
+      end;
+    end;
     held := true;
-    held_count := count;
-    held_source[0] := source_0;
-    held_source[1] := source_1;
+    held_count := taken;
+    held_source[0] := sources[0];
+    held_source[1] := sources[1];
     taken := 0;
   else
     held := false;
@@ -327,23 +363,36 @@ begin
   replay_left := replay_left > taken ? replay_left - taken : 0;
 end;
 
+-- the second part of a split follows in the next cycle unless the first part
+-- stalled, and nothing else can happen in between, so it runs in the same step
+procedure second_part();
+var part : reach;
+begin
+  if split & !held then
+    part := split_source;
+    split := false;
+    undefine split_source;
+    cycle(1, part, 0, false);
+  end;
+end;
+
 startstate "job start"
 begin
   start_job();
 end;
 
 -- a new cycle of one or two bytes, picked one byte at a time to keep the rules few;
--- offset 0 stands for a literal byte and for every offset that the bypass or the
+-- source 0 stands for a literal byte and for every byte that the bypass or the
 -- forwarding serves, since those change no state
 ruleset count : 1..COPY; source_0 : source do
   rule "copy cycle, first byte"
-    !held & !picked & source_0 <= history
+    !held & !split & !picked & source_0 <= history
     & (count < COPY -> PARTIAL_CYCLES)
     & (source_0 = 0 | needs_bank(source_0, 0))
   ==>
   begin
     if count = 1 then
-      cycle(1, source_0, 0);
+      cycle(1, source_0, 0, false);
     else
       picked := true;
       picked_source := source_0;
@@ -351,36 +400,50 @@ ruleset count : 1..COPY; source_0 : source do
   end;
 end;
 
-ruleset source_1 : source do
+-- the second byte continues the first byte's match at its distance, or starts
+-- the second match behind a bank-sourced first match, the only case in which two
+-- windows can need the banks; at offset 1 that match forwards the first match's
+-- byte, which is taken from the first match's own source
+ruleset source_1 : source; second : boolean do
   rule "copy cycle, second byte"
     COPY > 1 & picked & source_1 <= history + 1
-    & (source_1 = 0 | needs_bank(source_1, 1))
+    & (source_1 = 0 | needs_bank(source_1, 1) | second & source_1 = 1)
+    & (second -> picked_source > 0 & source_1 > 0 & source_1 != picked_source)
+    & (!second & picked_source > 0 ->
+         source_1 = picked_source | source_1 = 0 & !needs_bank(picked_source, 1))
   ==>
+  var forwarded : reach;
   begin
+    forwarded := source_1;
+    if second & source_1 = 1 then
+      forwarded := picked_source + 1;
+    end;
     picked := false;
-    cycle(2, picked_source, source_1);
+    cycle(2, picked_source, forwarded, second);
     undefine picked_source;
+    second_part();
   end;
 end;
 
 rule "empty cycle"
-  !held & !picked
+  !held & !split & !picked
 ==>
 begin
-  cycle(0, 0, 0);
+  cycle(0, 0, 0, false);
 end;
 
 rule "held cycle repeats"
   held
 ==>
 begin
-  cycle(held_count, held_source[0], held_source[1]);
+  cycle(held_count, held_source[0], held_source[1], false);
+  second_part();
 end;
 
 -- a parity error restarts from a row-aligned checkpoint behind the output
 ruleset back : 0..RESTART_REACH do
   rule "replay from a checkpoint"
-    !held & !picked & back <= in_flight() + RESTART_REACH
+    !held & !split & !picked & back <= in_flight() + RESTART_REACH
     & (next + POSITIONS - back) % ROW_BYTES = 0
     & back >= in_flight() & back <= history
   ==>
@@ -421,11 +484,8 @@ ruleset back : 0..RESTART_REACH do
 end;
 
 rule "next job"
-  !held & !picked
+  !held & !split & !picked
 ==>
 begin
   start_job();
 end;
-
-liveness "a stalled cycle is served"
-  !held;
