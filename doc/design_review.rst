@@ -110,4 +110,58 @@ A later review of the specification worked the following cases.
      - Fixed: the first refetch read follows the acceptance of the drop beat, and the consumer accepts a drop beat only when the bytes up to its last mark are readable (integration notes). The checkpoint model reproduces the case when either rule is dropped
    * - 6
      - No stage has headroom above 16 bytes per cycle, so bank conflicts and long sequences that need two tokens cost throughput that the 16-byte target cannot spare.
-     - Still open and listed: the workload run gives 11,977 bytes per 1,000 engine cycles against 16,000 (sign-off bench check at commit b8e8b93), and the rate model about 13,500 at COPY_BYTES 16. The copy engine takes one match per cycle, not the two of DR-1, which accounts for most of the gap; the tests are the workload run (bytes_per_kcycle) and the banks run
+     - Still open and listed: with two sequences per copy cycle and the bank ports' busy rule the workload run gives 14,674 bytes per 1,000 engine cycles against 16,000, from 13,381 with one match per cycle on the same testbench (run records "Two sequences per copy cycle", "Bank busy for due words" and "Throughput by stage"). The cycle model puts the bound of these single-port banks inside the 8-cycle loop between 15,363 and 16,000. The tests are the workload run (bytes_per_kcycle) and the banks run
+
+Review of the two-sequence copy cycle
+-------------------------------------
+
+The change to two sequences per copy cycle was reviewed against the requirements and the specification by working the following cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - failing case
+     - outcome
+   * - 1
+     - Splitting a cycle on two rows of one bank into two parts costs a whole cycle each time. Cycles whose two matches both read the banks meet in one bank about half the time on the workload.
+     - Fixed: the schedule defers the second match to the next cycle when the two windows could share a bank, so the cost is the room left before that match ("lzd_engine specification", section "History and parity")
+   * - 2
+     - A literal-free 16-byte match at offset 1 takes five cycles under the distance rule.
+     - Kept: replicating modulo the offset needs a divider per lane and match. The cost is stated in "Normal operation", and the workload run measures it
+   * - 3
+     - The copy engine's token slots and literal buffer are not named among the state that job_start clears and a replay discards, so a replay could copy tokens after the restart point first.
+     - Fixed in the text: both are emptied at job_start and at a replay, and the first token after a replay is the restart point's token with its stored offset
+   * - 4
+     - The second part of a split cycle can be served a reuse word loaded by the first part.
+     - No longer applies: cycles are not split
+   * - 5
+     - A window of 18 to 20 bytes spans six words, not five.
+     - Fixed: up to (COPY_BYTES + 6) / 4 words, rounded down
+   * - 6
+     - The sum of both distances for a byte of the second match sourced in the first match can exceed 16 bits and select the wrong source.
+     - Fixed in the text: such a byte is taken from the first match's source data at the lane of the sum modulo 32 and never classified again
+
+Review of the bank port busy rule
+---------------------------------
+
+The rule that a bank port asserts busy only for a word that would reach its last cycle unwritten was reviewed the same way, against the requirements and the sections "History and parity" and "Bank ports". The cases below were found in the text, and none of them showed a fault in the rule itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - failing case
+     - outcome
+   * - 1
+     - The bypass derivation counted a read in the cycle that schedules it, while the stage table has the macro read one cycle later, so the bound of 6 x COPY_BYTES + 3 bytes was called exact where 5 x COPY_BYTES + 3 is.
+     - Fixed: the derivation counts the read where it reaches the bank and gives 5 x COPY_BYTES + 3, and the 6 x COPY_BYTES + 3 of the pipeline model is explained by its reads in the schedule cycle. The depth of max(9 x COPY_BYTES + 4, 128) is unchanged. The pipeline model was not rerun at the new bound
+   * - 2
+     - The texts disagreed on whether busy of one bank holds a cycle that reads only other banks, whether a held cycle with a two-row conflict still issues reads, and whether a reuse hit counts.
+     - Fixed: a cycle is held only when it needs the busy bank, a reuse hit included, and a held cycle issues no read at all. The bank port asserts that no copy read meets a forced write-back
+   * - 3
+     - busy was said to depend on the read request of cycle t, which can be read as a loop through the issue stage.
+     - Fixed: busy depends on the read requested in cycle t - 1 and its reuse compare, and on no signal of the issue stage
+   * - 4
+     - The spacing of a bank's words above COPY_BYTES 16 rested on a row cut, not on the byte count that gives it in any case.
+     - Fixed: the spacing is derived from the bytes that one cycle can carry. No testbench run was checked for a bank that takes words in consecutive cycles at COPY_BYTES 20

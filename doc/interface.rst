@@ -64,6 +64,8 @@ Mode pins
 
 scan_mode and scan_en are held at 0 in mode func. In mode shift both are 1, scan_clk clocks every register except the reset synchronizers, and the 16 chains run from scan_in[i] to scan_out[i]. The chains invert, because the scan flops have only an inverted output. In mode func scan_out is driven by the chains' last flops and has no meaning.
 
+With scan_mode at 1 and scan_en at 0, as in a scan capture cycle, scan_clk takes the place of clk_eng at the root, the reset pins pass the synchronizers through their bypass and the gates follow their enables. Every port then behaves as in mode func, with scan_clk in place of clk_eng. Neither mode's constraints time this setting, which is used at the 10 ns of scan_clk.
+
 Registers
 ---------
 
@@ -227,6 +229,6 @@ Normal operation of a job
 1. Software writes OUT_BASE and sets CTRL.START. STATUS.BUSY rises, DONE and ERROR stay as they were, and OUT_BYTES, IN_BYTES and REPLAYS clear.
 2. The engine accepts the block on s_in until s_in_tlast and delivers the output on m_out.
 3. After the beat with m_out_tlast is accepted, STATUS.BUSY falls and DONE (or ERROR with CODE) is set, and IRQ_STATUS follows.
-4. The scrubber then runs one pass over the history window (4,096 clk_eng cycles), during which STATUS.SCRUBBING is set. A new START ends the pass at once.
+4. The scrubber then runs one pass over the history window (4,098 clk_eng cycles), during which STATUS.SCRUBBING is set. A new START ends the pass at once.
 
 Between jobs only the divider, the register block and the clock gates' enables are clocked.

@@ -46,7 +46,7 @@ set queue_gap 2.0
 set north_strip 28.0
 set south_strip 45.0
 set west_column 30.0
-set east_column 25.0
+set east_column 8.0
 set macro_blocked_layers {M1 M2 M3 M4}
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -92,7 +92,7 @@ set top_signal_layer M7
 set grid_layers {M1 M2 M8 M9}
 
 # placement
-set place_density 0.6
+set place_density 0.5
 # setup repair after global placement, at the slow corner with ideal clocks (ps)
 set place_setup_margin 10
 set dont_use {DFFHQx4_* DFFLQx4_* DFFLQN* DHLx* DLLx* SDF* ICG* *x1p*_ASAP7_* *xp*_ASAP7_*}

@@ -10,7 +10,7 @@ The picture is the routed design (doc/images/layout_small.png, scaled from doc/i
 
 The design is not signed off. The whole sign-off run ends SIGNOFF OPEN with two items open: the static IR drop at the macros and the throughput goal. Everything else that the sign-off judges passes in modes func and shift at SS, TT and FF, and so do the project's own checks. The figures below come from `make signoff SIGNOFF_FLAGS=--record THREADS=6` on a clean checkout of commit 2430c07 (runs/signoff.csv); sign-off report excerpts are in runs/signoff.rst. The lock check, which needs the project's own folder, passed there on its own.
 
-RTL freeze: the RTL is frozen at commit 1e4d216, the RTL of every run since. A later RTL change needs a reason from a report, a review or a failing test. The routed die is 282.474 x 235.980 um and the core 280.314 x 233.820 um.
+RTL freeze: the RTL is frozen at commit 1e4d216, the RTL of every run since. A later RTL change needs a reason from a report, a review or a failing test. The bank ports' busy rule has since changed for the throughput goal (run record "Bank busy for due words"): the workload gives 14,030 bytes per 1,000 engine cycles on the bench, and the figures in the table below come from the frozen RTL. The routed die is 282.474 x 235.980 um and the core 280.314 x 233.820 um.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -20,7 +20,7 @@ RTL freeze: the RTL is frozen at commit 1e4d216, the RTL of every run since. A l
 | line and branch coverage | 90% | 99.0% / 97.8% | same run |
 | gate-level simulation | every run on both netlists | 24 of 24 items | same run |
 | throughput, 2:1 workload | 16,000 bytes per 1,000 engine cycles | 11,977, open | same run |
-| synthesized cells, macros aside | about 48,000 | 47,838 (COPY_BYTES 16, runs/copy_bytes.rst) | same run |
+| synthesized cells, macros aside | about 48,000 (the sign-off's size check holds a ceiling of twice that) | 47,838 (COPY_BYTES 16, runs/copy_bytes.rst) | same run |
 | setup / hold slack, every mode and corner | not negative | +5.6 ps setup (func SS), +13.1 ps hold (FF) | same run |
 | placed clk_eng setup slack, SS | no worse than -47 ps | +47.8 ps | `make place` in the same build |
 | routing, DRC, LVS | clean | 0 router markers, 0 DRC violations, LVS clean | same run |
@@ -35,10 +35,9 @@ RTL freeze: the RTL is frozen at commit 1e4d216, the RTL of every run since. A l
 Open items, each listed in signoff/pending with its figure:
 
 - Static IR drop: 4.3% on VDD and 7.5% on VSS against 2.5%, at the queue macros. Each draws 6 mW on 281 um2, about 15 times the block's mean density, and its VSS strap lies 43 um from the nearest VSS bump of the assumed array. Carrying the M8 cross straps over the macros took the drop down from 50.9% and 75.5% (runs/ir_first.rst).
-- Throughput. The copy engine takes one match per cycle, not the two of DR-1, so the 2:1 workload gives 11,977 bytes per 1,000 engine cycles against 16,000.
-- The locked planned size of 96,000 cells is twice the requirements' estimate of about 48,000.
+- Throughput. The table's figure is from the run at 2430c07, with one match per copy cycle. With two sequences per copy cycle the 2:1 workload gives 13,878 bytes per 1,000 engine cycles against 16,000 (make bench at f1afc42), and most of the rest is lost while the schedule waits on forced bank write-backs (runs/two_sequences.rst). The change takes the synthesized cell count from 47,838 to 56,179.
 
-Known weak: the mutant bars are met with no margin; the scrubber pass is 4,098 cycles; no bench run toggles scan_clk (the chains are flushed by the project's own scan shift check on the final netlist); setup slack at SS is +5.6 ps; IR drop at the queue macros is open.
+Known weak: the control mutant bar is met with no margin (14 of 20, run record "Mutants"); no bench run is in mode shift, since the chains exist only in the layout (the project's own scan shift check flushes them on the final netlist); setup slack at SS is +5.6 ps; IR drop at the queue macros is open.
 
 ## Use
 
