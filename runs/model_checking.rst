@@ -1,7 +1,7 @@
 Model checking
 ==============
 
-The checkpoint, drop and replay protocol and the copy pipeline were checked with the two Murphi models in model/murphi. The models ran while the first RTL of these units was being written, so their decisions reach that RTL through the specification. The pipeline model was then extended to the copy cycle that takes bytes from two sequences, with the split on a bank conflict and the forwarding between the two matches, before that RTL change. ``make model`` builds and runs both with rumur, on 2 threads, with deadlock detection (stuttering), state packing off and a 1 GiB initial state set. It then runs each faulty variant and requires the counterexample that the variant must give, so every property is seen to fail once. The run recorded here took 6 min 12 s in all and used Rumur version v2025.02.02-1 (Debian package rumur 2025.02.02-1) and cc -O2 -mcx16, on a machine that was running other work (load average 9 to 19).
+The checkpoint, drop and replay protocol and the copy pipeline were checked with the two Murphi models in model/murphi. The models ran while the first RTL of these units was being written, so their decisions reach that RTL through the specification. The pipeline model was later brought to the copy cycle that takes bytes from two sequences, as the specification now gives it: the schedule defers the second match on a possible bank conflict, busy holds a cycle in the issue stage, and a held cycle issues no read. ``make model`` builds and runs both with rumur, on 2 threads, with deadlock detection (stuttering), state packing off and a 1 GiB initial state set. It then runs each faulty variant and requires the counterexample that the variant must give, so every property is seen to fail once. The run recorded here took 6 min 57 s in all and used Rumur version v2025.02.02-1 (Debian package rumur 2025.02.02-1) and cc -O2 -mcx16, on a machine that was running other work (load average about 7).
 
 .. code-block:: text
 
@@ -26,24 +26,34 @@ Results
      - 8 beats, checkpoint at least every 4 beats and every 2 with the early rule, packer FIFO 2, queue 3 beats, 2 parity errors
      - 97,268
      - 509,612
-     - 2.0 s
+     - 1.7 s
      - pass, liveness "every job ends" proved
    * - pipeline
-     - 2 banks of 6 rows of 2-byte words (24-byte window), 2 bytes a cycle from one or two matches, full cycles only, bypass 20 bytes
-     - 4,586,976
-     - 51,650,860
-     - 253 s
+     - 2 banks of 6 rows of 2-byte words (24-byte window), 2 bytes a cycle from one or two matches, one byte after a deferral, bypass 20 bytes
+     - 4,092,902
+     - 45,920,073
+     - 215 s
      - pass
    * - pipeline_partial
      - 2 banks of 4 rows (16-byte window), 1 byte a cycle with empty cycles, bypass 11 bytes
-     - 28,699
-     - 344,783
-     - 1.0 s
+     - 10,975
+     - 114,337
+     - 0.4 s
+     - pass
+   * - pipeline_bound
+     - as pipeline_partial, bypass 7 bytes (6 x COPY_BYTES + WORD - 1 at this scale)
+     - 18,339
+     - 199,627
+     - 0.7 s
      - pass
 
-The checkpoint model checks ownership (entries are released only after their mark is accepted, and a replay never starts from a released entry), data (the consumer's final buffer equals the expected stream), order (every accepted beat is the consumer's next position, and the consumer's mark equals the restart point at every drop), deadlock and the unexpected messages. The pipeline model checks data by write identity: every bank read finds the write of its word completed in an earlier cycle, a reuse word holds the latest write of its row, and every byte that a bank serves comes from a word of its own row. It also checks that no write buffer overflows or misses its write bound, that a stalled part is served by its first repeat, and deadlock. Order is built into the model, since every byte is scheduled at the next output position and every source lies behind it.
+The checkpoint model checks ownership (entries are released only after their mark is accepted, and a replay never starts from a released entry), data (the consumer's final buffer equals the expected stream), order (every accepted beat is the consumer's next position, and the consumer's mark equals the restart point at every drop), deadlock and the unexpected messages. The pipeline model checks data by write identity: every bank read finds the write of its word completed in an earlier cycle, a reuse word holds the latest write of its row, and every byte that a bank serves comes from a word of its own row. It also checks that no write buffer overflows or misses its write bound, that a cycle held by busy is served by its repeat, and deadlock. Order is built into the model, since every byte is scheduled at the next output position and every source lies behind it.
 
-A copy cycle of the pipeline model holds two bytes. The second byte either continues the first byte's match at the same distance or starts the second match at any offset that the window allows. A second match at offset 1 forwards the first match's byte, and the model takes it from the first match's own source, at the sum of both distances. When both matches need a bank in different rows, the cycle splits: the first part carries the first byte and reads the first window, and the second part carries the second match one cycle later with the bank or bypass choice that the schedule made. A forced write stalls the part that reads it, and the stalled part keeps its reads in the reuse words and repeats. Nothing else can happen between the two parts of a split, so the model runs the second part in the same step as the first unless the first part stalls. The earlier liveness property "a stalled cycle is served" was dropped, because the check that a part stalls at most once, with the split resolved in the following step, already implies it and the property cost time near the five-minute limit.
+A copy cycle of the pipeline model holds two bytes. The second byte continues the first byte's match at the same distance, is a literal, or starts the second match at any offset that the window allows. A second match at offset 1 forwards the first match's byte, and the model takes it from the first match's own source, at the sum of both distances. The schedule defers the second match when both windows may read the banks and their source words lie in one bank, whatever the rows. A window may read the banks when its source lies further behind the cycle's first byte than the smaller of the bypass depth and the bypass fill of the previous cycle, so the model also lets bytes that this test sends towards the banks, but that the bypass serves, be chosen with their offsets. A deferred cycle carries the first byte alone. The model does not force the deferred match into the next cycle, whose first byte may come from any source, and this covers the real case.
+
+busy is taken at the bank access. The model reads the banks in the schedule cycle, so a bank whose oldest word is in its fourth cycle is busy in the same step, and a cycle that needs that bank, a reuse hit included, waits and issues no read at all. Every port that takes no copy read in a step writes its oldest word, which is the forced write-back in the step of a wait. The held cycle repeats in the next step with the same bytes, and a second wait is an error. A reuse hit leaves the port free, and the reuse word becomes invalid when its row is written and at a replay.
+
+The bypass bound was rerun at the model's scale. With the reads in the schedule cycle the model's bound is 6 x COPY_BYTES + WORD - 1 bytes, the scaled form of 6 x COPY_BYTES + 3, which is 7 bytes at one byte a cycle. pipeline_bound passes at 7 bytes, and SHORT_BYPASS at 6 bytes gives its counterexample, so the bound is exact in the model. The bound of 5 x COPY_BYTES + 3 where the read reaches the bank is one cycle later in the same timing and is not checked separately.
 
 Faulty variants
 ---------------
@@ -58,19 +68,19 @@ Faulty variants
    * - RESTART_FROM_COMMITTED
      - replay from the last accepted checkpoint
      - consumer mark and restart point disagree at the drop
-     - 656
+     - 587
    * - PACKER_DROPS_MARK
      - the packer discards a marked beat that is not yet presented
      - consumer mark and restart point disagree at the drop
-     - 1,522
+     - 355
    * - REFETCH_BEFORE_DROP
      - the refetch reads before the drop beat is accepted
      - final buffer differs from the expected stream
-     - 1,533,797
+     - 463,389
    * - CONSUMER_EARLY_DROP
      - the consumer accepts a drop beat with writes still in flight
      - final buffer differs from the expected stream
-     - 3,425,893
+     - 336,992
    * - RELEASE_ON_ASSEMBLY
      - entries released when the marked beat is assembled
      - invariant "entries released only after their mark is accepted" failed
@@ -78,27 +88,31 @@ Faulty variants
    * - NO_EARLY_CHECKPOINT
      - checkpoints only every 4 beats with a 3-beat queue
      - deadlock
-     - 4,029
-   * - SHORT_BYPASS (pipeline_partial)
-     - bypass of 6 x COPY + WORD - 2 bytes, one below the need
+     - 3,047
+   * - SHORT_BYPASS (pipeline_bound)
+     - bypass of 6 bytes, one below the model's bound
      - bank read before the write of its word completed
-     - 893
+     - 761
    * - REUSE_KEPT_ON_WRITE
      - the reuse word stays valid after a write to its row
      - reuse word holds an older write of its row
-     - 988,045
+     - 2,456,816
    * - REPLAY_WITHOUT_BYPASS
      - the bypass serves nothing for the first bytes of a replay
      - bank read before the write of its word completed
-     - 21
-   * - ONE_READ_ANY_ROW
-     - two windows that need one bank share its read whatever the rows, so the cycle never splits
+     - 18
+   * - NO_DEFERRAL
+     - the second match is taken although both windows read one bank
      - byte served from a word of another row
-     - 516
-   * - STALL_WITHOUT_REUSE
-     - a stalled part discards the words that it read, so its repeat reads the banks again
-     - a part stalled twice
-     - 100,597
+     - 278
+   * - BUSY_IGNORED
+     - a cycle reads a bank whose oldest word is due, and the read takes the port
+     - buffered word missed its write bound
+     - 105,772
+   * - WAIT_ISSUES_READS
+     - a cycle held by busy still reads the banks that are not busy
+     - a cycle waited twice
+     - 782,873
 
 Counterexamples and decisions
 -----------------------------
@@ -113,78 +127,52 @@ RELEASE_ON_ASSEMBLY. Freeing the queue entries when a marked beat is assembled f
 
 NO_EARLY_CHECKPOINT. With checkpoints only every 4 beats and a queue of 3 beats, the copy engine waits for queue entries that are freed only by the next checkpoint, which it cannot reach. In the design 1 KiB of 4-byte matches fills all 128 match queue entries, so the early checkpoint at 96 entries is needed for progress and not only for replay length.
 
-SHORT_BYPASS. After eight literals, a run of matches at offset 7 and single-byte cycles, a byte at offset 7 reads a word whose last byte was scheduled six cycles earlier. The word is still in its write buffer, so the read returns the previous write. The first model used 8 x COPY, taken from the plan, as the short variant and found no counterexample at 4.6 million states, and a second try at 7 x COPY + WORD - 2 found none either. Both showed that the plan's need was overstated. The forced write takes the bank port in the last cycle of the loop, so a read of that bank in that cycle stalls, and the need is 6 x COPY_BYTES + 3 bytes (99 at 16), which the variant at one byte less confirms. The specification keeps a bypass of max(9 x COPY_BYTES + 4, 128) bytes, and its derivation now gives the exact need.
+Positions in the pipeline traces are those of the scaled model (2-byte words, bank (a / 2) mod 2, row (a / 4) mod ROWS). The model moves a restart point to position 0, and the traces below give the positions of the job instead. At full size a word holds 4 bytes, byte a lies in bank (a >> 2) & 7 and row a >> 5, and COPY_BYTES is 16.
 
-REUSE_KEPT_ON_WRITE. A byte at offset 24 (the whole scaled window) loads the reuse word of its bank. The output moves on until that row is rewritten with the bytes one window later, and a byte at offset 22 that needs the new word then hits the reuse word and gets the old one. This is the scaled form of a match at offset 65,535 at position 65,600, 200 literals and a match at offset 204. The reuse word is invalid after any write to its row.
+SHORT_BYPASS. Bytes 0 to 12 come at one byte a cycle, with empty cycles after bytes 5 and 7. They are literals except byte 8, which copies from offset 7 (byte 1). Byte 13 copies from offset 8 (byte 5, bank 0 row 1) and byte 14 from offset 13 (byte 1, bank 0 row 0), so bank 0 takes a copy read in both cycles. Byte 15 copies from offset 7 (byte 8, bank 0 row 2). The word of bytes 8 and 9 entered its buffer three cycles after byte 9 was scheduled and has not been written, because its port was read in each of its first two cycles, and the read of its third cycle returns the previous write. At 7 bytes the bypass serves byte 15. At full size the case is a match at offset bypass depth + 1 whose first source word is the newest complete word of its bank, after matches that read that bank in every cycle since that word was completed, so that the word is held to its fourth cycle. The testbench checks the output bytes.
 
-REPLAY_WITHOUT_BYPASS. A replay from checkpoint 0 with two literals and a match at offset 2 reads a word that has not been written since the restart, because the bypass was not used. This is DR-4 at checkpoint 0. The bypass serves every byte from the restart point on.
+REUSE_KEPT_ON_WRITE. After a replay from position 12, bytes 12 to 24 are literals, and byte 25 copies from offset 24 (byte 1, the whole window), which loads the reuse word of bank 0 with row 0. Bytes 26 to 46 are literals, so the word of bytes 24 and 25 rewrites row 0 of bank 0. Byte 47 copies from offset 22 (byte 25), hits the reuse word and gets byte 1. At full size the case is a match at offset 65,535 at position 65,600, then 200 literals, then a match at offset 204. The reuse word is invalid after any write to its row.
 
-ONE_READ_ANY_ROW. The trace is a fault of the variant, and the specification's split rule removes it. Positions are in the scaled model (2-byte words, bank (a / 2) mod 2, row (a / 4) mod 6).
+REPLAY_WITHOUT_BYPASS. A replay from checkpoint 0, two literals and a match at offset 2 read a word that has not been written since the restart, because the bypass was not used. At full size this is a parity error injected (ERR_INJECT) into a read before the first checkpoint, followed on the replay by two literals and a match at offset 2. The bypass serves every byte from the restart point on.
 
-.. list-table::
-   :header-rows: 1
+NO_DEFERRAL. Bytes 0 to 11 are literals, with an empty cycle after byte 7, and a parity error replays from the checkpoint at 8 with the bypass empty. The next cycle holds byte 8, which ends a match at offset 1 (byte 7, bank 1 row 1), and byte 9, which starts a second match at offset 6 (byte 3, bank 1 row 0). Both windows may read the banks and lie in bank 1, so the specification defers the second match. The variant takes it and asks bank 1 for two rows, and byte 9 receives byte 7 instead of byte 3. At full size the case is a checkpoint at 1,024 after 1,024 literal bytes, a parity error injected into a bank read of the next interval so that the engine replays from 1,024, and after the checkpoint a sequence with no literals and a 4-byte match at offset 4, then a sequence with no literals and a 16-byte match at offset 40. Both matches then read bank 7, in rows 31 and 30. The same conflict without a replay is a 4-byte match at offset 260 at an output position that is a multiple of 32, followed by a 16-byte match at offset 296 (bank 7, rows 9 and 10 behind the output).
 
-   * - cycle
-     - output bytes
-     - event
-   * - 0 to 3
-     - 0 to 7
-     - literals
-   * - 4 to 6
-     - none
-     - empty cycles, the write-backs drain
-   * - 
-     - 
-     - parity error, replay from the checkpoint at 8 with the bypass empty
-   * - 7
-     - 8, 9
-     - byte 8 ends a match at offset 1 (source 7, bank 1 row 1), byte 9 starts a second match at offset 6 (source 3, bank 1 row 0)
+BUSY_IGNORED. After a replay from position 8 with the bypass empty, bytes 8 to 15 are literals in four cycles. In each of the next four cycles the first byte is a literal and the second copies from bank 0 in alternating rows (offsets 12, 18, 16 and 22, sources 5, 1, 5 and 1), so the reuse word never serves it. The word of bytes 8 and 9 (bank 0) entered its buffer before the first of these cycles and is in its fourth cycle in the last one. The variant reads bank 0 in that cycle, so the word stays in the buffer past its bound. At full size the case is a replay from a checkpoint R with the bypass empty, 64 literal bytes, and then five literal-free sequences with 16-byte matches at offsets 96, 144, 128, 176 and 128, which read bank 0 in rows R / 32 - 1 and R / 32 - 2 in turn while the word of bytes R to R + 3 waits in its buffer. The testbench checks the output bytes. The hold itself is not seen at the ports and is checked only by the model.
 
-Bank 1 is needed in rows 1 and 0 in one cycle. The variant reads row 1 for both, so byte 9 receives byte 7 instead of byte 3. With the split the first part reads row 1 for byte 8 and the second part reads row 0 for byte 9 in the next cycle. In the testbench, at full size, the same case is a checkpoint at 1,024 after 1,024 literal bytes, a parity error injected (ERR_INJECT) into a bank read of the next interval so that the engine replays from 1,024, and after the checkpoint a sequence with no literals and a 4-byte match at offset 4, then a sequence with no literals and a 16-byte match at offset 40. Both matches then read bank 7, in rows 31 and 30. The same conflict without a replay is a 4-byte match at offset 260 at an output position that is a multiple of 32, followed by a 16-byte match at offset 296 (bank 7, rows 9 and 10 behind the output).
+WAIT_ISSUES_READS. After a replay from position 8 with the bypass empty, bytes 8 to 16 are literals and byte 17 copies from bank 0. Each of the next three cycles holds two matches, one reading bank 0 and one reading bank 1, in rows that differ from the reuse words (sources 7 and 1, then 5 and 3, then 7 and 5). The word of bytes 8 and 9 (bank 0) is due in the third of these cycles, so the cycle waits. The variant still reads bank 1 in that cycle, so the word of bytes 10 and 11 (bank 1) is not written and is due in the repeat, which waits a second time. With the specification's rule the waiting cycle issues no read, both ports write their oldest words, and the repeat goes ahead. At full size the case is a replay from a checkpoint R with the bypass empty, 64 literal bytes, and then cycles of two literal-free sequences with 8-byte matches, one reading bank 0 and one reading bank 4 in alternating rows behind R, for five cycles. The testbench checks the output bytes. The number of waits is not seen at the ports and is checked only by the model.
 
-STALL_WITHOUT_REUSE. This trace is also a fault of the variant. It shows that the reuse word is what limits a forced write to one stall of a part.
+The traces come from a search on 2 threads and can differ in detail between runs, as can the state counts of the variants, but each run ends with the message in the table. Each counterexample is a testbench case, listed in the specification under "Verification". The testbench cases for NO_DEFERRAL, BUSY_IGNORED and WAIT_ISSUES_READS at full size were derived by reasoning from the traces and have not been run.
 
-.. list-table::
-   :header-rows: 1
+The pipeline model of the final copy cycle gave no counterexample in any configuration, so no fault of the specification was found at this size.
 
-   * - cycle
-     - output bytes
-     - event
-   * - 0 to 8
-     - 0 to 7
-     - literals, with empty cycles at 3, 4, 6, 7 and 8
-   * - 
-     - 
-     - parity error, replay from the checkpoint at 8 with the bypass empty
-   * - 9 to 11
-     - 8 to 11
-     - literals and an empty cycle
-   * - 12
-     - 12
-     - two matches at offsets 7 and 12 need bank 0 in rows 1 and 0, so the cycle splits and its first part carries byte 12
-   * - 13
-     - 13
-     - second part of the split
-   * - 14, 15
-     - 14 to 17
-     - two matches each (offsets 7 and 10, then 13 and 16), so both banks are read in every cycle and neither write buffer drains
-   * - 16
-     - none
-     - two matches at offsets 11 and 14 (bank 1 row 1, bank 0 row 1), bank 0's buffered word is forced, so the part stalls and reads bank 1
-   * - 17
-     - none
-     - the repeat reads bank 0, but the variant discarded bank 1's word, and bank 1's buffered word is now forced: second stall
-
-With the reuse word kept, the repeat in cycle 17 takes bank 1's word from it and is served. At full size the case is a replay from a checkpoint with the bypass empty, 32 literal bytes and one s_in bubble, then sequences with no literals whose matches alternate between 4-byte matches at offsets just below the restart point and 12-byte matches at offsets one row further back, so that every bank is read in every cycle until the write buffers reach their forced writes. The testbench checks the output bytes. The number of stalls is not seen at the ports and is checked only by the model.
-
-The traces come from a search on 2 threads and can differ in detail between runs, as can the state counts of the variants, but each run ends with the message in the table. Each counterexample is a testbench case, listed in the specification under "Verification".
-
-The pipeline model of the copy cycle with two sequences gave no counterexample in either configuration, so no fault of the specification was found at this size.
+The split variants ONE_READ_ANY_ROW and STALL_WITHOUT_REUSE of the previous model were removed with the split. Their cases now meet a deferral and a wait, and NO_DEFERRAL and WAIT_ISSUES_READS take their places.
 
 Cut-down runs
 -------------
 
-The model of the copy cycle with two sequences ran past five minutes at first and was cut down in the steps below. Each of these runs finished without an error, but only the last is the result. The times were taken while the machine ran other work, at load averages of 9 to 19 on 15 cores.
+The model of the final copy cycle first ran at 4,094,568 states in 241 s, which left little margin below five minutes, and run 2 was cut down from it. Both runs finished without an error, and only run 2 is the result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - model
+     - states
+     - time
+   * - 1
+     - deferral, busy and waits as above, every stored row moved down at each row crossing so that the output position stays in one row
+     - 4,094,568
+     - 241 s
+   * - 2
+     - restart point moved to position 0 and rows kept absolute, a literal or bypass first byte and its second byte taken in one step, sources of bytes that need no bank cleared in a held cycle
+     - 4,092,902
+     - 215 s
+
+The row shift of run 1 gave almost nothing. At 4 rows in the two-byte configuration, the model with the restart point kept at its position was stopped unfinished at 1,350,000 states after 109 s, with the restart point moved to position 0 it finished at 418,605 states, and the row shift on top of that gave 417,709. Most states therefore lie in the first window of a job and in the refill of the bypass after a replay, where the bytes since the restart already fix the output position, so run 2 keeps only the move of the restart point. The one-step rule then took the 4-row count from 418,605 to 375,645. The deferral lets a cycle end after one byte, so the two-byte configuration reaches odd output phases, and this is the likely reason that the model is not smaller than the split model (not measured).
+
+The split model of the two-sequence cycle, now replaced, was cut down in the steps below.
+
+The times were taken while the machine ran other work, at load averages of 9 to 19 on 15 cores.
 
 .. list-table::
    :header-rows: 1
@@ -257,6 +245,6 @@ Not checked
 
 The models were not run at larger sizes than those above. The refetch and scrubber accesses of the bank ports, output back-pressure, AXI4 error responses, resets and the fourth-error end of a job are not in either model and are left to the testbench.
 
-At 2 bytes a cycle a second match holds one byte, so its window is a single byte that lies either in the banks or in the bypass. The second part of a split therefore never takes bytes from the bypass in the model, and the extra 32-byte row that the bypass keeps for it is not checked. The literal parts of a cycle, the room of a cycle, the distance doubling of overlapping matches and a third token are not modelled either. Literal and bypass bytes are folded into one source value, and the model lets every source in the window be chosen, which covers the sources that these rules allow. A replay between the two parts of a split is not explored.
+At 2 bytes a cycle a window holds one byte in a cycle with two matches and spans one bank, so the test on the whole window that the specification makes for longer windows, and windows of five or six words, are not checked. The literal parts of a cycle, the room of a cycle, the distance doubling of overlapping matches and a third token are not modelled either. Literal and bypass bytes are folded into one source value, and the model lets every source in the window be chosen, which covers the sources that these rules allow. Partial cycles in the two-byte configuration occur only after a deferral.
 
-The scaled model writes half a bank row per cycle, as COPY_BYTES 16 does with 32-byte rows, so a bank receives at most one new word every second cycle. This was found by reasoning and not by the model: at COPY_BYTES 17 to 20 a bank can receive words in two consecutive cycles, and a part whose forced write stalled it can meet the second word's forced write in its repeat and stall a second time. Data and progress are not affected, but the specification's statement that a forced write stalls a part once holds only up to COPY_BYTES 16. This remains open.
+The scaled model writes half a bank row per cycle, as COPY_BYTES 16 does with 32-byte rows, so a bank receives at most one new word every second cycle. The rule one cycle earlier that the specification gives above COPY_BYTES 16 lies outside the model and was not checked. The check that a held cycle waits only once relies on this spacing as well.

@@ -4,6 +4,7 @@ MODEL_THREADS := 2
 MODEL_FLAGS := --threads $(MODEL_THREADS) --deadlock-detection stuttering --pack-state off --set-capacity 1073741824
 
 PARTIAL := s/^  COPY : 2;/  COPY : 1;/; s/^  ROWS : 6;/  ROWS : 4;/; s/^  PARTIAL_CYCLES : false;/  PARTIAL_CYCLES : true;/
+BOUND := $(PARTIAL); s/^  BYPASS : 9 \* COPY + WORD;/  BYPASS : 6 * COPY + WORD - 1;/
 
 # name, source, configuration
 define model_pass
@@ -38,14 +39,16 @@ model: model-tools
 	$(call model_pass,checkpoint,checkpoint,)
 	$(call model_pass,pipeline,pipeline,)
 	$(call model_pass,pipeline_partial,pipeline,$(PARTIAL))
+	$(call model_pass,pipeline_bound,pipeline,$(BOUND))
 	$(call model_fault,checkpoint,RESTART_FROM_COMMITTED,consumer mark and restart point disagree at the drop)
 	$(call model_fault,checkpoint,PACKER_DROPS_MARK,consumer mark and restart point disagree at the drop)
 	$(call model_fault,checkpoint,REFETCH_BEFORE_DROP,final buffer differs from the expected stream)
 	$(call model_fault,checkpoint,CONSUMER_EARLY_DROP,final buffer differs from the expected stream)
 	$(call model_fault,checkpoint,RELEASE_ON_ASSEMBLY,entries released only after their mark is accepted)
 	$(call model_fault,checkpoint,NO_EARLY_CHECKPOINT,deadlock)
-	$(call model_fault,pipeline,SHORT_BYPASS,bank read before the write of its word completed,$(PARTIAL))
+	$(call model_fault,pipeline,SHORT_BYPASS,bank read before the write of its word completed,$(BOUND))
 	$(call model_fault,pipeline,REUSE_KEPT_ON_WRITE,reuse word holds an older write of its row)
 	$(call model_fault,pipeline,REPLAY_WITHOUT_BYPASS,bank read before the write of its word completed)
-	$(call model_fault,pipeline,ONE_READ_ANY_ROW,byte served from a word of another row)
-	$(call model_fault,pipeline,STALL_WITHOUT_REUSE,a part stalled twice)
+	$(call model_fault,pipeline,NO_DEFERRAL,byte served from a word of another row)
+	$(call model_fault,pipeline,BUSY_IGNORED,buffered word missed its write bound)
+	$(call model_fault,pipeline,WAIT_ISSUES_READS,a cycle waited twice)

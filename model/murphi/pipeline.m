@@ -21,8 +21,9 @@ const
   SHORT_BYPASS : false;
   REUSE_KEPT_ON_WRITE : false;
   REPLAY_WITHOUT_BYPASS : false;
-  ONE_READ_ANY_ROW : false;
-  STALL_WITHOUT_REUSE : false;
+  NO_DEFERRAL : false;
+  BUSY_IGNORED : false;
+  WAIT_ISSUES_READS : false;
 
 type
   position : 0..POSITIONS-1;
@@ -56,6 +57,7 @@ var
   next : position;
   history : 0..WINDOW;
   bypass_bytes : 0..BYPASS;
+  read_bound : 0..BYPASS;
   replay_left : 0..BYPASS;
   stages : array [stage_number] of byte_count;
   tags : array [bank_number] of array [row_number] of tag;
@@ -65,16 +67,14 @@ var
   held : boolean;
   held_count : byte_count;
   held_source : array [0..1] of reach;
-  split : boolean;
-  split_source : reach;
   picked : boolean;
   picked_source : source;
 
--- the short bypass is one byte below the need derived from the stage timing
+-- the short bypass is one byte below the configured depth
 function bypass_depth() : bypass_count;
 begin
   if SHORT_BYPASS then
-    return 6 * COPY + WORD - 2;
+    return BYPASS - 1;
   end;
   return BYPASS;
 end;
@@ -126,6 +126,7 @@ begin
   next := 0;
   history := 0;
   bypass_bytes := 0;
+  read_bound := 0;
   replay_left := 0;
   for stage : stage_number do
     stages[stage] := 0;
@@ -140,14 +141,12 @@ begin
   held := false;
   undefine held_count;
   undefine held_source;
-  split := false;
-  undefine split_source;
   picked := false;
   undefine picked_source;
 end;
 
--- bank-sourced bytes and the reads they need
-function needs_bank(offset : source; index : 0..1) : boolean;
+-- bytes that the banks serve
+function needs_bank(offset : reach; index : 0..1) : boolean;
 var bypass : bypass_count;
 begin
   if offset = 0 | offset <= index then
@@ -163,9 +162,30 @@ begin
   return offset - index > bypass;
 end;
 
+-- the schedule's view, one cycle late on the bypass fill, so it errs towards the banks
+function may_read(offset : reach; index : 0..1) : boolean;
+begin
+  return offset > index & offset - index > read_bound;
+end;
+
+function from_banks(offset : reach; index : 0..1) : boolean;
+begin
+  return may_read(offset, index) | needs_bank(offset, index);
+end;
+
 function source_at(offset : reach; index : 0..1) : position;
 begin
   return (next + index + POSITIONS - offset) % POSITIONS;
+end;
+
+-- one-byte windows span one bank each, and rows are not compared
+function deferred(first : source; second : source) : boolean;
+begin
+  if NO_DEFERRAL then
+    return false;
+  end;
+  return may_read(first, 0) & may_read(second, 1)
+    & word_bank(source_at(first, 0)) = word_bank(source_at(second, 1));
 end;
 
 function reuse_hit(at : position) : boolean;
@@ -192,6 +212,7 @@ begin
   reuse[bank].gen := word_gen(at);
 end;
 
+-- busy: the oldest word is in its last cycle and must be written now
 function forced(bank : bank_number) : boolean;
 begin
   return buffer_used[bank] > 0 & buffer[bank][0].age = WRITE_BOUND - 1;
@@ -218,16 +239,15 @@ begin
 end;
 
 -- one engine cycle: reads, write-backs, then the pipeline moves on; a nonzero
--- source is a byte that the schedule sent to the banks
-procedure cycle(count : byte_count; source_0 : reach; source_1 : reach; second : boolean);
+-- source is a match byte at that offset
+procedure cycle(count : byte_count; source_0 : reach; source_1 : reach);
 var
   sources : array [0..1] of reach;
   want : array [0..1] of boolean;
   at : array [0..1] of position;
   read : array [bank_number] of boolean;
   read_row : array [bank_number] of row_number;
-  stall : boolean;
-  parted : boolean;
+  wait : boolean;
   leaving : byte_count;
   first : position;
   out : position;
@@ -241,11 +261,10 @@ begin
     read[bank] := false;
     undefine read_row[bank];
   end;
-  stall := false;
 
   -- bytes that the banks must serve
   for index : 0..1 do
-    want[index] := index < taken & sources[index] > 0;
+    want[index] := index < taken & needs_bank(sources[index], index);
     if want[index] then
       at[index] := source_at(sources[index], index);
     else
@@ -253,61 +272,47 @@ begin
     end;
   end;
 
-  -- two rows of one bank split the cycle before the second match
-  parted := second & want[0] & want[1]
-    & word_bank(at[0]) = word_bank(at[1])
-    & word_row(at[0]) != word_row(at[1])
-    & !ONE_READ_ANY_ROW;
-  if parted then
-    split := true;
-    split_source := sources[1];
-    sources[1] := 0;
-    want[1] := false;
-    undefine at[1];
-    taken := 1;
+  -- busy holds the whole cycle, a reuse hit included
+  wait := false;
+  for index : 0..1 do
+    if want[index] & !BUSY_IGNORED then
+      if forced(word_bank(at[index])) then
+        wait := true;
+      end;
+    end;
   end;
 
   -- reuse hits, then one read per bank
   for index : 0..1 do
     if want[index] then
+      bank := word_bank(at[index]);
+    end;
+    if want[index] & (!wait | WAIT_ISSUES_READS & !forced(bank)) then
       if reuse_hit(at[index]) then
         check_reuse(at[index]);
-      else
-        bank := word_bank(at[index]);
-        if forced(bank) then
-          stall := true;
-        elsif read[bank] then
-          if read_row[bank] != word_row(at[index]) then
-            error "byte served from a word of another row";
-          end;
-        else
-          read[bank] := true;
-          read_row[bank] := word_row(at[index]);
-          read_bank(at[index]);
+      elsif read[bank] then
+        if read_row[bank] != word_row(at[index]) then
+          error "byte served from a word of another row";
         end;
+      else
+        read[bank] := true;
+        read_row[bank] := word_row(at[index]);
+        read_bank(at[index]);
       end;
     end;
   end;
 
-  -- a stalled part keeps its reads in the reuse words and repeats; the repeat
-  -- splits exactly as this cycle did, so it needs no second flag
-  if stall then
+  -- a waiting cycle repeats with the same bytes; a byte that needs no bank is
+  -- kept as source 0
+  if wait then
     if held then
-      error "a part stalled twice";
-    end;
-    if STALL_WITHOUT_REUSE then
-      for bank : bank_number do
-        if read[bank] then
-          reuse[bank].valid := false;
-          undefine reuse[bank].row;
-          undefine reuse[bank].gen;
-        end;
-      end;
+      error "a cycle waited twice";
     end;
     held := true;
     held_count := taken;
-    held_source[0] := sources[0];
-    held_source[1] := sources[1];
+    for index : 0..1 do
+      held_source[index] := want[index] ? sources[index] : 0;
+    end;
     taken := 0;
   else
     held := false;
@@ -315,11 +320,9 @@ begin
     undefine held_source;
   end;
 
-  -- write-backs: forced ones first, others only on a free port
+  -- write-backs on every port that takes no copy read
   for bank : bank_number do
-    if forced(bank) then
-      write_head(bank);
-    elsif !read[bank] & buffer_used[bank] > 0 then
+    if !read[bank] & buffer_used[bank] > 0 then
       write_head(bank);
     end;
     for slot : buffer_slot do
@@ -357,23 +360,11 @@ begin
   end;
   stages[1] := taken;
 
-  next := (next + taken) % POSITIONS;
+  read_bound := bypass_bytes > bypass_depth() ? bypass_depth() : bypass_bytes;
   history := history + taken > WINDOW ? WINDOW : history + taken;
   bypass_bytes := bypass_bytes + taken > BYPASS ? BYPASS : bypass_bytes + taken;
   replay_left := replay_left > taken ? replay_left - taken : 0;
-end;
-
--- the second part of a split follows in the next cycle unless the first part
--- stalled, and nothing else can happen in between, so it runs in the same step
-procedure second_part();
-var part : reach;
-begin
-  if split & !held then
-    part := split_source;
-    split := false;
-    undefine split_source;
-    cycle(1, part, 0, false);
-  end;
+  next := (next + taken) % POSITIONS;
 end;
 
 startstate "job start"
@@ -382,17 +373,17 @@ begin
 end;
 
 -- a new cycle of one or two bytes, picked one byte at a time to keep the rules few;
--- source 0 stands for a literal byte and for every byte that the bypass or the
--- forwarding serves, since those change no state
+-- source 0 stands for a literal byte and for every byte that the schedule takes
+-- from the bypass or the forwarding
 ruleset count : 1..COPY; source_0 : source do
   rule "copy cycle, first byte"
-    !held & !split & !picked & source_0 <= history
+    !held & !picked & source_0 <= history
     & (count < COPY -> PARTIAL_CYCLES)
-    & (source_0 = 0 | needs_bank(source_0, 0))
+    & (source_0 = 0 & count = 1 | from_banks(source_0, 0))
   ==>
   begin
     if count = 1 then
-      cycle(1, source_0, 0, false);
+      cycle(1, source_0, 0);
     else
       picked := true;
       picked_source := source_0;
@@ -401,16 +392,15 @@ ruleset count : 1..COPY; source_0 : source do
 end;
 
 -- the second byte continues the first byte's match at its distance, or starts
--- the second match behind a bank-sourced first match, the only case in which two
--- windows can need the banks; at offset 1 that match forwards the first match's
--- byte, which is taken from the first match's own source
+-- the second match behind a first match that may read the banks; at offset 1
+-- that match forwards the first match's byte, which is taken from the first
+-- match's own source, and a deferred match leaves a one-byte cycle
 ruleset source_1 : source; second : boolean do
   rule "copy cycle, second byte"
     COPY > 1 & picked & source_1 <= history + 1
-    & (source_1 = 0 | needs_bank(source_1, 1) | second & source_1 = 1)
+    & (source_1 = 0 | from_banks(source_1, 1) | second & source_1 = 1)
     & (second -> picked_source > 0 & source_1 > 0 & source_1 != picked_source)
-    & (!second & picked_source > 0 ->
-         source_1 = picked_source | source_1 = 0 & !needs_bank(picked_source, 1))
+    & (!second -> source_1 = picked_source | source_1 = 0)
   ==>
   var forwarded : reach;
   begin
@@ -419,40 +409,53 @@ ruleset source_1 : source; second : boolean do
       forwarded := picked_source + 1;
     end;
     picked := false;
-    cycle(2, picked_source, forwarded, second);
+    if second & deferred(picked_source, source_1) then
+      cycle(1, picked_source, 0);
+    else
+      cycle(2, picked_source, forwarded);
+    end;
     undefine picked_source;
-    second_part();
+  end;
+end;
+
+-- a first byte that needs no bank leaves the second byte free, in one step
+ruleset source_1 : source do
+  rule "copy cycle after a literal or bypass byte"
+    COPY > 1 & !held & !picked & source_1 <= history + 1
+    & (source_1 = 0 | from_banks(source_1, 1))
+  ==>
+  begin
+    cycle(2, 0, source_1);
   end;
 end;
 
 rule "empty cycle"
-  !held & !split & !picked
+  !held & !picked
 ==>
 begin
-  cycle(0, 0, 0, false);
+  cycle(0, 0, 0);
 end;
 
 rule "held cycle repeats"
   held
 ==>
 begin
-  cycle(held_count, held_source[0], held_source[1], false);
-  second_part();
+  cycle(held_count, held_source[0], held_source[1]);
 end;
 
--- a parity error restarts from a row-aligned checkpoint behind the output
+-- a parity error restarts from a row-aligned checkpoint behind the output; the
+-- restart point becomes position 0, which is allowed because every row is
+-- rewritten from it, and it merges the states of replays at different rows
 ruleset back : 0..RESTART_REACH do
   rule "replay from a checkpoint"
-    !held & !split & !picked & back <= in_flight() + RESTART_REACH
+    !held & !picked & back <= in_flight() + RESTART_REACH
     & (next + POSITIONS - back) % ROW_BYTES = 0
     & back >= in_flight() & back <= history
   ==>
   var
-    restart : position;
     before : 0..WINDOW;
     at : position;
   begin
-    restart := (next + POSITIONS - back) % POSITIONS;
     -- a full window stays full, the bytes beyond it being out of reach of any offset
     before := history = WINDOW ? WINDOW : history - back;
     for stage : stage_number do
@@ -469,14 +472,15 @@ ruleset back : 0..RESTART_REACH do
     end;
     for distance : 1..WINDOW do
       if distance <= before then
-        at := (restart + POSITIONS - distance) % POSITIONS;
+        at := POSITIONS - distance;
         tags[word_bank(at)][word_row(at)] := word_gen(at) + 1;
       end;
     end;
 
-    next := restart;
+    next := 0;
     history := before;
     bypass_bytes := 0;
+    read_bound := 0;
     if REPLAY_WITHOUT_BYPASS then
       replay_left := BYPASS;
     end;
@@ -484,7 +488,7 @@ ruleset back : 0..RESTART_REACH do
 end;
 
 rule "next job"
-  !held & !split & !picked
+  !held & !picked
 ==>
 begin
   start_job();
