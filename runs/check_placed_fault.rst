@@ -27,3 +27,16 @@ since the bank keeps its place, halo and pins::
 
 Only this fault was planted. The other checks (utilization, keep-outs, pin sides, scan chains,
 layers) have not been seen to fail on a bad input yet.
+
+Outline
+-------
+
+The floorplan now takes the die outline fixed at RTL freeze (282.474 x 235.980 um), and the
+outline item holds the placed die to it. Run on the placed DEF of a clean-checkout build of
+commit dad45cf with a copy of flow/settings.tcl whose die_width is 290 um::
+
+  FAIL  outline     die 282.474 x 235.980 um (66658 um2), fixed outline 290.000 x 235.980 um; ...
+  6 of 7 checks passed
+
+With the committed settings the same DEF passes 7 of 7.
+

@@ -32,9 +32,9 @@ None of these inputs is committed.
      - 1
      - SLVT share 81.57%
    * - utilization.py
-     - trial floorplan sized for 39% instead of 53%
+     - routed DEF of the release candidate build with one packer flop made UNPLACED (the starting figure is reported, not judged, since the outline is fixed)
      - 1
-     - starting utilization 38.90%
+     - routed: 1 components not placed
    * - four_state.sh
      - synthesized netlist with the driver of m_out_tvalid cut off
      - 1
@@ -108,13 +108,17 @@ SLVT share::
    instances counted: 51300 (RVT 0, LVT 9442, SLVT 41847, macros 11); taps, fill and decaps left out: 9744
    FAIL: SLVT share 81.57%
 
-Utilization::
+Utilization. The outline is fixed at RTL freeze, so the starting figure of a later netlist is
+reported beside the 53% it was sized for and no longer judged. The first probe (a trial
+floorplan sized for 39%, which failed on the starting figure) therefore no longer applies, and
+the check was run again on a routed DEF of a clean-checkout build of commit dad45cf with one
+component made UNPLACED::
 
-   python3 scripts/utilization.py --synth build/own/dev/synth.v --placed build/own/dev/final.def \
-     --routed build/own/dev/final.def --report build/own/negative/utilization.txt
+   python3 scripts/utilization.py --synth build/flow/synth.v --placed build/flow/placed.def \
+     --routed routed_unplaced.def --report utilization.txt
 
-   starting: synthesized cells 1188.5 um2 and macros 27095.8 um2 from build/own/dev/synth.v over the placed core, 38.90% against 53%
-   FAIL: starting utilization 38.90% is not within 1 point of 53%
+   FAIL: routed: 1 components not placed
+   FAIL: 1 misses
 
 Four-state run::
 
