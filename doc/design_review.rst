@@ -122,25 +122,39 @@ The change to two sequences per copy cycle was reviewed against the requirements
 
    * - case
      - failing case
-     - outcome
+     - severity
+     - fix or reason
+     - covered by
    * - 1
      - Splitting a cycle on two rows of one bank into two parts costs a whole cycle each time. Cycles whose two matches both read the banks meet in one bank about half the time on the workload.
+     - high
      - Fixed: the schedule defers the second match to the next cycle when the two windows could share a bank, so the cost is the room left before that match ("lzd_engine specification", section "History and parity")
+     - workload run (bytes_per_kcycle); banks run, the four-sequence stretch repeated 64 times with its cycle count printed
    * - 2
      - A literal-free 16-byte match at offset 1 takes five cycles under the distance rule.
+     - medium
      - Kept: replicating modulo the offset needs a divider per lane and match. The cost is stated in "Normal operation", and the workload run measures it
+     - offsets run, 16-byte matches at offsets 1 to 15 at every output phase with the cycles of each offset printed
    * - 3
      - The copy engine's token slots and literal buffer are not named among the state that job_start clears and a replay discards, so a replay could copy tokens after the restart point first.
+     - medium
      - Fixed in the text: both are emptied at job_start and at a replay, and the first token after a replay is the restart point's token with its stored offset
+     - parity run, six jobs with one bad read just after and one just before a checkpoint while the token slots are full
    * - 4
      - The second part of a split cycle can be served a reuse word loaded by the first part.
+     - medium
      - No longer applies: cycles are not split
+     - banks run, a match on row r2, then r1, then r2 again in every bank, with and without forced writes before
    * - 5
      - A window of 18 to 20 bytes spans six words, not five.
+     - low
      - Fixed: up to (COPY_BYTES + 6) / 4 words, rounded down
+     - banks run, back-to-back bank-sourced matches of 18 to 24 bytes at every source alignment, at COPY_BYTES 16 only
    * - 6
      - The sum of both distances for a byte of the second match sourced in the first match can exceed 16 bits and select the wrong source.
+     - low
      - Fixed in the text: such a byte is taken from the first match's source data at the lane of the sum modulo 32 and never classified again
+     - banks run, a match at offset 65,535 followed in the same cycle by one at each offset 1 to 15, at every phase
 
 Review of the bank port busy rule
 ---------------------------------
@@ -152,16 +166,26 @@ The rule that a bank port asserts busy only for a word that would reach its last
 
    * - case
      - failing case
-     - outcome
+     - severity
+     - fix or reason
+     - covered by
    * - 1
      - The bypass derivation counted a read in the cycle that schedules it, while the stage table has the macro read one cycle later, so the bound of 6 x COPY_BYTES + 3 bytes was called exact where 5 x COPY_BYTES + 3 is.
+     - medium
      - Fixed: the derivation counts the read where it reaches the bank and gives 5 x COPY_BYTES + 3, and the 6 x COPY_BYTES + 3 of the pipeline model is explained by its reads in the schedule cycle. The depth of max(9 x COPY_BYTES + 4, 128) is unchanged. The pipeline model was not rerun at the new bound
+     - offsets run, second matches 80 to 156 bytes behind a bank-sourced first match; the pipeline model's bound configuration, which fails with one byte less (run record "Model checking")
    * - 2
      - The texts disagreed on whether busy of one bank holds a cycle that reads only other banks, whether a held cycle with a two-row conflict still issues reads, and whether a reuse hit counts.
+     - low
      - Fixed: a cycle is held only when it needs the busy bank, a reuse hit included, and a held cycle issues no read at all. The bank port asserts that no copy read meets a forced write-back
+     - banks run, 16-byte matches that read one bank in every cycle for 48 to 128 matches, once with m_out stalled; the bank port's assertion on a buffered word that misses its last cycle
    * - 3
      - busy was said to depend on the read request of cycle t, which can be read as a loop through the issue stage.
+     - low
      - Fixed: busy depends on the read requested in cycle t - 1 and its reuse compare, and on no signal of the issue stage
+     - none: a change of the text only
    * - 4
      - The spacing of a bank's words above COPY_BYTES 16 rested on a row cut, not on the byte count that gives it in any case.
+     - low
      - Fixed: the spacing is derived from the bytes that one cycle can carry. No testbench run was checked for a bank that takes words in consecutive cycles at COPY_BYTES 20
+     - none at COPY_BYTES 20: the sign-off bench runs at 16 only
