@@ -150,3 +150,57 @@ One line per run that decided something. Setup is at SS with 5% derates and 30 p
      - 0 router markers
      - 47,838 / 280.3 x 233.8
      - handoff_views.rst, handoff/
+   * - east column sized to the packer, ECO setup margin 5 ps, frozen netlist (scratch worktree)
+     - GDS, sign-off slack and electrical checks
+     - +57.0 placed, +3.4 (sign-off, SS)
+     - 0
+     - +13.6 (sign-off, FF)
+     - 0
+     - 0 router markers
+     - 47,838 / 280.3 x 233.8
+     - east_column.rst
+   * - the same with an ECO setup margin of 12 ps
+     - GDS, sign-off slack and electrical checks
+     - +57.0 placed, +12.6 (sign-off, SS)
+     - 0
+     - +13.6 (sign-off, FF)
+     - 0
+     - 0 router markers
+     - 47,838 / 280.3 x 233.8
+     - east_column.rst
+   * - two sequences per copy cycle with the bank busy rule, placement density 0.6
+     - global route (stopped on overflow); bench 14,674, mutants 90% / 75%
+     - +9.3 placed
+     - 0
+     - not timed
+     - 22
+     - not routed
+     - 56,215 / 280.3 x 233.8
+     - throughput_attempts.rst
+   * - the same, placement density 0.5
+     - GDS (flow's own timing)
+     - +19.7 placed, +26.2 after the ECO stage
+     - 0
+     - +10.9 (flow's own, FF)
+     - 0
+     - 0 router markers
+     - 56,215 / 280.3 x 233.8
+     - throughput_attempts.rst
+   * - queue macros on bump pads beside bank 0, four arrangements
+     - global route (stopped on overflow)
+     - -83.4 to +19.4 placed
+     - not recorded
+     - not timed
+     - 10 to 145
+     - not routed
+     - 56,215 / 280.3 x 233.8
+     - ir_queue.rst
+   * - make signoff on a clean checkout of commit dad45cf (release candidate, 4 threads)
+     - whole sign-off and own checks: SIGNOFF OPEN, 25 pass, ir and goals open; own checks 7 of 7
+     - +19.7 placed, +22.6 (sign-off, SS)
+     - 0
+     - +7.6 (sign-off, FF)
+     - 0
+     - 0 router markers, drc and lvs pass
+     - 56,215 / 280.3 x 233.8
+     - this table
