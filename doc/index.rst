@@ -11,6 +11,7 @@ lzd_engine is a parity-protected LZ4 block decompression engine for the ASAP7 ki
    units
    integration
    design_review
+   release
 
 .. list-table::
    :header-rows: 1
@@ -27,3 +28,5 @@ lzd_engine is a parity-protected LZ4 block decompression engine for the ASAP7 ki
      - what the chip must provide and what the block hands over
    * - Design review
      - the review findings with their fixes and the runs that cover them
+   * - Release 1.0
+     - the release run, its verdict, the open items and what is handed over

@@ -3,7 +3,7 @@ Integration notes
 
 lzd_engine is one flat hard block of 282.474 x 235.980 um with its pins on all four edges: s_in and csr on the west edge next to the DMA engine, m_out on the east edge towards the crossbar, m_rf on the north edge towards the memory fabric, and the clock, reset and test pins at the middle of the south edge, where clk_eng arrives from the spine. The ports and registers are specified in the chapter "lzd_engine interface". This chapter states what the chip around the block must provide and what the block hands over.
 
-Figures in this chapter come from the hand-off run, ``make place layout views handoff-records`` with 4 threads on commit 8a097cf, whose layout inputs are unchanged since commit fc8c8e5. The whole sign-off was not run on that build. Figures from the last whole sign-off run (commit 2430c07, the run record "Whole sign-off run") are marked as such.
+Figures in this chapter come from the release run, ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean checkout of commit 8b496a8 (run record "Whole sign-off run"), followed by ``make handoff-records`` on the same build. The read-back of the view constraints below was made on an earlier build and is marked as such.
 
 Pins and layers
 ---------------
@@ -50,20 +50,20 @@ clk_eng is the only functional clock input. clk_half and clk_qtr are made inside
      - clk_qtr mean
      - worst skew at a crossing pair
    * - SS
-     - 306.3 ps (292.8 to 329.3)
-     - 307.1 ps
-     - 298.6 ps
-     - 38.6 ps
+     - 302.3 ps (289.4 to 314.9)
+     - 303.8 ps
+     - 306.4 ps
+     - 21.9 ps
    * - TT
-     - 230.0 ps (219.5 to 249.6)
-     - 231.4 ps
-     - 223.8 ps
-     - 29.4 ps
+     - 226.1 ps (214.6 to 239.3)
+     - 228.3 ps
+     - 232.1 ps
+     - 19.8 ps
    * - FF
-     - 189.8 ps (181.0 to 206.5)
-     - 191.3 ps
-     - 184.2 ps
-     - 24.0 ps
+     - 185.8 ps (175.5 to 198.3)
+     - 188.1 ps
+     - 192.7 ps
+     - 18.8 ps
 
 The arrivals are counted from the clk_eng pin driven through a BUFx4_ASAP7_75t_R, the driving cell of the constraints, with the derates taken off. The per-pair tables and the skew within each clock are in runs/handoff (see "Hand-over" below). The limits are those of the specification, section "Clocks".
 
@@ -120,9 +120,9 @@ The memory behind m_rf must make the output buffer readable from OUT_BASE up to 
 Power and IR drop
 -----------------
 
-The static IR-drop analysis takes its feed points on an assumed bump array with one VDD and one VSS bump every 50 um in each direction over the block. The VDD bumps stand at x = 25, 75, ... 275 um and y = 25, 75, ... 225 um, and the VSS bumps 25 um east of them. Each bump has a 16 um pad that lands on every M9 strap of its net beneath it, over the pad's whole height (signoff/power_sources.toml, written from the final DEF by ``make power-sources``). The analysis charges 3 mW to each fakeram7_2048x39 bank and 1.5 mW to each fakeregfile_128x64 queue macro (28.5 mW for the 11 macros) on top of the standard cells at the sustained workload.
+The static IR-drop analysis takes its feed points on an assumed bump array with one VDD and one VSS bump every 50 um in each direction over the block. The VDD bumps stand at x = 25, 75, ... 275 um and y = 25, 75, ... 225 um, and the VSS bumps 25 um east of them. Each bump has a 16 um pad that lands on every M9 strap of its net beneath it, over the pad's whole height (signoff/power_sources.toml, written from the final DEF by ``make power-sources``). The analysis charges each macro its Liberty view's own power at the sustained workload plus 3 mW for each fakeram7_2048x39 bank and 1.5 mW for each fakeregfile_128x64 queue macro, on top of the standard cells (66.1 mW for the 11 macros in the release run).
 
-The specification's 2.5% per rail is the whole share of this level, measured from those bumps to the cells. In a hierarchy the drops of the levels add, so the chip's drop from the package to the bumps comes on top of it and must be held to the chip's own share. The chip's bump array must be at least as dense as the assumed one over the block, or the block's drop must be analysed again. The drop is open at this level: 4.3% on VDD and 7.5% on VSS at the queue macros in the last whole sign-off run, against 2.5%.
+The specification's 2.5% per rail is the whole share of this level, measured from those bumps to the cells. In a hierarchy the drops of the levels add, so the chip's drop from the package to the bumps comes on top of it and must be held to the chip's own share. The chip's bump array must be at least as dense as the assumed one over the block, or the block's drop must be analysed again. The drop is open at this level: 4.33% on VDD and 7.57% on VSS at the queue macros in the release run, against 2.5% (run record "IR drop at the queue macros").
 
 Scan
 ----
@@ -193,14 +193,14 @@ Runs behind the hand-over
 
    * - step
      - result
-   * - ``make place layout``
-     - routed to GDS, placed clk_eng slack +47.8 ps at SS, the flow's own final timing +13.2 ps setup at SS and +12.3 ps hold at FF
+   * - ``make signoff`` (release run)
+     - routed to GDS, placed clk_eng slack +19.7 ps at SS, the flow's own final timing +26.2 ps setup at SS and +10.9 ps hold at FF; the sign-off SIGNOFF OPEN with ir and goals open, +22.6 ps setup at SS and +7.6 ps hold at FF
    * - ``make views``
      - every view above, the LEF passing scripts/check_lef.py (935 signal pins on their edges and layers, 26 VDD and 26 VSS straps on M9, M1 to M9 blocked)
    * - ``make handoff-records``
-     - clock report passing at SS, TT and FF (7,922 crossing pairs at each corner), idle power 1.11 mW at TT, 3.62% of the 30.7 mW of the sustained window against 15%
+     - clock report passing at SS, TT and FF (9,485 crossing pairs at each corner), idle power 1.25 mW at TT, 3.39% of the 36.9 mW of the sustained window against 15%
 
-Each view SDC was read back in openroad on lzd_engine.v and the SPEF of its corner, and gave the same worst slack as the mode's own SDC read with the sign-off's SDC procedures after the same parasitics:
+On an earlier build (commit 8a097cf, with the netlist frozen at RTL freeze), each view SDC was read back in openroad on lzd_engine.v and the SPEF of its corner, and gave the same worst slack as the mode's own SDC read with the sign-off's SDC procedures after the same parasitics. This read-back was not repeated on the release build:
 
 .. list-table::
    :header-rows: 1
@@ -215,6 +215,6 @@ Each view SDC was read back in openroad on lzd_engine.v and the SPEF of its corn
      - +793.1 / +844.3 / +870.1 ps
      - +52.2 / +29.1 / +16.9 ps
 
-These figures use the views' own extraction. The sign-off extracts again with its own via resistance, and its last whole run gave +5.6 ps setup at SS and +13.1 ps hold at FF.
+These figures use the views' own extraction. The sign-off extracts again with its own via resistance.
 
-Not run on this build: the whole sign-off, so its IR drop, DRC and LVS figures are those of the last whole sign-off run. No top has read the views yet, the read-back above being done on the block alone. The timing models were not compared with flat timing of the netlist, and whether their arcs include the constraints' clock uncertainty was not checked.
+No top has read the views yet, the read-back above being done on the block alone. The timing models were not compared with flat timing of the netlist, and whether their arcs include the constraints' clock uncertainty was not checked.

@@ -204,3 +204,12 @@ One line per run that decided something. Setup is at SS with 5% derates and 30 p
      - 0 router markers, drc and lvs pass
      - 56,215 / 280.3 x 233.8
      - this table
+   * - make signoff SIGNOFF_FLAGS=--record THREADS=8 on a clean checkout of commit 8b496a8 (release run)
+     - whole sign-off and own checks: SIGNOFF OPEN, 25 pass, ir and goals open; own checks 7 of 7; --release on the same build SIGNOFF FAIL
+     - +19.7 placed, +22.6 (sign-off, SS)
+     - 0
+     - +7.6 (sign-off, FF)
+     - 0
+     - 0 router markers, drc and lvs pass
+     - 56,215 / 280.3 x 233.8
+     - signoff.rst, signoff.csv

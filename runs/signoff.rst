@@ -1,52 +1,59 @@
 Whole sign-off run
 ==================
 
-``make signoff SIGNOFF_FLAGS=--record THREADS=6`` ran on a clean checkout of commit 2430c07,
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` ran on a clean checkout of commit 8b496a8,
 with an empty HOME, from synthesis to GDS and the hand-off views, then the whole sign-off and
-the project's own checks. The run wrote runs/signoff.csv. The checkout stood outside the
-project's folder, so the lock check had nothing to compare there; ``signoff run
+the project's own checks (the release run). The run wrote runs/signoff.csv. The checkout stood
+outside the project's folder, so the lock check had nothing to compare there; ``signoff run
 signoff/lzd_engine.toml --only lock`` in the project's folder passed 2 of 2 items.
 
 Verdicts
 --------
 
-The sign-off's own lines, with the layout's floorplan check lines and the lock line (not applicable outside the project's folder) left out::
+The sign-off's own lines, with the layout's floorplan check lines and the lock line (not
+applicable outside the project's folder) left out, and the reasons that the run quoted from
+signoff/pending replaced by a note; the pending rows were updated with this run's figures
+afterwards::
 
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
-   PASS  size         2 of 2 items passed, 51 s
-   PASS  structure    7 of 7 items passed, 54 s
-   PASS  design       14 of 14 items passed, 75 s
+   PASS  size         2 of 2 items passed, 48 s
+   PASS  structure    7 of 7 items passed, 50 s
+   PASS  design       14 of 14 items passed, 74 s
    N/A   antenna      the kit has no antenna rules
-   PASS  bench        16 of 16 items passed, 151 s
-   PASS  equiv        6 of 6 items passed, 162 s
-   PASS  coverage     3 of 3 items passed, 175 s
-   PASS  crossings    3 of 3 items passed, 217 s
-   PASS  lvs          7 of 7 items passed, 508 s
-   PASS  rtl          6 of 6 items passed, 560 s
-   PASS  placement    4 of 4 items passed, 636 s
-   PASS  grid         7 of 7 items passed, 728 s
-   PASS  parasitics   3 of 3 items passed, 935 s
-   PASS  electrical   13 of 13 items passed, 935 s
-   PASS  slack        42 of 42 items passed, 938 s
-   PASS  corners      11 of 11 items passed, 940 s
-   PASS  power        3 of 3 items passed, 943 s
-   PASS  gatesim      24 of 24 items passed, 1147 s
-   OPEN  ir           0 of 2 items passed, 1404 s
-           fail drop/VDD: 4.3256 % (at most 2.5), 30.3 mV at u_token_queue/u_literal_ram_low/u_macro (5.289, 55.824)
-           fail drop/VSS: 7.5353 % (at most 2.5), 52.7 mV at u_token_queue/u_literal_ram_high/u_macro (5.289, 18.72)
-   OPEN  goals        0 of 1 items passed, 0 s
+   PASS  crossings    3 of 3 items passed, 160 s
+   PASS  equiv        6 of 6 items passed, 240 s
+   PASS  bench        16 of 16 items passed, 241 s
+   PASS  coverage     3 of 3 items passed, 264 s
+   PASS  rtl          6 of 6 items passed, 303 s
+   PASS  placement    4 of 4 items passed, 357 s
+   PASS  lvs          7 of 7 items passed, 457 s
+   PASS  grid         7 of 7 items passed, 626 s
+   PASS  electrical   13 of 13 items passed, 871 s
+   PASS  parasitics   3 of 3 items passed, 874 s
+   PASS  corners      11 of 11 items passed, 876 s
+   PASS  slack        42 of 42 items passed, 876 s
+   PASS  gatesim      24 of 24 items passed, 888 s
+   PASS  macros       11 of 11 items passed, 924 s
+   PASS  power        3 of 3 items passed, 1171 s
+   OPEN  ir           0 of 2 items passed, 1568 s
+           fail drop/VDD: 4.334 % (at most 2.5), 30.3 mV at u_token_queue/u_literal_ram_low/u_macro (5.289, 55.824) [listed in signoff/pending]
+           fail drop/VSS: 7.5656 % (at most 2.5), 53 mV at u_token_queue/u_literal_ram_high/u_macro (5.289, 18.72) [listed in signoff/pending]
+   PASS  drc          3 of 3 items passed, 1602 s
+   PASS  mutants      2 of 2 items passed, 1665 s
+   PASS  exceptions   3 of 3 items passed, 2418 s
+   PASS  clocks       16 of 16 items passed, 2418 s
+   PASS  constrained  19 of 19 items passed, 2419 s
+   PASS  sdc          21 of 21 items passed, 2419 s
+   PASS  routing      6 of 6 items passed, 2466 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   OPEN  goals        1 of 2 items passed, 0 s
+           fail bench_bytes_per_kcycle: 14674 (at least 16000) [listed in signoff/pending]
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       18 figures were written to runs/signoff.csv, not compared
    SIGNOFF OPEN lzd_engine (not signed off): 25 passed; open: ir, goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-The two open checks stand in signoff/pending::
-
-   OPEN  ir           0 of 2 items passed, 947 s
-           fail drop/VDD: 50.862 % (at most 2.5), 356 mV at u_token_queue/u_literal_ram_high/u_macro (5.289, 19.104)
-           fail drop/VSS: 75.489 % (at most 2.5), 528 mV at u_token_queue/u_literal_ram_high/u_macro (5.289, 18.72)
-   OPEN  goals        0 of 1 items passed, 0 s
-           fail bench_bytes_per_kcycle: 11977 (at least 16000)
+The project's own checks then passed 7 of 7 (build/own/own_checks.txt).
 
 Figures
 -------
@@ -57,31 +64,39 @@ Figures
    * - figure
      - value
    * - setup slack, func, SS / TT / FF (ps)
-     - +5.6 / +84.9 / +128.1
+     - +22.6 / +94.3 / +135.2
    * - hold slack, func, SS / TT / FF (ps)
-     - +36.6 / +23.0 / +13.1
+     - +36.9 / +19.6 / +7.6
    * - setup slack, shift, SS / TT / FF (ps)
-     - +794.1 / +845.0 / +870.5
+     - +765.7 / +824.8 / +855.2
    * - hold slack, shift, SS / TT / FF (ps)
-     - +36.6 / +23.0 / +13.1
+     - +36.9 / +22.7 / +10.5
    * - mean clock arrival at clk_eng, SS / TT / FF (ps, the sign-off's clocks check)
-     - 304.8 / 232.1 / 194.1
+     - 299.8 / 227.5 / 189.5
    * - clock skew, port skew (ps)
-     - 39.1, 22.1
+     - 28.3, 15.9
    * - power at the sustained workload (mW)
-     - 96.8, of which the macros 66.0 and the clock 5.1
+     - 103.1, of which the macros 66.1 and the clock 5.4
    * - router markers, DRC violations
      - 0, 0
    * - wire length (um), vias
-     - 563,274, 623,788
+     - 670,781, 748,275
    * - placed cells, cell area (um2), utilization
-     - 57,889, 8,306.7, 55.7%
+     - 67,807, 9,509.0, 57.6%
    * - mutants, all / control
-     - 86.7% / 70.0%
-   * - coverage, lines / branches
-     - 99.0% / 97.8%
+     - 90% (27 of 30) / 75% (15 of 20)
+   * - line and branch coverage
+     - 99.07% / 98.20%
 
-The project's own clock report on the same layout (derates off) gave a mean insertion at
-clk_eng of 306.3, 230.0 and 189.8 ps at SS, TT and FF, skew of 36.5 ps within clk_eng and
-28.6 ps within clk_half at SS, and a worst skew of 38.6 ps over the 7,922 register pairs that
-cross between clk_eng and a divided clock.
+Worst paths
+-----------
+
+Setup at SS in mode func is set by a scan input, scan_in[14] to the SI pin of
+u_copy_engine/beat_data[228], which the constraints give 660 ps of input delay on clk_eng in
+both modes. Hold at SS is set in both modes by the same chain segment between two neighbouring
+scan flops (u_copy_engine/pass_row[5] to pass_row[4]), under one branch of the tree behind the
+root mux, which is why the two modes read the same +36.9 ps there. At TT and FF the worst hold
+paths are scan_in[15] to the SI pin of u_packer/buffer_data[0][0], and there the modes differ
+(+19.6 and +7.6 ps in func, +22.7 and +10.5 ps in shift), because the input's budget counts
+from each mode's own clock, and the two clocks reach the registers at different mean arrivals
+(at SS 299.8 ps for clk_eng and 274.5 ps for scan_clk, the sign-off's clocks check).

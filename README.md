@@ -1,43 +1,46 @@
 # lzd_engine
 
-lzd_engine is a parity-protected LZ77 decompression engine for the LZ4 block format, implemented flat in the ASAP7 kit. It takes compressed data on a 128-bit AXI4-Stream, queues match tokens and literals in three 128x64 register-file macros, copies history from eight 2048x39 SRAM banks with byte parity, and delivers 32-byte beats on a 256-bit AXI4-Stream. A parity error drops the output back to the last checkpoint, reloads the window over a 256-bit AXI4 read port and replays. The copy engine runs on clk_eng at 1.06 GHz (943 ps); the streams and registers run on clk_half and the refetch port on clk_qtr, both divided inside the block.
+lzd_engine is a parity-protected LZ77 decompression engine for the LZ4 block format, implemented flat in the ASAP7 kit. It takes compressed data on a 128-bit AXI4-Stream, queues match tokens and literals in three 128x64 register-file macros, copies history from eight 2048x39 SRAM banks with byte parity, two sequences per copy cycle, and delivers 32-byte beats on a 256-bit AXI4-Stream. A parity error drops the output back to the last checkpoint, reloads the window over a 256-bit AXI4 read port and replays. The copy engine runs on clk_eng at 1.06 GHz (943 ps); the streams and registers run on clk_half and the refetch port on clk_qtr, both divided inside the block.
 
 <img src="doc/images/layout_small.png" alt="routed layout" width="360">
 
-The picture is the routed design (doc/images/layout_small.png, scaled from doc/images/layout.png by `convert -resize 360x`; `make layout-picture` draws the full picture from the final DEF). The eight banks stand in the middle band as four mirrored pairs facing their channels, the three queue macros at the south end of the west column, and the packer in the east column beside the m_out pins.
+The picture is the routed design of the release run (doc/images/layout_small.png, scaled from doc/images/layout.png by `convert -resize 360x`; `make layout-picture` draws the full picture from the final DEF). The eight banks stand in the middle band as four mirrored pairs facing their channels, the three queue macros at the south end of the west column, and the packer in the narrow east column beside the m_out pins.
 
 ## Status
 
-The design is not signed off. The whole sign-off run ends SIGNOFF OPEN with two items open: the static IR drop at the macros and the throughput goal. Everything else that the sign-off judges passes in modes func and shift at SS, TT and FF, and so do the project's own checks. The figures below come from `make signoff SIGNOFF_FLAGS=--record THREADS=6` on a clean checkout of commit 2430c07 (runs/signoff.csv); sign-off report excerpts are in runs/signoff.rst. The lock check, which needs the project's own folder, passed there on its own.
+Release 1.0 is not signed off. The release run, `make signoff SIGNOFF_FLAGS=--record THREADS=8` on a clean checkout of commit 8b496a8, ends SIGNOFF OPEN: 25 checks pass, and two stay open, the static IR drop at the queue macros and the throughput goal. Everything else that the sign-off judges passes in modes func and shift at SS, TT and FF, and so do the project's own checks. `signoff run signoff/lzd_engine.toml --release` on the same build ends SIGNOFF FAIL, with 26 checks passing and ir and goals failing, since the release bars let nothing stay open. The release record is doc/release.rst, the sign-off report excerpts runs/signoff.rst, the recorded figures runs/signoff.csv. Commits after 8b496a8 change only documents and run records. The lock check, which needs the project's own folder, passed there on its own.
 
-RTL freeze: the RTL is frozen at commit 1e4d216, the RTL of every run since. A later RTL change needs a reason from a report, a review or a failing test. The bank ports' busy rule has since changed for the throughput goal (run record "Bank busy for due words"): the workload gives 14,030 bytes per 1,000 engine cycles on the bench, and the figures in the table below come from the frozen RTL. The routed die is 282.474 x 235.980 um and the core 280.314 x 233.820 um.
+RTL freeze was declared at commit 1e4d216. The RTL changed after it for the throughput goal, in two reviewed changes (two sequences per copy cycle, and bank busy only for a word that is due; run record "Throughput attempts"). The die outline stays the one fixed at freeze, 282.474 x 235.980 um.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, ir and goals open | whole sign-off run |
-| bench runs | 12 of 12 pass | 12 of 12 (16 of 16 items), 3.0 s together | same run |
-| mutants, all / control | 85% / 70% | 86.7% (26 of 30) / 70% (14 of 20) | same run |
-| line and branch coverage | 90% | 99.0% / 97.8% | same run |
-| gate-level simulation | every run on both netlists | 24 of 24 items | same run |
-| throughput, 2:1 workload | 16,000 bytes per 1,000 engine cycles | 11,977, open | same run |
-| synthesized cells, macros aside | about 48,000 (the sign-off's size check holds a ceiling of twice that) | 47,838 (COPY_BYTES 16, runs/copy_bytes.rst) | same run |
-| setup / hold slack, every mode and corner | not negative | +5.6 ps setup (func SS), +13.1 ps hold (FF) | same run |
-| placed clk_eng setup slack, SS | no worse than -47 ps | +47.8 ps | `make place` in the same build |
-| routing, DRC, LVS | clean | 0 router markers, 0 DRC violations, LVS clean | same run |
-| insertion delay, SS / TT / FF | 350 ps | 306.3 / 230.0 / 189.8 ps mean at clk_eng | own clock report, same build |
-| skew within a clock and at crossing pairs | 80 ps | 36.5 ps in clk_eng, 28.6 ps in clk_half, 38.6 ps over 7,922 crossing pairs (SS) | own clock report |
-| static IR drop | 2.5% per rail | 4.3% VDD, 7.5% VSS at a queue macro, open | whole sign-off run |
-| idle standard-cell power | at most 15% of the sustained window | 3.62% (1.11 of 30.7 mW) | own idle power check |
-| SLVT share of instances | at most 35% | 9.55% | own SLVT check |
-| utilization | 53% at the start | 52.9% at the start, 55.7% routed | own utilization check |
-| scan chains | 16, each shifting | 16 chains of 607 to 608 flops pass the shift simulation | own scan shift check |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, ir and goals open | release run, 8b496a8 |
+| bench runs | 12 of 12 pass | 12 of 12 (16 of 16 items), 4.5 s together | release run |
+| mutants, all / control | 85% / 70% | 90% (27 of 30) / 75% (15 of 20) | release run |
+| line and branch coverage | 90% | 99.07% / 98.20% | release run |
+| gate-level simulation | every run on both netlists | 24 of 24 items | release run |
+| throughput, 2:1 workload | 16,000 bytes per 1,000 engine cycles | 14,674, open after three attempts | release run |
+| die area | at most 66,700 um2 | 66,658 um2 | release run |
+| synthesized cells, macros aside | about 48,000 (the sign-off's size check holds a ceiling of twice that) | 56,215 (COPY_BYTES 16, two sequences per copy cycle) | release run |
+| setup / hold slack, every mode and corner | not negative | +22.6 ps setup (func SS), +7.6 ps hold (func FF) | release run |
+| placed clk_eng setup slack, SS | no worse than -47 ps | +19.7 ps | release run, `make place` |
+| routing, DRC, LVS | clean | 0 router markers, 0 DRC violations, LVS clean | release run |
+| insertion delay, SS / TT / FF | 350 ps | 302.3 / 226.1 / 185.8 ps mean at clk_eng | own clock report, release build |
+| skew within a clock and at crossing pairs | 80 ps | 25.5 ps in clk_eng, 28.4 ps in clk_half, 14.5 ps in clk_qtr, 21.9 ps over 9,485 crossing pairs (SS) | own clock report, release build |
+| static IR drop | 2.5% per rail | 4.33% VDD, 7.57% VSS at a queue macro, open | release run |
+| idle standard-cell power | at most 15% of the sustained window | 3.39% (1.25 of 36.9 mW) | own idle power check, release build |
+| SLVT share of instances | at most 35% | 14.96% | own SLVT check, release build |
+| utilization | 53% at the start | 54.5% at the start in the outline fixed at freeze (sized for 53% there), 57.6% routed | own utilization check, release build |
+| scan chains | 16, each shifting | 16 chains of 639 to 640 flops pass the shift simulation | own scan shift check, release build |
+
+Closed in this release: the RTL, testbench, reference and cycle models, Murphi models, constraints of both modes, the flow to GDS with the ECO stage, timing in both modes at every corner, routing, DRC, LVS, clocks and port skew, the mutant and coverage bars, the die area, and the hand-off views and records.
 
 Open items, each listed in signoff/pending with its figure:
 
-- Static IR drop: 4.3% on VDD and 7.5% on VSS against 2.5%, at the queue macros. Each draws 6 mW on 281 um2, about 15 times the block's mean density, and its VSS strap lies 43 um from the nearest VSS bump of the assumed array. Carrying the M8 cross straps over the macros took the drop down from 50.9% and 75.5% (runs/ir_first.rst).
-- Throughput. The table's figure is from the run at 2430c07, with one match per copy cycle. With two sequences per copy cycle the 2:1 workload gives 13,878 bytes per 1,000 engine cycles against 16,000 (make bench at f1afc42), and most of the rest is lost while the schedule waits on forced bank write-backs (runs/two_sequences.rst). The change takes the synthesized cell count from 47,838 to 56,179.
+- Static IR drop: 4.33% on VDD and 7.57% on VSS against 2.5%, at the queue macros. Each draws about 6 mW on 281 um2, and its VSS strap lies 43 um from the nearest VSS bump of the assumed array. On bump pads with via arrays the macros read under 2.5%, but every such arrangement tried moved the copy engine out of the south strip and overflowed global routing (runs/ir_queue.rst).
+- Throughput: 14,674 bytes per 1,000 engine cycles against 16,000 after three attempts. The single-port banks bind, through second matches deferred for a possible bank conflict and forced write-backs; the cycle model bounds these banks inside the 8-cycle loop at 15,363 to 16,000 (runs/throughput_attempts.rst).
 
-Known weak: the control mutant bar is met with no margin (14 of 20, run record "Mutants"); no bench run is in mode shift, since the chains exist only in the layout (the project's own scan shift check flushes them on the final netlist); setup slack at SS is +5.6 ps; IR drop at the queue macros is open.
+Known weak: hold slack at FF is +7.6 ps, on a scan input path; the synthesized cell count is 56,215 against the estimate of about 48,000; the Liberty models time every port against clk_eng, so a top adds the multicycles given in the integration notes; no bench run is in mode shift, since the chains exist only in the layout (the project's own scan shift check flushes them on the final netlist); every figure that rests on the SRAM views (typical only) is an estimate.
 
 ## Use
 
