@@ -6,6 +6,12 @@ inputs are unchanged since commit fc8c8e5. The layout flow gave the same placed 
 last whole sign-off run (+47.8 ps at clk_eng), and its own final timing read +13.2 ps setup at
 SS and +12.3 ps hold at FF. The whole sign-off was not run on this build.
 
+The records now committed in runs/handoff were written again by ``make handoff-records`` on
+the build of the release run (``make signoff`` on a clean checkout of commit 8b496a8); the
+figures below are those of the first build. On the release build the clock report gave
+9,485 crossing pairs at each corner, with the worst pair skew at 21.9 / 19.8 / 18.8 ps at
+SS / TT / FF, and idle power 1.25 of 36.9 mW (3.39%).
+
 Constraints for a top
 ---------------------
 
