@@ -21,6 +21,42 @@ proc violations {} {
   return $count
 }
 
+# Hold buffers with hold to spare
+# Setup repair keeps a hold buffer once it is in a path, even where that path's setup has
+# since fallen under the margin while its hold has room left, as on the scan inputs of chain
+# heads in mode func. Such a buffer is taken out when the hold slack at its endpoint stays
+# above the margin without it; hold repair afterwards puts back what falls short.
+proc remove_spare_hold_buffers {setup_margin hold_margin} {
+  set removed {}
+  set ends [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 200 -endpoint_path_count 1]
+  foreach end $ends {
+    set endpoint [get_property $end endpoint]
+    set hold_slack [get_property $endpoint slack_min]
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [get_property $pin instance]
+      set name [get_full_name $inst]
+      if {![string match hold* $name] || $name in $removed || ![is_buffer_inst [[ord::get_db_block] findInst $name]]} {
+        continue
+      }
+      # the buffer's own delay at the fast corner, from its input to its output
+      set input [lindex [get_pins -of_objects $inst -filter "direction == input"] 0]
+      set delay [expr {[get_property $pin arrival_min_fall] - [get_property $input arrival_min_fall]}]
+      if {$hold_slack - $delay >= $hold_margin} {
+        lappend removed $name
+        set hold_slack [expr {$hold_slack - $delay}]
+      }
+    }
+  }
+  if {[llength $removed] > 0} {
+    remove_buffers $removed
+  }
+  return [llength $removed]
+}
+
 # A round repeats only while it gains, because what is left after that needs other means.
 set block [ord::get_db_block]
 set round 0
@@ -46,6 +82,7 @@ while {[violations] > 0 && $round < $eco_rounds} {
   repair_design
   if {$setup_before < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin
+    puts "eco round $round: [remove_spare_hold_buffers $eco_setup_margin $eco_hold_margin] hold buffers with hold to spare taken out"
   }
   if {$hold_before < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent

@@ -68,22 +68,38 @@ foreach branch {copy scrub queue_read parser packer csr refetch} {
 }
 
 # power grid
+# The widths, pitches and cut counts are derived from the drop budget in the plan, section
+# "Power grid".
 set grid_nets {VDD VSS}
 set rail_layers {M1 M2}
 set rail_width 0.018
 set top_strap_layer M9
-set top_strap_width 1.6
-set top_strap_pitch 10.8
-set top_strap_offset 1.0
-set cross_strap_layer M8
-set cross_strap_width 0.288
-# one cross strap of each net every 10 rows (2.7 um); half of it must be odd, so that the
-# second net's strap lies on a rail of its own
-set cross_strap_rows 10
+set top_strap_width 2.0
+set top_strap_pitch 6.0
 set stack_cuts 1
-set m8_m9_cut_pitch 0.21
-set cross_via_cut_layer V8
+# The stack pads on M4 sit on its tracks, so that each takes one track there, not two. Set on
+# M6 too, they leave the M5 pad between them in two widths, which is not a rectangle.
+set stack_track_layers {M4}
+# Below the bank row the copy engine fills the rows and the horizontal layers are the fullest
+# of the die, while the bump rows at y = 25 um are near. There each rail keeps the stack at
+# every second strap of its net, alternating from rail to rail.
+set south_stack_step 2
+# one M8 line over each rail, on the rail's net
+set line_layer M8
+set line_width 0.2
+set vss_line_width 0.26
+set line_via_cut_layer V8
+set m8_m9_cut_pitch {0.114 0.114}
 set macro_pin_layer M4
+set macro_stack_cuts 4
+# queue lines on the pins of fakeregfile_128x64: VSS pin centres 0.048 um above the origin
+# and then every 0.768 um, VDD half way between
+set queue_line_width 0.3
+set queue_vss_line_width 0.38
+set queue_pin_pitch 0.768
+set queue_first_pin 0.048
+set junction_segment {VDD 3.0 VSS 7.0}
+set junction_gap 1.0
 
 # routing
 set signal_layers M2-M7
