@@ -114,3 +114,17 @@ views: gds
 	cp $(BACKEND_DIR)/final.v $(VIEWS_DIR)/lzd_engine.v
 	cp $(BACKEND_DIR)/final_power.v $(VIEWS_DIR)/lzd_engine_power.v
 	ls $(VIEWS_DIR)
+
+# Static drop estimate of the final layout from the instance powers of a sign-off power run,
+# to judge a grid before the sign-off's own ir check (the plan, section "Power grid").
+IR_POWER ?= $(BUILD)/signoff/lzd_engine/power/instances.tsv
+IR_ESTIMATE_DIR := $(BACKEND_DIR)/ir_estimate
+.PHONY: ir-estimate
+ir-estimate: finish
+	@test -s $(IR_POWER) || { echo "ir-estimate: no instance power table at $(IR_POWER)"; exit 1; }
+	IR_LAYOUT=$(BACKEND_DIR)/final.def IR_POWER=$(IR_POWER) IR_OUT=$(IR_ESTIMATE_DIR) \
+	  $(call BACKEND_RUN,scripts/ir_estimate.tcl,$(BACKEND_DIR)/ir_estimate.log) > /dev/null 2>&1 \
+	  || { tail -20 $(BACKEND_DIR)/ir_estimate.log; exit 1; }
+	@grep -E '^ir estimate|Percentage drop' $(BACKEND_DIR)/ir_estimate.log
+	for net in VDD VSS; do python3 scripts/ir_regions.py --def $(BACKEND_DIR)/final.def --net $$net \
+	  --voltage $(IR_ESTIMATE_DIR)/$$net.voltage.csv || exit 1; done

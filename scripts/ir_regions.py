@@ -32,6 +32,7 @@ east_edge = banks[-1][2] + banks[-1][4]
 
 
 def region(instance, x, y):
+    instance = instance.replace("\\", "")
     for m in macros:
         if instance == m[0]:
             return "queue macros" if m[1].startswith("fakeregfile") else "banks"
