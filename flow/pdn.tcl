@@ -140,8 +140,9 @@ puts "pdn: [drop_crowded_stack_cuts $line_via_cut_layer] crowded stack cuts take
 # south strip stacks
 # A stack is the column of vias and pads of one net that stands on a rail under a strap. In
 # the rows below the bank row every second one is taken out, so that each rail of a net keeps
-# a stack every second strap of that net, and neighbouring rails alternate.
-proc thin_stacks {y_top step} {
+# a stack every second strap of that net, and neighbouring rails alternate. The west column
+# keeps all of its stacks, because the current of the queue macros crosses it.
+proc thin_stacks {x_left y_top step} {
   global top_strap_layer rail_layers line_via_cut_layer
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -162,7 +163,7 @@ proc thin_stacks {y_top step} {
     set columns {}
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
-        if {![$box isVia] || [$box yMax] > $y_top} {
+        if {![$box isVia] || [$box yMax] > $y_top || [$box xMin] < $x_left} {
           continue
         }
         foreach via_box [$box getViaBoxes] {
@@ -211,7 +212,8 @@ proc thin_stacks {y_top step} {
   return $removed
 }
 set bank_row_bottom [tcl::mathfunc::min {*}[lmap bank $banks {[$bank getBBox] yMin}]]
-puts "pdn: [thin_stacks [expr {$bank_row_bottom - [to_dbu $macro_halo]}] $south_stack_step] stack parts taken out below the bank row"
+set bank_row_west [tcl::mathfunc::min {*}[lmap bank $banks {[$bank getBBox] xMin}]]
+puts "pdn: [thin_stacks [expr {$bank_row_west - [to_dbu $macro_halo]}] [expr {$bank_row_bottom - [to_dbu $macro_halo]}] $south_stack_step] stack parts taken out below the bank row"
 
 # The core lines stop a halo short of each bank, and the bank's lines start at its edge. Each
 # gap is bridged on M8, which carries no signals, so that every line runs across the bank row.

@@ -80,9 +80,10 @@ set stack_cuts 1
 # The stack pads on M4 sit on its tracks, so that each takes one track there, not two. Set on
 # M6 too, they leave the M5 pad between them in two widths, which is not a rectangle.
 set stack_track_layers {M4}
-# Below the bank row the copy engine fills the rows and the horizontal layers are the fullest
-# of the die, while the bump rows at y = 25 um are near. There each rail keeps the stack at
-# every second strap of its net, alternating from rail to rail.
+# Below the bank row, east of the west column, the copy engine fills the rows and the
+# horizontal layers are the fullest of the die, while the bump rows at y = 25 um are near.
+# There each rail keeps the stack at every second strap of its net, alternating from rail to
+# rail.
 set south_stack_step 2
 # one M8 line over each rail, on the rail's net
 set line_layer M8
