@@ -31,9 +31,8 @@ set hold_buffer_percent 30
 
 # global route
 # The pin layers keep a quarter of their tracks in reserve for access. Above them the grid's via
-# stacks already take their share as blockages, a stack every 3 um on each rail, so the reserve
-# there is 5%; 10% left one or two tracks over capacity in the copy engine.
-set layer_adjustments {M2-M3 0.25 M4-M7 0.05}
+# stacks already take their share as blockages, and a further quarter only moved overflow about.
+set layer_adjustments {M2-M3 0.25 M4-M7 0.10}
 # detailed routing starts only from global routes without overflow and with setup slack above this
 set route_slack_floor -50
 
