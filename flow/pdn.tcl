@@ -6,7 +6,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M9 straps
 # The nets alternate at half the pitch. The offset puts a strap centre on the east edge of the
-# queue macros, where that strap becomes the junction below.
+# queue macros, where that strap becomes the junction below. The first strap is VSS, which
+# puts a VSS strap over the middle of the queue macros; the budget rests on that order.
 set queue_east [expr {[[[lindex $queues 0] getBBox] xMax] / double($dbu)}]
 set half_pitch [expr {$top_strap_pitch / 2}]
 set top_strap_offset [expr {$queue_east - $core_lx}]
@@ -21,7 +22,7 @@ foreach layer $rail_layers {
   add_pdn_stripe -grid core -layer $layer -width $rail_width -followpins
 }
 add_pdn_stripe -grid core -layer $top_strap_layer -width $top_strap_width \
-  -pitch $top_strap_pitch -spacing $top_strap_spacing -offset $top_strap_offset
+  -pitch $top_strap_pitch -spacing $top_strap_spacing -offset $top_strap_offset -starts_with GROUND
 add_pdn_connect -grid core -layers $rail_layers
 add_pdn_connect -grid core -layers [list [lindex $rail_layers end] $top_strap_layer] \
   -max_rows $stack_cuts -max_columns $stack_cuts -ongrid $stack_track_layers
@@ -36,7 +37,7 @@ define_pdn_grid -name lines -voltage_domains CORE
 add_pdn_stripe -grid lines -layer $line_layer -width $line_width -pitch $line_pitch \
   -spacing $line_spacing -offset $row_height -starts_with POWER
 add_pdn_stripe -grid lines -layer $top_strap_layer -width $top_strap_width \
-  -pitch $top_strap_pitch -spacing $top_strap_spacing -offset $top_strap_offset
+  -pitch $top_strap_pitch -spacing $top_strap_spacing -offset $top_strap_offset -starts_with GROUND
 add_pdn_connect -grid lines -layers [list $line_layer $top_strap_layer] -cut_pitch $m8_m9_cut_pitch
 
 # macros
@@ -327,7 +328,8 @@ proc queue_junction {queues} {
   set x_edge [[[lindex $queues 0] getBBox] xMax]
   set y_low [tcl::mathfunc::min {*}[lmap queue $queues {[$queue getBBox] yMin}]]
   set y_high [tcl::mathfunc::max {*}[lmap queue $queues {[$queue getBBox] yMax}]]
-  set end_gap [to_dbu 0.05]
+  # the facing ends of queue and row lines keep the 0.12 um that the kit asks beside short edges
+  set end_gap [to_dbu 0.06]
 
   # the strap over the edge
   set strap {}
@@ -475,6 +477,85 @@ proc queue_junction {queues} {
   puts "pdn: queue junction at x = [format %.3f [expr {double($x_edge) / $dbu}]] um: [llength $segments] segments, $moved line ends moved, $removed cuts replaced by $joined arrays"
 }
 queue_junction $queues
+
+# rail ends at the junction
+# The rows east of the queue macros start at the halo, and their first stack of each net stands
+# up to 6 um further east, under the first strap of that net. The row lines there carry the
+# queue macros' current away from the junction, so a cell at the start of a row had its own
+# current and that of its neighbours on a rail fed from one end only (18.6 mV on VSS at
+# x = 10.9 um, y = 34.0 um in the sign-off's ir check). Each such rail gets a stack next to its
+# start, a copy of the rail's own nearest stack, which ends on the row line of its net.
+proc rail_end_stacks {queues offset} {
+  global rail_layers line_via_cut_layer macro_halo
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set rail_layer [$tech findLayer [lindex $rail_layers end]]
+  set rail_cut [$rail_layer getUpperLayer]
+  set row_start [expr {[[[lindex $queues 0] getBBox] xMax] + [to_dbu $macro_halo]}]
+  set y_low [tcl::mathfunc::min {*}[lmap queue $queues {[$queue getBBox] yMin}]]
+  set y_high [tcl::mathfunc::max {*}[lmap queue $queues {[$queue getBBox] yMax}]]
+  set added 0
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set wire [odb::dbSWire_create $net ROUTED]
+    # rails that start at the halo, and the stacks on the rows, by rail
+    set starts {}
+    array unset columns
+    set parts {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$y < $y_low || $y > $y_high} {
+          continue
+        }
+        if {![$box isVia]} {
+          if {[$box getTechLayer] eq $rail_layer && abs([$box xMin] - $row_start) < [to_dbu 0.1]} {
+            lappend starts [list [$box xMin] $y]
+          } elseif {[$box getWireShapeType] eq "DRCFILL"} {
+            lappend parts $box
+          }
+          continue
+        }
+        set cuts [lmap via_box [$box getViaBoxes] {[$via_box getTechLayer] getName}]
+        if {[llength [lsearch -all $cuts $line_via_cut_layer]] > 1} {
+          continue
+        }
+        lappend parts $box
+        if {[$rail_cut getName] in $cuts} {
+          lappend columns($y) [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+      }
+    }
+    foreach start $starts {
+      lassign $start rail_x rail_y
+      if {![info exists columns($rail_y)]} {
+        continue
+      }
+      set template [tcl::mathfunc::min {*}$columns($rail_y)]
+      set shift [expr {$rail_x + [to_dbu $offset] - $template}]
+      foreach box $parts {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {abs($x - $template) > [to_dbu 0.06] || abs($y - $rail_y) > [to_dbu 0.1]} {
+          continue
+        }
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          if {$via eq "NULL"} {
+            set via [$box getTechVia]
+          }
+          odb::dbSBox_create $wire $via [expr {$x + $shift}] $y STRIPE
+        } else {
+          odb::dbSBox_create $wire [$box getTechLayer] [expr {[$box xMin] + $shift}] [$box yMin] \
+            [expr {[$box xMax] + $shift}] [$box yMax] DRCFILL
+        }
+      }
+      incr added
+    }
+  }
+  return $added
+}
+puts "pdn: [rail_end_stacks $queues $rail_end_offset] stacks added at the rail ends east of the queue macros"
 
 foreach net $grid_nets {
   check_power_grid -net $net
