@@ -46,6 +46,8 @@ set route_iterations 64
 set eco_rounds 2
 set eco_setup_margin 12
 set eco_hold_margin 10
+# the hold buffer that a setup-critical path with hold to spare is given
+set hold_trim_buffer BUFx2_ASAP7_75t_R
 
 # fill
 set filler_cells {}

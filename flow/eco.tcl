@@ -25,13 +25,19 @@ proc violations {} {
 # Setup repair keeps a hold buffer once it is in a path, even where that path's setup has
 # since fallen under the margin while its hold has room left, as on the scan inputs of chain
 # heads in mode func. Such a buffer is taken out when the hold slack at its endpoint stays
-# above the margin without it; hold repair afterwards puts back what falls short.
-proc remove_spare_hold_buffers {setup_margin hold_margin} {
+# above the margin without it. Where it does not, a hold buffer larger than the smallest one
+# takes the smallest, whose delay on a single short load is lower at both corners; the
+# estimate of the hold that this costs is the difference of their delays at the fast corner,
+# at most 6 ps. Hold repair afterwards puts back what falls short.
+proc trim_spare_hold_buffers {setup_margin hold_margin smallest_buffer} {
+  set block [ord::get_db_block]
   set removed {}
+  set resized 0
   set ends [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 200 -endpoint_path_count 1]
   foreach end $ends {
     set endpoint [get_property $end endpoint]
     set hold_slack [get_property $endpoint slack_min]
+    set larger {}
     foreach point [get_property $end points] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "output"} {
@@ -39,7 +45,7 @@ proc remove_spare_hold_buffers {setup_margin hold_margin} {
       }
       set inst [get_property $pin instance]
       set name [get_full_name $inst]
-      if {![string match hold* $name] || $name in $removed || ![is_buffer_inst [[ord::get_db_block] findInst $name]]} {
+      if {![string match hold* $name] || $name in $removed || ![is_buffer_inst [$block findInst $name]]} {
         continue
       }
       # the buffer's own delay at the fast corner, from its input to its output
@@ -48,13 +54,22 @@ proc remove_spare_hold_buffers {setup_margin hold_margin} {
       if {$hold_slack - $delay >= $hold_margin} {
         lappend removed $name
         set hold_slack [expr {$hold_slack - $delay}]
+      } elseif {[get_property $inst ref_name] ne $smallest_buffer} {
+        lappend larger $name
+      }
+    }
+    foreach name $larger {
+      if {$hold_slack - 6.0 >= $hold_margin} {
+        replace_cell $name $smallest_buffer
+        set hold_slack [expr {$hold_slack - 6.0}]
+        incr resized
       }
     }
   }
   if {[llength $removed] > 0} {
     remove_buffers $removed
   }
-  return [llength $removed]
+  return "[llength $removed] hold buffers taken out and $resized made the smallest"
 }
 
 # A round repeats only while it gains, because what is left after that needs other means.
@@ -82,7 +97,7 @@ while {[violations] > 0 && $round < $eco_rounds} {
   repair_design
   if {$setup_before < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin
-    puts "eco round $round: [remove_spare_hold_buffers $eco_setup_margin $eco_hold_margin] hold buffers with hold to spare taken out"
+    puts "eco round $round: [trim_spare_hold_buffers $eco_setup_margin $eco_hold_margin $hold_trim_buffer]"
   }
   if {$hold_before < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent

@@ -101,8 +101,6 @@ set queue_pin_pitch 0.768
 set queue_first_pin 0.048
 set junction_segment {VDD 3.0 VSS 7.0}
 set junction_gap 1.0
-# a stack this far into each row east of the queue macros
-set rail_end_offset 0.3
 
 # routing
 set signal_layers M2-M7
