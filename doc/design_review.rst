@@ -189,3 +189,37 @@ The rule that a bank port asserts busy only for a word that would reach its last
      - low
      - Fixed: the spacing is derived from the bytes that one cycle can carry. No testbench run was checked for a bank that takes words in consecutive cycles at COPY_BYTES 20
      - none at COPY_BYTES 20: the sign-off bench runs at 16 only
+
+Review of the power grid
+------------------------
+
+The grid of release 1.1 was reviewed before its first layout by recomputing its drop budget (specification, section "Power grid") on a resistor network of the M8 lines and M9 straps, with the kit's resistances, the instance powers of the release 1.0 run and the assumed bump array. The cases worked were a queue macro at the west edge, a BUFx16f clock buffer in bank channel 2 and a copy engine flop in the south strip. The review confirmed the loads, the pin currents, the layer resistances, the M9 width and spacing, the V8 array and the channel and south strip figures (6.9 and 2.1 mV on VSS), and found the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - GR-1
+     - The M8 lines stand 0.04 um apart and the facing line ends at the queue junction 0.10 um apart, while the design rule manual's M8.S.6 asks 0.12 um beside edges of 120 to 500 nm.
+     - high
+     - Fixed for the line ends, which now keep 0.12 um. The long lines keep the technology LEF's 0.04 um: the manual words M8.S.5 to M8.S.8 by edge length, which read literally asks 1 um between any two long M8 shapes, and the sign-off's DRC counts those rules among the ones that stock blocks break. Narrowing the lines to the literal reading would leave the queue macros at 20.6 mV on VSS by the review's network
+     - the sign-off's drc check and the routing check's markers on the release run (run record "Power grid from the drop budget")
+   * - GR-2
+     - The budget was read as four V4 cuts under a 24 nm M5 pad, which holds one; with one cut the pin stack is 27.7 ohm and the bottom queue macro reaches 17.8 mV.
+     - high
+     - None needed: the stack built at a queue pin is the via VIA45_1_4 of the DEF, four V4 cuts under a 0.198 um M5 pad, with one V5 cut above it, as the budget counts. The budget line now names the pad width
+     - the DEF after the grid step; the sign-off's ir check at the queue macros
+   * - GR-3
+     - The VDD drop at the queue macros was not in the budget, and it rests on which net the strap over their east edge carries, a default that the scripts did not state. With the other order VDD would reach 24.3 mV.
+     - medium
+     - Fixed: the M9 straps start with VSS explicitly in both grids, and the plan gives the order and a VDD line (about 14 mV)
+     - the sign-off's ir check on VDD at the queue macros
+   * - GR-4
+     - A bank pin lies wholly under a line of its net for 38 of 217 VDD pins, not about a third, so each joined pin carries 0.23 mA, not 0.12 mA.
+     - low
+     - Fixed in the text, with the counts of the DEF (38 VDD and 43 VSS pins of a bank); a bank stays near 6 mV
+     - the sign-off's ir check at the banks
