@@ -34,7 +34,7 @@ Pins and layers
 
 Every signal pin is one minimum-width shape at the die edge, and the LEF gives each position. clk_eng is centred at x = 141.228 um, within 9 nm of the middle of the south edge, with scan_clk beside it at 141.420 um.
 
-Inside the block, signals are routed on M1 to M7 over the whole area, the M1 and M2 rails carry the supply to the rows, and the grid has M8 cross straps every 10 rows and M9 straps over the whole height. The LEF therefore blocks M1 to M9 over the whole block, and the top routes no signal across it. The supply pins are the M9 straps: 26 of VDD and 26 of VSS, each 1.6 um wide and running over the whole height (y = 1.0 um to 234.9 um), at 10.8 um pitch for each net with the nets 5.4 um apart (the first VSS strap centred at x = 2.08 um, the first VDD strap at 7.48 um). The top connects to them on M9 only.
+Inside the block, signals are routed on M1 to M7 over the whole area. The M1 and M2 rails carry the supply to the rows, an M8 line over every rail carries it across the block, and M9 straps run over the whole height (specification, section "Power grid"). The LEF therefore blocks M1 to M9 over the whole block, and the top routes no signal across it. The supply pins are the M9 straps, each 2.0 um wide, with the nets alternating every 3.0 um: 46 of VDD centred at x = 6.469 um to 276.469 um and 46 of VSS at x = 3.469 um to 279.469 um, every 6.0 um for each net, running over the whole height (y = 1.0 um to 234.9 um). The strap at x = 9.469 um, over the east edge of the queue macros, starts at y = 2.2 um and is cut up to y = 101.2 um into nine VDD segments of 3 um and eight VSS segments of 7 um, 1 um apart; from y = 102.2 um up it is VSS. Each segment is a pin of its net. The top connects to the straps on M9 only.
 
 Clocks
 ------

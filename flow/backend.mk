@@ -128,3 +128,22 @@ ir-estimate: finish
 	@grep -E '^ir estimate|Percentage drop' $(BACKEND_DIR)/ir_estimate.log
 	for net in VDD VSS; do python3 scripts/ir_regions.py --def $(BACKEND_DIR)/final.def --net $$net \
 	  --voltage $(IR_ESTIMATE_DIR)/$$net.voltage.csv || exit 1; done
+
+# The view constraints read by a top-level session from the views alone, at every corner and
+# mode, in openroad, the sign-off's timer; each must give the clocks, slacks and unconstrained
+# endpoints of the mode's own SDC read in the same way.
+.PHONY: views-readback
+views-readback:
+	@test -s $(VIEWS_DIR)/lzd_engine.v || { echo "views-readback: no views in $(VIEWS_DIR); run make views"; exit 1; }
+	@for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do for source in view mode; do \
+	  stem=$(VIEWS_WORK)/readback_$${mode}_$${corner}_$$source; \
+	  VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_SOURCE=$$source VIEW_REPORT=$$stem.unconstrained \
+	    openroad -no_init -no_splash -threads $(BACKEND_THREADS) -exit scripts/view_readback.tcl > $$stem.log 2>&1 \
+	    || { tail -5 $$stem.log; exit 1; }; \
+	  if grep -E '$(BACKEND_LOG_FAULTS)' $$stem.log; then exit 1; fi; \
+	  grep '^view readback' $$stem.log || { echo "views-readback: no result in $$stem.log"; exit 1; }; \
+	done; \
+	view=$$(grep '^view readback' $(VIEWS_WORK)/readback_$${mode}_$${corner}_view.log | sed 's/.*: //'); \
+	own=$$(grep '^view readback' $(VIEWS_WORK)/readback_$${mode}_$${corner}_mode.log | sed 's/.*: //'); \
+	if [ "$$view" != "$$own" ]; then echo "views-readback: $$mode at $$corner differs from the mode's own constraints"; exit 1; fi; \
+	done; done

@@ -109,3 +109,50 @@ Records
 
 Not run: the whole sign-off, a top reading the views, and a comparison of the timing models with
 flat timing of the netlist.
+
+Release 1.1: constraints read back on the release build
+-------------------------------------------------------
+
+``make views-readback`` (scripts/view_readback.tcl) opened a top-level reader's session in
+openroad for each mode and corner on the views of the release 1.1 build (``make signoff`` on a
+clean checkout of commit 67ef9a1): the routed netlist, the corner's SPEF and the view SDC, with
+the kit's Liberty files and without the sign-off's SDC procedures. A second session read the
+mode's own SDC in the same way, as the sign-off does, and the target requires the two to give
+the same clocks, worst slacks and count of unconstrained endpoints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - worst setup / hold, view SDC (ps)
+     - the same, mode SDC (ps)
+     - unconstrained endpoints (both)
+   * - func, SS
+     - +18.9 / +29.9
+     - +18.9 / +29.9
+     - 0
+   * - func, TT
+     - +94.1 / +20.8
+     - +94.1 / +20.8
+     - 0
+   * - func, FF
+     - +134.2 / +13.2
+     - +134.2 / +13.2
+     - 0
+   * - shift, SS
+     - +762.3 / +51.5
+     - +762.3 / +51.5
+     - 16,404
+   * - shift, TT
+     - +822.6 / +32.7
+     - +822.6 / +32.7
+     - 16,404
+   * - shift, FF
+     - +853.3 / +18.5
+     - +853.3 / +18.5
+     - 16,404
+
+In mode shift openroad lists the functional outputs and the flops' data pins as unconstrained
+for both SDCs alike; the layout tool's check on the placed design lists none. With the clk_eng
+period of the func view at SS changed from 943 to 900 ps in a copy, the target failed: the view
+gave -24.1 ps of setup against the mode SDC's +18.9 ps.

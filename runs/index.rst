@@ -213,3 +213,39 @@ One line per run that decided something. Setup is at SS with 5% derates and 30 p
      - 0 router markers, drc and lvs pass
      - 56,215 / 280.3 x 233.8
      - signoff.rst, signoff.csv
+   * - grid of release 1.1 at commit 5906aaa (every second stack below the bank row, west column included; 4 threads)
+     - GDS, sign-off power and ir only: ir VSS 2.65% at the row start east of the queue macros
+     - -18.9 placed, +17.2 after the ECO stage
+     - 0
+     - +13.1 (flow's own, FF)
+     - 0
+     - 0 router markers
+     - 56,215 / 280.3 x 233.8
+     - ir_grid.rst
+   * - the same with all stacks kept in the west column, reserve 5% (commit d511411)
+     - global route (stopped on overflow)
+     - -3.2 placed
+     - 0
+     - not timed
+     - 1
+     - not routed
+     - 56,215 / 280.3 x 233.8
+     - ir_grid.rst
+   * - the same with the reserve of release 1.0, 10% (commit dd0c4f5)
+     - GDS, sign-off power and ir only: ir passes, VDD 1.57%, VSS 1.88%
+     - -3.2 placed, +22.2 after the ECO stage
+     - 0
+     - +12.0 (flow's own, FF)
+     - 0
+     - 0 router markers
+     - 56,215 / 280.3 x 233.8
+     - ir_grid.rst
+   * - stacks at the rail ends east of the queue macros (commit aa48849)
+     - ECO stage (fault: setup 9.7 ps under the 12 ps margin); 13.5 ps with the BUFx2 trim of commit b8461c8
+     - not recorded
+     - 0
+     - +11.1 (flow's own, FF, with the trim)
+     - 0
+     - 0 router markers
+     - 56,215 / 280.3 x 233.8
+     - ir_grid.rst
