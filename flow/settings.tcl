@@ -93,6 +93,10 @@ set line_via_cut_layer V8
 set m8_m9_cut_pitch {0.114 0.114}
 set macro_pin_layer M4
 set macro_stack_cuts 4
+# V6 cuts of the macro pin stacks keep more than the 45 nm of the kit's deck; pdngen's via rule
+# leaves them 34 nm apart
+set macro_stack_cut_layer V6
+set macro_stack_cut_spacing 0.048
 # queue lines on the pins of fakeregfile_128x64: VSS pin centres 0.048 um above the origin
 # and then every 0.768 um, VDD half way between
 set queue_line_width 0.3
