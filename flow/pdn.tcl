@@ -74,28 +74,31 @@ pdngen -skip_trim -failed_via_report $build_dir/reports/pdn_failed_vias.txt
 
 # The arrays of the macro pin stacks take their cut spacing from the via rule, 34 nm on V6,
 # while the kit's deck asks 45 nm there (rule V6.S.1-2-3, 87 markers in the release run of
-# commit 67ef9a1). Each such via is spaced out, which widens its four cuts by 42 nm on a pin
-# that runs the macro's width.
+# commit 67ef9a1). Each such via keeps as many cuts as fit its old length at the deck's
+# spacing, three of four, so that its pads stay inside the pads that pdngen drew around the
+# stack; a longer array left its M6 pads no longer rectangles.
 proc space_array_cuts {cut_layer spacing} {
-  set widened 0
+  set respaced 0
   foreach via [[ord::get_db_block] getVias] {
     if {![$via hasParams]} {
       continue
     }
     set params [$via getViaParams]
-    if {[[$params getCutLayer] getName] ne $cut_layer || [$params getNumCutCols] * [$params getNumCutRows] < 2} {
+    if {[[$params getCutLayer] getName] ne $cut_layer || [$params getNumCutCols] < 2 || [$params getXCutSpacing] >= $spacing} {
       continue
     }
-    if {[$params getXCutSpacing] < $spacing || [$params getYCutSpacing] < $spacing} {
-      $params setXCutSpacing [expr {max($spacing, [$params getXCutSpacing])}]
-      $params setYCutSpacing [expr {max($spacing, [$params getYCutSpacing])}]
-      $via setViaParams $params
-      incr widened
-    }
+    set cut [$params getXCutSize]
+    set columns [$params getNumCutCols]
+    set length [expr {$columns * $cut + ($columns - 1) * [$params getXCutSpacing]}]
+    set fit [expr {($length + $spacing) / ($cut + $spacing)}]
+    $params setNumCutCols [expr {max(1, $fit)}]
+    $params setXCutSpacing $spacing
+    $via setViaParams $params
+    incr respaced
   }
-  return $widened
+  return $respaced
 }
-puts "pdn: [space_array_cuts $macro_stack_cut_layer [to_dbu $macro_stack_cut_spacing]] via arrays on $macro_stack_cut_layer spaced out"
+puts "pdn: [space_array_cuts $macro_stack_cut_layer [to_dbu $macro_stack_cut_spacing]] via arrays on $macro_stack_cut_layer given the deck's spacing"
 
 # Each stack's single V8 cut lands in the middle of the V8 array that joins the same line to the
 # same strap, closer to its cuts than the V8 spacing of 57 nm. The stack's cut is taken out;
