@@ -249,3 +249,21 @@ One line per run that decided something. Setup is at SS with 5% derates and 30 p
      - 0 router markers
      - 56,215 / 280.3 x 233.8
      - ir_grid.rst
+   * - make signoff SIGNOFF_FLAGS=--record THREADS=8 on a clean checkout of commit 67ef9a1 (first release run of 1.1)
+     - whole sign-off and own checks: SIGNOFF FAIL on drc (V6.S.1-2-3, 87 markers); ir passes; goals open; own checks 7 of 7
+     - -3.2 placed, +12.4 (sign-off, SS)
+     - 0
+     - +10.8 (sign-off, shift FF)
+     - 0
+     - 0 router markers, 87 DRC violations (V6)
+     - 56,215 / 280.3 x 233.8
+     - signoff.rst, ir_grid.rst
+   * - make signoff SIGNOFF_FLAGS=--record THREADS=8 on a clean checkout of commit cd6573e (release run of 1.1)
+     - whole sign-off and own checks: SIGNOFF OPEN, 26 pass, goals open; own checks 7 of 7
+     - -3.2 placed, +12.4 (sign-off, SS)
+     - 0
+     - +10.8 (sign-off, shift FF)
+     - 0
+     - 0 router markers, 0 DRC violations (with --seed 2 too), lvs passes
+     - 56,215 / 280.3 x 233.8
+     - signoff.rst, signoff.csv, ir_grid.rst

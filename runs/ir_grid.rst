@@ -153,3 +153,52 @@ Stacks added at the rail ends (commit aa48849) were tried before that check had 
 layout routed clean but missed the ECO setup margin, and they were taken out again.
 
 The release run of 1.1 is recorded in runs/signoff.rst and in the run table.
+
+Release runs
+------------
+
+The first release run of 1.1 (commit 67ef9a1) passed the ir check on both rails, VDD 1.5709%
+(11.0 mV) and VSS 1.8757% (13.1 mV), and failed the drc check::
+
+   fail rule/V6.S.1-2-3: 87 of 'Min. spacing between V6 : 45nm' at (148.80, 208.75) in lzd_engine, ...
+
+The four-cut V6 arrays of the macro pin stacks had their cuts 34 nm apart, as pdngen's via rule
+makes them. Spaced to 48 nm with four cuts, the arrays outgrew the M6 pads around the stacks
+and the router's check found 1,824 M6 shapes that were not rectangles. Three cuts at 48 nm fit
+the old length, and the release run of commit cd6573e passed drc (and the drc check with
+--seed 2 on 140 other windows) and ir at the same figures. Setup at the sign-off is +12.4 ps at
+SS, against +22.6 ps in release 1.0, on scan_in[14] into a chain head's SI pin.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (commit 8b496a8)
+     - release 1.1 (commit cd6573e)
+   * - VDD drop, where
+     - 4.33% (30.3 mV), low literal queue
+     - 1.57% (11.0 mV), low literal queue
+   * - VSS drop, where
+     - 7.57% (53.0 mV), high literal queue
+     - 1.88% (13.1 mV), high literal queue
+   * - power at the workload (mW)
+     - 103.1
+     - 103.8
+   * - signal wire length (um)
+     - 670,781
+     - 667,232
+   * - global-route overflow (tracks)
+     - 0
+     - 0
+   * - setup, worst of every mode and corner (ps, sign-off)
+     - +22.6
+     - +12.4
+   * - hold, worst of every mode and corner (ps, sign-off)
+     - +7.6
+     - +10.8
+
+Not made: an RTL change for power (a queue macro's clock gated by its access). The drop met
+the budget without it.

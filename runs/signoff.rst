@@ -1,5 +1,80 @@
-Whole sign-off run
-==================
+Whole sign-off run, release 1.1
+===============================
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` ran on a clean checkout of commit cd6573e,
+with an empty HOME, from synthesis to GDS and the hand-off views, then the whole sign-off and
+the project's own checks (the release run of 1.1, 69 minutes). The run wrote runs/signoff.csv.
+The checkout stood outside the project's folder, so the lock check had nothing to compare
+there; ``signoff lock`` in the project's folder passed.
+
+The sign-off's own lines, with the lock line left out and the reason quoted from
+signoff/pending replaced by a note::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 41 s
+   PASS  structure    7 of 7 items passed, 43 s
+   PASS  design       14 of 14 items passed, 71 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  equiv        6 of 6 items passed, 131 s
+   PASS  crossings    3 of 3 items passed, 159 s
+   PASS  bench        16 of 16 items passed, 201 s
+   PASS  coverage     3 of 3 items passed, 246 s
+   PASS  rtl          6 of 6 items passed, 288 s
+   PASS  lvs          7 of 7 items passed, 426 s
+   PASS  placement    4 of 4 items passed, 446 s
+   PASS  gatesim      24 of 24 items passed, 759 s
+   PASS  grid         7 of 7 items passed, 780 s
+   PASS  parasitics   3 of 3 items passed, 960 s
+   PASS  electrical   13 of 13 items passed, 960 s
+   PASS  slack        42 of 42 items passed, 969 s
+   PASS  corners      11 of 11 items passed, 972 s
+   PASS  power        3 of 3 items passed, 974 s
+   PASS  macros       11 of 11 items passed, 1021 s
+   PASS  ir           2 of 2 items passed, 1402 s
+   PASS  drc          3 of 3 items passed, 1431 s
+   PASS  mutants      2 of 2 items passed, 1503 s
+   PASS  routing      6 of 6 items passed, 2378 s
+   PASS  exceptions   3 of 3 items passed, 2421 s
+   PASS  clocks       16 of 16 items passed, 2422 s
+   PASS  constrained  19 of 19 items passed, 2422 s
+   PASS  sdc          21 of 21 items passed, 2422 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   OPEN  goals        1 of 2 items passed, 0 s
+           fail bench_bytes_per_kcycle: 14674 (at least 16000) [listed in signoff/pending]
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN lzd_engine (not signed off): 26 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The project's own checks then passed 7 of 7 (build/own/own_checks.txt). The drc check ran on
+140 of the die's 696 windows; ``signoff run signoff/lzd_engine.toml --only drc --seed 2`` on the
+same build, with its own --out, ran on 140 others and passed 3 of 3 items. A third seed was
+stopped unfinished.
+
+A first release run, on commit 67ef9a1, ended SIGNOFF FAIL on drc alone (rule V6.S.1-2-3, 87
+markers in the V6 arrays of the macro pin stacks), with the same figures as below otherwise;
+commit cd6573e mends it (run record "Power grid from the drop budget").
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, worst of every mode and corner (ps)
+     - +12.4, func SS, scan_in[14] to u_copy_engine/beat_data[177] (SI)
+   * - hold slack, worst of every mode and corner (ps)
+     - +10.8, shift FF, m_rf_rdata[26] to u_refetch/refetch_data[26]
+   * - static drop, VDD / VSS
+     - 1.57% (11.0 mV) / 1.88% (13.1 mV), at the low and high literal queues
+   * - power at the sustained workload (mW)
+     - 103.8
+   * - signal wire length (um)
+     - 667,232
+   * - router markers, DRC violations
+     - 0, 0
+
+Whole sign-off run, release 1.0
+===============================
 
 ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` ran on a clean checkout of commit 8b496a8,
 with an empty HOME, from synthesis to GDS and the hand-off views, then the whole sign-off and
