@@ -120,9 +120,9 @@ The memory behind m_rf must make the output buffer readable from OUT_BASE up to 
 Power and IR drop
 -----------------
 
-The static IR-drop analysis takes its feed points on an assumed bump array with one VDD and one VSS bump every 50 um in each direction over the block. The VDD bumps stand at x = 25, 75, ... 275 um and y = 25, 75, ... 225 um, and the VSS bumps 25 um east of them. Each bump has a 16 um pad that lands on every M9 strap of its net beneath it, over the pad's whole height (signoff/power_sources.toml, written from the final DEF by ``make power-sources``). The analysis charges each macro its Liberty view's own power at the sustained workload plus 3 mW for each fakeram7_2048x39 bank and 1.5 mW for each fakeregfile_128x64 queue macro, on top of the standard cells (66.1 mW for the 11 macros in the release run).
+The static IR-drop analysis takes its feed points on an assumed bump array with one VDD and one VSS bump every 50 um in each direction over the block. The VDD bumps stand at x = 25, 75, ... 275 um and y = 25, 75, ... 225 um, and the VSS bumps 25 um east of them. Each bump has a 16 um pad that lands on every M9 strap of its net beneath it, over the pad's whole height (signoff/power_sources.toml, written from the final DEF by ``make power-sources``). The analysis charges each macro its Liberty view's own power at the sustained workload plus 3 mW for each fakeram7_2048x39 bank and 1.5 mW for each fakeregfile_128x64 queue macro, on top of the standard cells (66.1 mW for the 11 macros in the release runs of 1.0 and 1.1).
 
-The specification's 2.5% per rail is the whole share of this level, measured from those bumps to the cells. In a hierarchy the drops of the levels add, so the chip's drop from the package to the bumps comes on top of it and must be held to the chip's own share. The chip's bump array must be at least as dense as the assumed one over the block, or the block's drop must be analysed again. The drop is open at this level: 4.33% on VDD and 7.57% on VSS at the queue macros in the release run, against 2.5% (run record "IR drop at the queue macros").
+The specification's 2.5% per rail is the whole share of this level, measured from those bumps to the cells. In a hierarchy the drops of the levels add, so the chip's drop from the package to the bumps comes on top of it and must be held to the chip's own share. The chip's bump array must be at least as dense as the assumed one over the block, or the block's drop must be analysed again. At this level the drop is 1.57% on VDD (11.0 mV) and 1.88% on VSS (13.1 mV), both at the queue macros, in the release run of 1.1, against 2.5% (run record "Power grid from the drop budget"); release 1.0 read 4.33% and 7.57%.
 
 Scan
 ----
