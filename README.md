@@ -27,7 +27,7 @@ RTL freeze was declared at commit 1e4d216. The RTL changed after it for the thro
 | routing, DRC, LVS | clean | 0 router markers, 0 DRC violations (140 of 696 windows, and 140 others with --seed 2), LVS clean | release run of 1.1 |
 | static IR drop | 2.5% per rail | 1.57% VDD (11.0 mV), 1.88% VSS (13.1 mV), both at queue macros | release run of 1.1 |
 | insertion delay, SS / TT / FF | 350 ps | 321.6 / 241.1 / 198.6 ps mean at clk_eng | own clock report, release build of 1.1 |
-| skew within a clock and at crossing pairs | 80 ps | 39.4 ps in clk_eng, 20.7 ps in clk_half, 17.4 ps in clk_qtr (SS); worst crossing pair 18.2 ps (TT), 14.1 ps (FF) | own clock report, release build of 1.1 |
+| skew within a clock and at crossing pairs | 80 ps | 39.4 ps in clk_eng, 20.7 ps in clk_half, 17.4 ps in clk_qtr, 26.7 ps over 9,485 crossing pairs (SS) | own clock report, release build of 1.1 |
 | idle standard-cell power | at most 15% of the sustained window | 3.32% (1.25 of 37.6 mW) | own idle power check, release build of 1.1 |
 | SLVT share of instances | at most 35% | 19.75% | own SLVT check, release build of 1.1 |
 | utilization | 53% at the start | 54.5% at the start in the outline fixed at freeze (sized for 53% there), 57.6% routed | own utilization check, release build of 1.1 |
