@@ -137,10 +137,17 @@ The csr port is AXI4-Lite with 32-bit data and 12-bit byte addresses. Every regi
    * - 0x02C
      - VERSION
      - read
-     - 0x4C5A0100
-     - constant
+     - 0x4C5A0101
+     - constant; the low byte is the revision, 0x01 from the register SCRUB_FIRST on
+   * - 0x030
+     - SCRUB_FIRST
+     - read
+     - 0
+     - bits 10:0 ROW, bits 23:16 BANKS, bit 31 VALID, other bits 0; the first row at which the scrubber found a word with bad parity since SCRUB_ERRORS was last cleared, with a BANKS bit set for each bank whose word at that row had bad parity; cleared with SCRUB_ERRORS
 
 csr_irq is high while any bit of IRQ_STATUS & IRQ_ENABLE is set.
+
+The scrubber checks one row of all eight banks every second clk_eng cycle and reports each checked row to the register block at the next clk_half edge, where SCRUB_FIRST takes it if a word was bad and VALID is clear. SCRUB_ERRORS adds the same row's bad words one clk_half edge later. A clear acts on both registers alike: a row whose report reaches the register block on the edge of the clear or later stays in SCRUB_FIRST and is counted in SCRUB_ERRORS, and a row reported before that edge is dropped from both. Once a pass has ended, VALID is therefore set exactly when SCRUB_ERRORS is not zero. Only the scrubber's reads set SCRUB_FIRST. A bad word that a copy read finds during a job touches neither register. SCRUB_FIRST and SCRUB_ERRORS are registers of the clk_half domain, so rst_half_n clears them and rst_eng_n and rst_qtr_n leave them as they are.
 
 Requests that meet on one register are resolved as follows.
 
@@ -166,7 +173,23 @@ Requests that meet on one register are resolved as follows.
    * - CTRL.START and CTRL.SCRUB in one write, while idle
      - the job starts and SCRUB is ignored
    * - SCRUB_ERRORS write with csr_wstrb zero
-     - ignored; the register clears only on a write with a strobe set
+     - ignored; the register clears only on a write with a strobe set, and so does SCRUB_FIRST
+   * - SCRUB_ERRORS write, and the scrubber reports a bad row on the same edge
+     - the capture stands: SCRUB_FIRST holds that row with VALID set, and SCRUB_ERRORS counts its bad words
+   * - bad words at one row in several banks
+     - one capture, with a BANKS bit set for each of those banks
+   * - a bad row while VALID is set
+     - SCRUB_FIRST keeps the first row and its banks, in later passes too, and SCRUB_ERRORS counts the new words
+   * - SCRUB_FIRST read, and the scrubber's capture on the edge at which csr_arready is high
+     - the read returns the value before the capture
+   * - CTRL.START while a scrubber pass runs
+     - the pass stops when the job starts; a row read before then is still checked, reported and counted, and no later row is read
+   * - rst_eng_n alone during a scrubber pass
+     - the pass ends; a row not yet reported to the register block is neither captured nor counted, and SCRUB_FIRST and SCRUB_ERRORS keep their values
+   * - rst_half_n alone during a scrubber pass
+     - SCRUB_FIRST and SCRUB_ERRORS clear; the scrubber goes on to the end of its pass, and the rows reported after the register block leaves reset are captured and counted
+   * - rst_qtr_n alone during a scrubber pass
+     - no effect on the pass, SCRUB_FIRST or SCRUB_ERRORS
    * - several errors on one edge
      - one code is kept, in this order: RESET_ABORT, FORMAT or OFFSET, PARITY, REFETCH; the first error of a job stands
    * - OUT_BASE write while a job runs

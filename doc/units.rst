@@ -110,6 +110,10 @@ lzd_csr holds the job state. CTRL.START raises the unit enables, and one clk_hal
      - scrubber
      - csr
      - a pass runs; one clk_half cycle at the end of a full pass; bad words found since the previous clk_half edge
+   * - scrub_report_row, scrub_report_banks
+     - scrubber
+     - csr
+     - for one clk_half cycle, the row checked before the previous clk_half edge and a bit for each bank whose word there had bad parity (zero when none)
    * - inject_request, inject_bank, inject_byte, inject_done
      - csr and copy engine
      - 
