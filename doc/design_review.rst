@@ -223,3 +223,47 @@ The grid of release 1.1 was reviewed before its first layout by recomputing its 
      - low
      - Fixed in the text, with the counts of the DEF (38 VDD and 43 VSS pins of a bank); a bank stays near 6 mV
      - the sign-off's ir check at the banks
+
+Review of the first bad row
+---------------------------
+
+SCRUB_FIRST and the ECO that adds it were reviewed against the requirements, the interface and the plan before the ECO was finished, by working cases cycle by cycle on the frozen RTL and on a draft of the patch in simulation, with bad parity planted in the macro models, and by tracing the routed netlist of release 1.1. The cases worked without a fault were the crossing of the report from clk_eng to clk_half with the divider aligned (rows 5, 100, 1960 and 2047), clears on each edge from P + 101 to P + 105 around row 100, a clear with csr_wstrb zero, two banks bad at one row, later bad rows in the same and in later passes, a read on the capture edge, the normal end of a pass, the scrubber clock gate at the end of a pass and after a lone rst_half_n, each reset alone at its minimum length asserted at P + 101, P + 102 and P + 103, the frozen read mux at 0x030 and at bit 0 of VERSION, the register count, the row registers without reset and a parity error seen by a copy read. Resets in the first or last cycle of a transfer, the pass after a job and the interface rows that the change does not touch were not worked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - ECO-1
+     - The plan put a plain OR of the new read term at the D input of csr_rdata, where synthesis has folded the load enable and the reset. A SCRUB_FIRST read held by csr_rready, a read whose address moves to 0x030 while csr_rvalid is high, or a lone rst_half_n with csr_araddr at 0x02C then changes csr_rdata outside a read.
+     - high
+     - Fixed in the plan, which now states what the ECO stage builds: each new term is gated by csr_arready and the inverse of reset_half, and only the gated OR is called exact
+     - equivalence of the ECO'd netlist with the patched RTL (the sign-off's equiv and rtl checks, and the project's own proof); the bench's reads of SCRUB_FIRST on the ECO'd netlist (the sign-off's gatesim)
+   * - ECO-2
+     - With clk_sync every 4,000 engine cycles and all three resets held across one pulse, the divider restarts at the release and the next pulse moves it in mid-pass. Results then arrive between clk_half edges, the report registers miss them, and SCRUB_FIRST reads 0 while SCRUB_ERRORS reads 2.
+     - medium
+     - The interface now requires every pulse after the first alignment to agree with the divider, and the release of all three resets to fall on a clk_qtr edge of the chip or to be followed by a realigning pulse before traffic, because a pulse that moves the divider in operation also shortens a clk_half period to one engine cycle, for which release 1.1 is not timed. The report path is not made to hold a result between edges. An assertion in the scrubber flags a result between clk_half edges in simulation
+     - the scrubber's assertion in every bench run, including the phase run, which moves the bench's phase only between passes
+   * - ECO-3
+     - The interface gave no edge numbers for a report, a capture and a count, said the register block takes a row at the edge that loads the scrubber's report, and said no row is read after START, while rows read after the edge of the START write and the one after it are still checked (SCRUB_ERRORS reached 102 with rows 0 to 101 bad and START at P + 100).
+     - medium
+     - Fixed in the interface: the pass begins at edge P, row r is read after edge P + r, reported at P + r + 2, taken into SCRUB_FIRST at P + r + 3 and counted at P + r + 4, and the START row gives the rows read after S and S + 1
+     - the bench's cases of START during a pass and of clears around a capture (testbench patch in eco/)
+   * - ECO-4
+     - The earlier row "SCRUB_ERRORS write, and the scrubber counts an error: the register reads 1 afterwards" named no edge. With a clear at P + r + 4, the edge at which the count is added, the row is dropped and the register reads 0.
+     - low
+     - Fixed: the row now names the edge P + r + 3, at which both registers keep the row
+     - the bench's clear cases around a capture and the locked testbench's SCRUB_ERRORS collision sweep
+   * - ECO-5
+     - Following an input only through buffers ends at a register's QN net, with the wrong polarity and far from the new cell, because every copy of reset_half in the register block passes inverters (four inverters and a buffer before the csr_rdata[0] gate).
+     - low
+     - Fixed: the ECO stage follows buffers and inverters, counts the inversions and taps the nearest copy of either polarity through one new buffer or inverter
+     - the ECO stage's record of the cells it added; equivalence of the ECO'd netlist
+   * - ECO-6
+     - The scan shift check shifts each chain by the length in the stitching step's record, which the 50 new flops make short on every chain that takes one.
+     - low
+     - Fixed: the ECO stage traces the chains after joining the flops and writes the position of every flop, which the own checks of the ECO'd layout use
+     - the project's scan shift check on the ECO'd layout

@@ -30,7 +30,7 @@ Clocks and phase
      - input port
      - every port in mode shift
 
-clk_half and clk_qtr are made inside the block. Their rising edges coincide with rising edges of clk_eng. The neighbouring blocks run on the chip's own 530 MHz and 265 MHz clocks, so the block aligns its divider to them through clk_sync. clk_sync is high for exactly one clk_eng cycle, the cycle that ends at a rising edge common to the chip's 265 MHz and 530 MHz clocks, and is repeated every four clk_eng cycles or less often. Counting from the clk_eng edge that samples clk_sync high, the second edge after it is a clk_half edge and the fourth is a clk_qtr edge, so both divided clocks line up with the chip's. A misaligned divider is corrected by the first clk_sync pulse, which can shorten one clk_half period to one clk_eng cycle and one clk_qtr period to three, so the first pulse must come before any reset is released. While clk_sync stays low the divider runs on from its last alignment. While all three resets are asserted together, every branch clock passes every clk_eng edge, so each divided domain sees its reset, and the first clk_eng edge after a release is a clk_qtr edge.
+clk_half and clk_qtr are made inside the block. Their rising edges coincide with rising edges of clk_eng. The neighbouring blocks run on the chip's own 530 MHz and 265 MHz clocks, so the block aligns its divider to them through clk_sync. clk_sync is high for exactly one clk_eng cycle, the cycle that ends at a rising edge common to the chip's 265 MHz and 530 MHz clocks, and is repeated every four clk_eng cycles or less often. Counting from the clk_eng edge that samples clk_sync high, the second edge after it is a clk_half edge and the fourth is a clk_qtr edge, so both divided clocks line up with the chip's. A misaligned divider is corrected by the first clk_sync pulse, which can shorten one clk_half period to one clk_eng cycle and one clk_qtr period to three, so the first pulse must come before any reset is released. While clk_sync stays low the divider runs on from its last alignment. Once the divider is aligned, every pulse must agree with it, because a pulse that moves it during operation shortens a clk_half period to one clk_eng cycle, for which no path of the block is timed. The release of all three resets together restarts the divider (see below), so that release must fall on a clk_qtr edge of the chip, or a clk_sync pulse must realign the divider before any traffic. While all three resets are asserted together, every branch clock passes every clk_eng edge, so each divided domain sees its reset, and the first clk_eng edge after a release is a clk_qtr edge.
 
 Every transfer on s_in, csr and m_out happens on a clk_half edge, and every transfer on m_rf on a clk_qtr edge. A partner sees the block's outputs change only just after those edges, and the block samples inputs only at those edges.
 
@@ -147,7 +147,7 @@ The csr port is AXI4-Lite with 32-bit data and 12-bit byte addresses. Every regi
 
 csr_irq is high while any bit of IRQ_STATUS & IRQ_ENABLE is set.
 
-The scrubber checks one row of all eight banks every second clk_eng cycle and reports each checked row to the register block at the next clk_half edge, where SCRUB_FIRST takes it if a word was bad and VALID is clear. SCRUB_ERRORS adds the same row's bad words one clk_half edge later. A clear acts on both registers alike: a row whose report reaches the register block on the edge of the clear or later stays in SCRUB_FIRST and is counted in SCRUB_ERRORS, and a row reported before that edge is dropped from both. Once a pass has ended, VALID is therefore set exactly when SCRUB_ERRORS is not zero. Only the scrubber's reads set SCRUB_FIRST. A bad word that a copy read finds during a job touches neither register. SCRUB_FIRST and SCRUB_ERRORS are registers of the clk_half domain, so rst_half_n clears them and rst_eng_n and rst_qtr_n leave them as they are.
+A scrubber pass begins at a clk_half edge P, which is the second edge after the one that takes the CTRL.SCRUB write, or the edge after the one at which STATUS.BUSY falls at the end of a job. Row r of all eight banks is read in the clk_eng cycle that starts at edge P + r. The scrubber registers the row's result at edge P + r + 2, SCRUB_FIRST takes the row at P + r + 3 if a word was bad and VALID is clear, and SCRUB_ERRORS adds the row's bad words at P + r + 4. A clear acts on both registers alike: a row that SCRUB_FIRST takes on the edge of the clear or later stays in SCRUB_FIRST and is counted in SCRUB_ERRORS, and a row taken before that edge is dropped from both. Once a pass has ended, VALID is therefore set exactly when SCRUB_ERRORS is not zero. Only the scrubber's reads set SCRUB_FIRST. A bad word that a copy read finds during a job touches neither register. SCRUB_FIRST and SCRUB_ERRORS are registers of the clk_half domain, so rst_half_n clears them and rst_eng_n and rst_qtr_n leave them as they are.
 
 Requests that meet on one register are resolved as follows.
 
@@ -160,8 +160,8 @@ Requests that meet on one register are resolved as follows.
      - the bit stays set; the event is not lost
    * - IRQ_STATUS write of 1, and the hardware sets the same bit
      - the bit stays set
-   * - SCRUB_ERRORS write, and the scrubber counts an error
-     - the register reads 1 afterwards
+   * - SCRUB_ERRORS write, and a bad row that SCRUB_FIRST takes on the same edge (P + r + 3)
+     - the row stands: SCRUB_FIRST holds it with VALID set, and SCRUB_ERRORS counts its bad words at the next edge (it reads 1 for one bad word)
    * - ERR_INJECT write, and the hardware uses the armed injection and clears ARM
      - the written value stands, so a write that sets ARM arms a new injection
    * - CTRL.START while a job runs
@@ -174,8 +174,6 @@ Requests that meet on one register are resolved as follows.
      - the job starts and SCRUB is ignored
    * - SCRUB_ERRORS write with csr_wstrb zero
      - ignored; the register clears only on a write with a strobe set, and so does SCRUB_FIRST
-   * - SCRUB_ERRORS write, and the scrubber reports a bad row on the same edge
-     - the capture stands: SCRUB_FIRST holds that row with VALID set, and SCRUB_ERRORS counts its bad words
    * - bad words at one row in several banks
      - one capture, with a BANKS bit set for each of those banks
    * - a bad row while VALID is set
@@ -183,7 +181,7 @@ Requests that meet on one register are resolved as follows.
    * - SCRUB_FIRST read, and the scrubber's capture on the edge at which csr_arready is high
      - the read returns the value before the capture
    * - CTRL.START while a scrubber pass runs
-     - the pass stops when the job starts; a row read before then is still checked, reported and counted, and no later row is read
+     - SCRUBBING falls at once, and the pass stops at the second edge after the one that takes the START write (S); the rows read after edges S and S + 1 are still checked, taken into SCRUB_FIRST by S + 4 and counted by S + 5, and no later row is read
    * - rst_eng_n alone during a scrubber pass
      - the pass ends; a row not yet reported to the register block is neither captured nor counted, and SCRUB_FIRST and SCRUB_ERRORS keep their values
    * - rst_half_n alone during a scrubber pass
