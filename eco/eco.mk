@@ -80,3 +80,14 @@ eco-own-checks: eco-sources
 
 eco-handoff-records: eco-sources
 	$(MAKE) -s handoff-records $(ECO_OWN)
+
+# the layout picture from the ECO'd final DEF
+.PHONY: eco-layout-picture
+eco-layout-picture:
+	$(MAKE) -s -o finish layout-picture BACKEND_DIR=$(ECO_FLOW)
+
+# the drc check's windows that hold the ECO's cells, from a sign-off run's window files
+ECO_DRC_DIR ?= $(BUILD)/signoff/lzd_engine_eco1/drc
+.PHONY: eco-drc-windows
+eco-drc-windows:
+	$(PYTHON_EXE) scripts/eco_windows.py --start $(BUILD)/flow/final.def --final $(ECO_FLOW)/final.def --drc $(ECO_DRC_DIR)
