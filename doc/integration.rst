@@ -67,7 +67,7 @@ clk_eng is the only functional clock input. clk_half and clk_qtr are made inside
 
 The arrivals are counted from the clk_eng pin driven through a BUFx4_ASAP7_75t_R, the driving cell of the constraints, with the derates taken off. The per-pair tables and the skew within each clock are in runs/handoff (see "Hand-over" below). The limits are those of the specification, section "Clocks".
 
-The neighbours run on the chip's own 530 MHz and 265 MHz clocks, so the chip must drive clk_sync from its divider. clk_sync is high for exactly one clk_eng cycle, the cycle that ends at a rising edge common to the chip's 530 MHz and 265 MHz clocks, and it may repeat every four clk_eng cycles or less often. It is timed on clk_eng with the 660 ps budget of the other south-edge inputs. A misaligned divider is corrected by the first pulse, which can shorten one clk_half period to one clk_eng cycle and one clk_qtr period to three, so the first pulse must come before any reset is released (chapter "lzd_engine interface", section "Clocks and phase"). While all three resets are asserted together the divider passes every clk_eng edge and does not look at clk_sync, and after their release it is realigned by the next pulse. The chip should therefore send clk_sync on every common edge from power-on, as the testbench does.
+The neighbours run on the chip's own 530 MHz and 265 MHz clocks, so the chip must drive clk_sync from its divider. clk_sync is high for exactly one clk_eng cycle, the cycle that ends at a rising edge common to the chip's 530 MHz and 265 MHz clocks, and it may repeat every four clk_eng cycles or less often. It is timed on clk_eng with the 660 ps budget of the other south-edge inputs. A misaligned divider is corrected by the first pulse, which can shorten one clk_half period to one clk_eng cycle and one clk_qtr period to three, so the first pulse must come before any reset is released (chapter "lzd_engine interface", section "Clocks and phase"). While all three resets are asserted together the divider passes every clk_eng edge and does not look at clk_sync, and after their release it is realigned by the next pulse. The chip should therefore send clk_sync on every common edge from power-on, as the testbench does. Once the divider is aligned, no pulse may move it during traffic or a scrubber pass: a clk_half period shortened to one clk_eng cycle is not timed, and the scrubber's row report for SCRUB_FIRST also relies on the alignment.
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +105,7 @@ AXI4 partners
 
 The source of s_in sends one LZ4 block per job, with kept bytes contiguous from byte 0 and s_in_tlast on the last beat. The block accepts beats only while a job runs. After a format error it goes on accepting and discarding beats up to s_in_tlast, so the source is never left holding part of a block.
 
-The master of csr issues one write and one read at a time. An access takes at least three clk_half edges from its valid to its response, the first one after a reset included.
+The master of csr issues one write and one read at a time. An access takes at least three clk_half edges from its valid to its response, the first one after a reset included. VERSION reads 0x4C5A0101 from release 1.2 on, which adds SCRUB_FIRST at 0x030, the first row and banks with bad parity that the scrubber found since SCRUB_ERRORS was last cleared. Release 1.1 read 0x4C5A0100 and returned zero at 0x030, so software can tell the two apart by VERSION alone. A row that SCRUB_FIRST names again after each clear and pass points to a hard fault at that row of the named banks, while scattered rows point to soft errors.
 
 The consumer of m_out writes the decompressed bytes to the job's output buffer at OUT_BASE and keeps the checkpoint and drop marks:
 
