@@ -85,7 +85,7 @@ diff -ru a/tb/lzd_tb_tests.svh b/tb/lzd_tb_tests.svh
    endtask
  
    // divider alignment
-@@ -1644,3 +1648,584 @@
+@@ -1644,3 +1648,592 @@
        out_stall_percent = 0;
      end
    endtask
@@ -101,6 +101,7 @@ diff -ru a/tb/lzd_tb_tests.svh b/tb/lzd_tb_tests.svh
 +  int plant_row [3] = '{-1, -1, -1};
 +  int next_slot = 0;
 +  int capture_delay = 0;
++  int rescrub_time = 0;
 +  int write_lead = 0;
 +  int read_lead = 0;
 +
@@ -189,8 +190,8 @@ diff -ru a/tb/lzd_tb_tests.svh b/tb/lzd_tb_tests.svh
 +    started = write_edge;
 +  endtask
 +
-+  // a pass with an optional early clear, the plants of a slot mask and one access at an edge
-+  // around a slot's capture
++  // a pass with an optional early clear, CTRL.SCRUB again at rescrub_time if that is set,
++  // the plants of a slot mask and one access at an edge around a slot's capture
 +  task automatic scrub_pass(bit clear_early, bit [2:0] plants, int action, int slot, int shift,
 +                            output logic [31:0] result);
 +    longint started;
@@ -200,6 +201,9 @@ diff -ru a/tb/lzd_tb_tests.svh b/tb/lzd_tb_tests.svh
 +    result = '0;
 +    if (clear_early) begin
 +      write_at(SCRUB_ERRORS, 32'h0, started + 24);
++    end
++    if (rescrub_time > 0) begin
++      write_at(CTRL, 32'h2, started + rescrub_time);
 +    end
 +    for (int i = 0; i < 3; i++) begin
 +      if (plants[i] && (action == PASS_NONE || started + plant_time[i] < at)) begin
@@ -398,7 +402,7 @@ diff -ru a/tb/lzd_tb_tests.svh b/tb/lzd_tb_tests.svh
 +    csr_write(SCRUB_ERRORS, 32'h1234, 4'b0001);
 +    expect_first(32'h0, 32'h0, "after a clear through byte 0");
 +
-+    // row 682 in every bank, one bank a job from bank 7 down
++    // row 682 in every bank, one job for each bank from bank 7 down
 +    for (int bank = 7; bank >= 0; bank--) begin
 +      plant_row_job(682, bank, bank % 4);
 +    end
@@ -442,8 +446,9 @@ diff -ru a/tb/lzd_tb_tests.svh b/tb/lzd_tb_tests.svh
 +                     plant_row[1], plant_time[1] - plant_time[0]));
 +    end
 +
-+    // reads on the capture edge and after it
++    // reads on the capture edge and after it, the last in a pass that CTRL.SCRUB meets
 +    for (int i = 0; i < 4; i++) begin
++      rescrub_time = (i == 3) ? 100 : 0;
 +      scrub_pass(1'b1, 3'(1 << (1 - next_slot)), (i < 2) ? PASS_READ_FIRST : PASS_READ_ERRORS,
 +                 next_slot, read_shifts[i], value);
 +      case (i)
@@ -459,6 +464,7 @@ diff -ru a/tb/lzd_tb_tests.svh b/tb/lzd_tb_tests.svh
 +      expect_first(found_value(next_slot), 32'h1, "after a pass over one bad row");
 +      next_slot = 1 - next_slot;
 +    end
++    rescrub_time = 0;
 +
 +    // a clear on the capture edge and on the edges around it, with VALID set by the pass
 +    // before in all but the last
@@ -492,7 +498,8 @@ diff -ru a/tb/lzd_tb_tests.svh b/tb/lzd_tb_tests.svh
 +    // CTRL.START just after a row's read, with a bad row eight rows later
 +    scrub_pass(1'b0, 3'b110, PASS_NONE, 0, 0, value);
 +    start_during_pass(-4);
-+    expect_first(found_value(1), 32'h1, "a row read before CTRL.START, and one after it");
++    expect_first(found_value(1), 32'h1,
++                 "a row read before CTRL.START, and the row after it left unread");
 +    input_hold = 1'b0;
 +    finish_job();
 +    wait_scrub_idle();
@@ -502,7 +509,7 @@ diff -ru a/tb/lzd_tb_tests.svh b/tb/lzd_tb_tests.svh
 +      fail($sformatf("SCRUB_ERRORS %0d after the job's own pass", value));
 +    end
 +
-+    // CTRL.START twelve rows before the row's read
++    // CTRL.START twelve rows before the row's capture
 +    scrub_pass(1'b0, 3'b110, PASS_NONE, 0, 0, value);
 +    csr_write(SCRUB_ERRORS, 32'h0);
 +    start_during_pass(-24);
@@ -593,7 +600,8 @@ diff -ru a/tb/lzd_tb_tests.svh b/tb/lzd_tb_tests.svh
 +      captured = value[31];
 +      $display("rst_eng_n asserted %0d engine edges from the capture: SCRUB_FIRST %h, SCRUB_ERRORS %0d",
 +               shift, value, count);
-+      if (captured ? (value !== found_value(0) || count !== 32'h1) : (value !== 32'h0 || count !== 32'h0)) begin
++      if (captured ? (value !== found_value(0) || count !== 32'h1) :
++                     (value !== 32'h0 || count !== 32'h0)) begin
 +        fail($sformatf("SCRUB_FIRST %h and SCRUB_ERRORS %0d after rst_eng_n at the report", value,
 +                       count));
 +      end
