@@ -17,3 +17,21 @@ lzd_engine,setup_slack_ns,0.012362
 lzd_engine,synth_cells,56215
 lzd_engine,timed_endpoints,43301
 lzd_engine,wire_length_um,667232
+lzd_engine_eco1,bench_bytes_per_kcycle,14674
+lzd_engine_eco1,bench_idle_end_ns,24971.7
+lzd_engine_eco1,bench_idle_start_ns,21199.7
+lzd_engine_eco1,bench_sustained_end_ns,17155.9
+lzd_engine_eco1,bench_sustained_start_ns,310.187
+lzd_engine_eco1,cell_area_um2,9597.65
+lzd_engine_eco1,core_area_um2,65543
+lzd_engine_eco1,die_area_um2,66658.2
+lzd_engine_eco1,excepted_endpoints,42
+lzd_engine_eco1,exceptions,8
+lzd_engine_eco1,hold_slack_ns,0.010528
+lzd_engine_eco1,max_delays_ns,0.943
+lzd_engine_eco1,period_ns,0.943
+lzd_engine_eco1,power_mw,103.884
+lzd_engine_eco1,setup_slack_ns,0.012387
+lzd_engine_eco1,synth_cells,56332
+lzd_engine_eco1,timed_endpoints,43501
+lzd_engine_eco1,wire_length_um,670862
