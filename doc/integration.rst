@@ -3,7 +3,7 @@ Integration notes
 
 lzd_engine is one flat hard block of 282.474 x 235.980 um with its pins on all four edges: s_in and csr on the west edge next to the DMA engine, m_out on the east edge towards the crossbar, m_rf on the north edge towards the memory fabric, and the clock, reset and test pins at the middle of the south edge, where clk_eng arrives from the spine. The ports and registers are specified in the chapter "lzd_engine interface". This chapter states what the chip around the block must provide and what the block hands over.
 
-Figures in this chapter come from the release run, ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean checkout of commit 8b496a8 (run record "Whole sign-off run"), followed by ``make handoff-records`` on the same build. The read-back of the view constraints below was made on an earlier build and is marked as such.
+The block handed over is the ECO'd layout of release 1.2. Figures in this chapter come from its release run, ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean checkout of commit 1e9ecf5 (run record "Whole sign-off runs"), followed by ``make eco-handoff-records`` and ``make eco-views-readback`` on the same build, where a line names no other run.
 
 Pins and layers
 ---------------
@@ -50,20 +50,20 @@ clk_eng is the only functional clock input. clk_half and clk_qtr are made inside
      - clk_qtr mean
      - worst skew at a crossing pair
    * - SS
-     - 302.3 ps (289.4 to 314.9)
-     - 303.8 ps
-     - 306.4 ps
-     - 21.9 ps
+     - 321.7 ps (307.7 to 347.1)
+     - 323.6 ps
+     - 328.9 ps
+     - 26.7 ps
    * - TT
-     - 226.1 ps (214.6 to 239.3)
-     - 228.3 ps
-     - 232.1 ps
-     - 19.8 ps
+     - 241.2 ps (231.8 to 261.2)
+     - 241.6 ps
+     - 247.6 ps
+     - 18.2 ps
    * - FF
-     - 185.8 ps (175.5 to 198.3)
-     - 188.1 ps
-     - 192.7 ps
-     - 18.8 ps
+     - 198.7 ps (189.0 to 213.9)
+     - 197.9 ps
+     - 204.4 ps
+     - 15.7 ps
 
 The arrivals are counted from the clk_eng pin driven through a BUFx4_ASAP7_75t_R, the driving cell of the constraints, with the derates taken off. The per-pair tables and the skew within each clock are in runs/handoff (see "Hand-over" below). The limits are those of the specification, section "Clocks".
 
@@ -122,7 +122,7 @@ Power and IR drop
 
 The static IR-drop analysis takes its feed points on an assumed bump array with one VDD and one VSS bump every 50 um in each direction over the block. The VDD bumps stand at x = 25, 75, ... 275 um and y = 25, 75, ... 225 um, and the VSS bumps 25 um east of them. Each bump has a 16 um pad that lands on every M9 strap of its net beneath it, over the pad's whole height (signoff/power_sources.toml, written from the final DEF by ``make power-sources``). The analysis charges each macro its Liberty view's own power at the sustained workload plus 3 mW for each fakeram7_2048x39 bank and 1.5 mW for each fakeregfile_128x64 queue macro, on top of the standard cells (66.1 mW for the 11 macros in the release runs of 1.0 and 1.1).
 
-The specification's 2.5% per rail is the whole share of this level, measured from those bumps to the cells. In a hierarchy the drops of the levels add, so the chip's drop from the package to the bumps comes on top of it and must be held to the chip's own share. The chip's bump array must be at least as dense as the assumed one over the block, or the block's drop must be analysed again. At this level the drop is 1.57% on VDD (11.0 mV) and 1.88% on VSS (13.1 mV), both at the queue macros, in the release run of 1.1, against 2.5% (run record "Power grid from the drop budget"); release 1.0 read 4.33% and 7.57%.
+The specification's 2.5% per rail is the whole share of this level, measured from those bumps to the cells. In a hierarchy the drops of the levels add, so the chip's drop from the package to the bumps comes on top of it and must be held to the chip's own share. The chip's bump array must be at least as dense as the assumed one over the block, or the block's drop must be analysed again. At this level the drop is 1.59% on VDD (11.1 mV) and 1.90% on VSS (13.3 mV), both at the queue macros, in the release run of 1.2, against 2.5%, on the ECO'd layout and on the release 1.1 layout alike. The release run of 1.1 read 1.57% and 1.88% on the same layout, with the same wire length and power, and release 1.0 read 4.33% and 7.57% (run record "Power grid from the drop budget").
 
 Scan
 ----
@@ -139,7 +139,7 @@ A top that times the block flat reads lzd_engine.v with the SPEF and the SDC of 
 Hand-over
 ---------
 
-``make views`` builds every view from the final routed database into build/flow/views, which is never committed. ``make handoff-records`` runs the clock report and the idle power check and writes the records in runs/handoff, which are committed.
+``make eco-views`` builds every view from the final routed database of the ECO'd layout into build/eco/flow/views, which is never committed (``make views`` gives the same views of the release 1.1 layout in build/flow/views). ``make eco-handoff-records`` runs the clock report and the idle power check on the ECO'd layout and writes the records in runs/handoff, which are committed.
 
 .. list-table::
    :header-rows: 1
@@ -193,14 +193,14 @@ Runs behind the hand-over
 
    * - step
      - result
-   * - ``make signoff`` (release run)
-     - routed to GDS, placed clk_eng slack +19.7 ps at SS, the flow's own final timing +26.2 ps setup at SS and +10.9 ps hold at FF; the sign-off SIGNOFF OPEN with ir and goals open, +22.6 ps setup at SS and +7.6 ps hold at FF
-   * - ``make views``
-     - every view above, the LEF passing scripts/check_lef.py (935 signal pins on their edges and layers, 26 VDD and 26 VSS straps on M9, M1 to M9 blocked)
-   * - ``make handoff-records``
-     - clock report passing at SS, TT and FF (9,485 crossing pairs at each corner), idle power 1.25 mW at TT, 3.39% of the 36.9 mW of the sustained window against 15%
-
-On an earlier build (commit 8a097cf, with the netlist frozen at RTL freeze), each view SDC was read back in openroad on lzd_engine.v and the SPEF of its corner, and gave the same worst slack as the mode's own SDC read with the sign-off's SDC procedures after the same parasitics. This read-back was not repeated on the release build:
+   * - ``make signoff`` (release run of 1.2)
+     - the release 1.1 layout rebuilt, the ECO'd layout routed to GDS with 0 router markers, the flow's own ECO stage at +16.5 ps setup at SS and +13.2 ps hold at FF; lzd_engine_eco1 SIGNOFF OPEN with goals open, +12.4 ps setup at SS and +10.5 ps hold at FF
+   * - ``make eco-views``
+     - every view above, the LEF passing scripts/check_lef.py (every port on its edge and layer, the supply pins and the obstructions)
+   * - ``make eco-handoff-records``
+     - clock report passing at SS, TT and FF (9,656 crossing pairs at each corner), idle power 1.29 mW at TT, 3.42% of the 37.7 mW of the sustained window against 15%
+   * - ``make eco-views-readback``
+     - each view SDC, read by a top-level session on lzd_engine.v and the SPEF of its corner, gave the clocks, worst slacks and unconstrained endpoints of the mode's own SDC read in the same way
 
 .. list-table::
    :header-rows: 1
@@ -209,11 +209,11 @@ On an earlier build (commit 8a097cf, with the netlist frozen at RTL freeze), eac
      - setup slack SS / TT / FF
      - hold slack SS / TT / FF
    * - func
-     - +13.8 / +90.9 / +129.5 ps
-     - +37.2 / +23.5 / +12.9 ps
+     - +18.2 / +94.1 / +134.3 ps
+     - +29.9 / +20.8 / +13.2 ps
    * - shift
-     - +793.1 / +844.3 / +870.1 ps
-     - +52.2 / +29.1 / +16.9 ps
+     - +762.3 / +822.6 / +853.3 ps
+     - +51.5 / +32.7 / +18.5 ps
 
 These figures use the views' own extraction. The sign-off extracts again with its own via resistance.
 

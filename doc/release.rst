@@ -1,3 +1,105 @@
+Release 1.2
+===========
+
+Release 1.2 of lzd_engine is commit 1e9ecf5. It adds the register SCRUB_FIRST at 0x030, the first row and banks at which the scrubber found a word with bad parity since SCRUB_ERRORS was last cleared, and reads VERSION as 0x4C5A0101 (chapter "lzd_engine interface", section "Registers"). The change is a functional ECO on the final routed database of release 1.1 (specification, sections "First bad row" and "Functional ECO"). The RTL, testbench, constraints, flow and synthesis script of release 1.1 are unchanged, so ``make`` still builds its database, and the release run rebuilt it byte for byte as the frozen start. The RTL and testbench changes are the patches in eco/, which make applies to copies, the change to the layout is the ECO stage eco/eco1.tcl on the routed database, and the result is judged by its own sign-off configuration, lzd_engine_eco1, with the limits of lzd_engine and a [frozen] table. It rests on one ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean checkout of commit 1e9ecf5, with an empty HOME (the release run of 1.2), which built the frozen layout, applied the ECO and ran both configurations and the project's own checks on the ECO'd layout. Later commits change documents and run records, and one adds a testbench case after the run (section "After the release run").
+
+Release 1.2 is not signed off: both configurations end SIGNOFF OPEN with one item open, the throughput goal, which the ECO does not touch.
+
+Verdict
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result in the release run of 1.2
+   * - sign-off of lzd_engine (the release 1.1 layout, rebuilt)
+     - SIGNOFF OPEN: 27 checks pass, goals open
+   * - sign-off of lzd_engine_eco1 (the ECO'd layout)
+     - SIGNOFF OPEN: 28 checks pass, goals open
+   * - frozen, on the ECO'd layout against the final DEF of release 1.1
+     - passes 5 of 5 (ports, pins, pin order, outline, placement): 328 cells added, 0 moved, 0 removed, 22 resized, 562 nets rerouted, within the targets of 400, 0 and 800
+   * - equivalence of the ECO'd netlist
+     - equiv (against the synthesis of the patched RTL) and rtl (against the patched RTL) pass 6 of 6 each, with 10,287 registers' next states proved
+   * - project's own checks on the ECO'd layout
+     - 7 of 7 pass: clock insertion and skew, clock slew, idle power, SLVT share, utilization, four-state, scan shift with every flop probed
+   * - hand-off views of the ECO'd layout read back by a top-level session (``make eco-views-readback``)
+     - the view SDC of each mode and corner gives the clocks, worst slacks and unconstrained endpoints of the mode's own SDC
+
+What changed from 1.1
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 layout (lzd_engine, release run of 1.2)
+     - release 1.2 (lzd_engine_eco1)
+   * - registers, synthesized cells
+     - 10,241 registers, 56,215 cells
+     - 10,291 registers, 56,332 cells
+   * - placed cells, cell area
+     - 68,104, 9,552.8 um2
+     - 68,432, 9,597.6 um2
+   * - setup slack, worst mode and corner (sign-off)
+     - +12.4 ps, func SS
+     - +12.4 ps, func SS
+   * - hold slack, worst mode and corner (sign-off)
+     - +10.8 ps, shift FF
+     - +10.5 ps, shift FF
+   * - static drop, VDD / VSS
+     - 1.59% (11.1 mV) / 1.90% (13.3 mV)
+     - 1.59% (11.1 mV) / 1.90% (13.3 mV)
+   * - power at the sustained workload
+     - 103.79 mW
+     - 103.88 mW
+   * - idle standard-cell power (own check)
+     - 3.32% (release 1.1 hand-off record)
+     - 3.42% (1.29 of 37.7 mW)
+   * - signal wire length
+     - 667,232 um
+     - 670,862 um
+   * - router markers, DRC violations, LVS
+     - 0, 0 (140 of 696 windows), clean
+     - 0, 0 (140 of 696 windows, 27 of them holding 193 of the ECO's 328 cells; with --seed 2, 140 more windows, 24 of them holding 190), clean
+   * - scan chains
+     - 16 of 639 to 640 flops
+     - 16 of 639 to 645 flops, every flop probed by the shift check
+
+The ECO added 50 scan flops and 184 logic cells in the ECO stage and 94 hold buffers in the release flow's ECO stage, and made 22 frozen hold buffers larger in place. Its record is "ECO of release 1.2: the scrubber's first bad row". The specification was reviewed before the patch was finished; its six findings and their fixes are in the design review, section "Review of the first bad row".
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - cause
+   * - throughput goal of both configurations (goals: bench_bytes_per_kcycle)
+     - 14,674 bytes per 1,000 engine cycles against 16,000
+     - as in releases 1.0 and 1.1: the single-port banks bind (run record "Throughput attempts"); not part of this release
+
+Known weak
+----------
+
+- No mutant of the sign-off's draw lies in the new logic, in the default draw or in draws with --seed 2 to 5, so the new registers are judged by the bench's cases alone. Those cases were seen to fail on the frozen RTL (the csr and reset_min runs). On the draws with --seed 2 to 5 the bench falls under the mutant bars, with every survivor in logic of release 1.1.
+- The scrubber's report registers load on clk_half edges only. A clk_sync pulse that moves an aligned divider would put results between those edges, and SCRUB_FIRST would then miss rows that SCRUB_ERRORS counts. The interface forbids such a pulse, since it also shortens a clk_half period to one engine cycle, and an assertion in the scrubber reports it in simulation (review finding ECO-2).
+- The drc check's deck ran on 140 of the die's 696 windows, and on 140 more with --seed 2; the draws overlap in part (215 distinct windows), and 108 of the 328 cells that the ECO added lie in no checked window.
+- Release 1.1's weaknesses stand: setup slack of +12.4 ps at SS on a chain head's scan input in mode func, the M8 lines at the technology LEF's spacing (review finding GR-1), the synthesized cell count, the Liberty models that time every port against clk_eng, and the typical-only SRAM views, on which every drop and power figure is an estimate.
+
+After the release run
+---------------------
+
+The testbench patch gained one case after the release commit: in the csr run, a CTRL.SCRUB write during a pass, which must not move that pass's timing, written for a survivor in release 1.1's logic (csr's pass_running) that a draw with --seed 2 left. ``signoff run signoff/lzd_engine_eco1.toml --only lock,design,bench,mutants,coverage,gatesim`` with that patch, on the development build, whose ECO'd DEF equals the release build's byte for byte, passed all six: bench 16 of 16 items, coverage 99.20% of lines and 98.37% of branches, gatesim 24 of 24, mutants 90% (27 of 30) and 80% (16 of 20), the same draw and survivors as the release run. Whether the draw with --seed 2 now catches that survivor was not run. The release run itself ran the patch of commit 1e9ecf5.
+
+Hand-over
+---------
+
+The hand-off is the ECO'd layout: ``make eco-views`` builds the views of section "Hand-over" of the integration notes into build/eco/flow/views, and ``make eco-handoff-records`` wrote runs/handoff from the release build of 1.2. The release 1.1 layout stays buildable by ``make layout`` and its views by ``make views``.
+
+
 Release 1.1
 ===========
 

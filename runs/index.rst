@@ -267,3 +267,21 @@ One line per run that decided something. Setup is at SS with 5% derates and 30 p
      - 0 router markers, 0 DRC violations (with --seed 2 too), lvs passes
      - 56,215 / 280.3 x 233.8
      - signoff.rst, signoff.csv, ir_grid.rst
+   * - release 1.2 ECO stage, first version with the new loads straight on the frozen nets (development build of the release 1.1 layout)
+     - ECO stage alone: 215 cells added, routed with 0 markers; a frozen path from scrub_write into a bank port's reuse_valid at -57.4 ps and 85 slew violations on the new nets
+     - -57.4 (flow's own, SS)
+     - -143.0
+     - -5.8 (flow's own, FF)
+     - 0
+     - 0 router markers
+     - 56,332 synthesized / 280.3 x 233.8
+     - eco_first_bad_row.rst
+   * - make signoff SIGNOFF_FLAGS=--record THREADS=8 on a clean checkout of commit 1e9ecf5 (release run of 1.2)
+     - release 1.1 layout, ECO, both sign-offs: lzd_engine SIGNOFF OPEN, 27 pass; lzd_engine_eco1 SIGNOFF OPEN, 28 pass with frozen; goals open in both; own checks on the ECO'd layout 7 of 7
+     - +12.4 (sign-off, SS) in both
+     - 0
+     - +10.8 (lzd_engine) and +10.5 (lzd_engine_eco1), sign-off, shift FF
+     - 0
+     - 0 router markers, 0 DRC violations, lvs passes, in both
+     - 56,332 synthesized (56,215 frozen) / 280.3 x 233.8
+     - signoff.rst, signoff.csv, eco_first_bad_row.rst

@@ -1,5 +1,104 @@
-Whole sign-off run, release 1.1
-===============================
+Whole sign-off runs
+===================
+
+Release 1.2
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` ran on a clean checkout of commit 1e9ecf5 in a
+folder beside the project's, with an empty HOME (the release run of 1.2, 2 hours 1 minute). It
+built the release 1.1 layout, applied the ECO, wrote the hand-off views of the ECO'd layout, and
+ran the sign-off of lzd_engine, then of lzd_engine_eco1, then the project's own checks on the
+ECO'd layout. The run wrote runs/signoff.csv, with the figures of both configurations. The
+lock check compared the project's copies with the locked files and passed in both.
+
+lzd_engine, the release 1.1 layout rebuilt from the frozen sources, with the reason quoted from
+signoff/pending replaced by a note::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 57 s
+   PASS  design       14 of 14 items passed, 58 s
+   PASS  structure    7 of 7 items passed, 63 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  crossings    3 of 3 items passed, 183 s
+   PASS  equiv        6 of 6 items passed, 273 s
+   PASS  coverage     3 of 3 items passed, 278 s
+   PASS  bench        16 of 16 items passed, 280 s
+   PASS  rtl          6 of 6 items passed, 415 s
+   PASS  lvs          7 of 7 items passed, 542 s
+   PASS  grid         7 of 7 items passed, 615 s
+   PASS  placement    4 of 4 items passed, 729 s
+   PASS  electrical   13 of 13 items passed, 987 s
+   PASS  parasitics   3 of 3 items passed, 991 s
+   PASS  slack        42 of 42 items passed, 995 s
+   PASS  corners      11 of 11 items passed, 995 s
+   PASS  gatesim      24 of 24 items passed, 1156 s
+   PASS  power        3 of 3 items passed, 1225 s
+   PASS  macros       11 of 11 items passed, 1228 s
+   PASS  ir           2 of 2 items passed, 1736 s
+   PASS  drc          3 of 3 items passed, 1798 s
+   PASS  mutants      2 of 2 items passed, 1871 s
+   PASS  routing      6 of 6 items passed, 2450 s
+   PASS  exceptions   3 of 3 items passed, 2549 s
+   PASS  clocks       16 of 16 items passed, 2549 s
+   PASS  constrained  19 of 19 items passed, 2550 s
+   PASS  sdc          21 of 21 items passed, 2551 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   OPEN  goals        1 of 2 items passed, 0 s
+           fail bench_bytes_per_kcycle: 14674 (at least 16000) [listed in signoff/pending]
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN lzd_engine (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+lzd_engine_eco1, the ECO'd layout::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 44 s
+   PASS  structure    7 of 7 items passed, 48 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  crossings    3 of 3 items passed, 152 s
+   PASS  design       14 of 14 items passed, 227 s
+   PASS  equiv        6 of 6 items passed, 244 s
+   PASS  bench        16 of 16 items passed, 307 s
+   PASS  coverage     3 of 3 items passed, 387 s
+   PASS  frozen       5 of 5 items passed, 405 s
+   PASS  rtl          6 of 6 items passed, 494 s
+   PASS  lvs          7 of 7 items passed, 619 s
+   PASS  grid         7 of 7 items passed, 826 s
+   PASS  parasitics   3 of 3 items passed, 860 s
+   PASS  electrical   13 of 13 items passed, 860 s
+   PASS  slack        42 of 42 items passed, 863 s
+   PASS  corners      11 of 11 items passed, 863 s
+   PASS  placement    4 of 4 items passed, 907 s
+   PASS  power        3 of 3 items passed, 1056 s
+   PASS  macros       11 of 11 items passed, 1068 s
+   PASS  gatesim      24 of 24 items passed, 1162 s
+   PASS  ir           2 of 2 items passed, 1432 s
+   PASS  drc          3 of 3 items passed, 1729 s
+   PASS  mutants      2 of 2 items passed, 1796 s
+   PASS  exceptions   3 of 3 items passed, 2413 s
+   PASS  clocks       16 of 16 items passed, 2414 s
+   PASS  constrained  19 of 19 items passed, 2414 s
+   PASS  sdc          21 of 21 items passed, 2415 s
+   PASS  routing      6 of 6 items passed, 2475 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   OPEN  goals        4 of 5 items passed, 0 s
+           fail bench_bytes_per_kcycle: 14674 (at least 16000) [listed in signoff/pending]
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN lzd_engine_eco1 (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen check's figures were cells_added 328, cells_removed 0, cells_resized 22, cells_moved 0
+and nets_rerouted 562, within the configuration's bounds of 400, 0 and 800. The drc check ran on
+140 of the die's 696 windows in each configuration; in lzd_engine_eco1, 27 of them held 193 of
+the 328 cells that the ECO added (``make eco-drc-windows``). ``signoff run signoff/lzd_engine_eco1.toml --only drc --seed 2`` on the same build, with its own --out, ran on 140 other windows and passed 3 of 3 items; 24 of those windows held 190 of the ECO's cells. The two draws overlap in part: together they checked 215 distinct windows, which held 220 of the 328 cells.
+
+The project's own checks on the ECO'd layout then passed 7 of 7 (build/eco/own/own_checks.txt): clock insertion and skew, clock slew, idle power, SLVT share, utilization, four-state and scan shift, the last with every flop of the 16 chains probed.
+
+Release 1.1
+-----------
 
 ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` ran on a clean checkout of commit cd6573e,
 with an empty HOME, from synthesis to GDS and the hand-off views, then the whole sign-off and
