@@ -20,10 +20,10 @@ The ECO stage (eco/eco1.tcl) then built the same function in the routed netlist:
   clock_scrub leaf net of the nearest scrubber register, and scrub_first_valid, scrub_first_row
   and scrub_first_banks in the register block, on the clock_csr leaf net of the nearest register
   block register. No clock buffer was added.
-- 184 logic cells: 49 OAI22x1 (one mux for each new register bit), 20 OR2x2, one OR3x1 and 21
-  NOR2x1 for the gated read terms at csr_rdata, 37 BUFx2 and 18 INVx2 that tap the nearest copy
-  of a frozen register, 19 BUFx4 that drive the report across to the register block, and 20
-  gates of decode and control.
+- 184 logic cells: 49 OAI22x1 and one OAI21x1 (the next state of each new register bit), 20 OR2x2,
+  one OR3x1 and 21 NOR2x1 for the gated read terms at csr_rdata, 37 BUFx2 and 18 INVx2 that tap
+  the nearest copy of a frozen register, 19 BUFx4 that drive the report across to the register
+  block, and 18 gates of address decode and control.
 - Each new flop joined the shortest chain within 25 um, ahead of one of its flops. The chains went
   from 639 or 640 flops to 639 to 645, with their ends unchanged.
 
@@ -64,8 +64,9 @@ netlist against the synthesis of the patched RTL, and rtl against the patched RT
    PASS  rtl          6 of 6 items passed
    cells_added=328 cells_removed=0 cells_resized=22 cells_moved=0 nets_rerouted=562
 
-The project's own proof (``make eco-equiv``) of the ECO'd netlist of an earlier build with the
-same ECO stage against the patched RTL ended EQUIVALENT (exit 0).
+The project's own proof (``make eco-equiv``) of the ECO'd netlist of the development build,
+whose DEF equals the release build's byte for byte, against the patched RTL ended EQUIVALENT
+(exit 0), with the 11 macros compared at their pins.
 
 The drc check's 140 windows held 193 of the 328 added cells, in 27 windows
 (``make eco-drc-windows``, which takes each window's box from its clipped GDS).
