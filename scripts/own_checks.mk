@@ -136,3 +136,15 @@ handoff-records:
 	python3 scripts/handoff_records.py $(RECORD_SOURCES) --verdict $(OWN_POWER_DIR)/idle_power.log \
 	  power --windows $(OWN_DIR)/idle_power_windows.csv --corner $(OWN_POWER_CORNER) --seed $(OWN_POWER_SEED) || status=1; \
 	exit $$status
+
+# Worst functional setup path of mode func at SS for each pair of clocks, from the layout and
+# SS parasitics of a sign-off run (runs/signoff.rst, section "Worst functional paths").
+WORST_PATHS_RUN ?= $(BUILD)/signoff/lzd_engine_eco1
+.PHONY: worst-paths
+worst-paths:
+	@test -s $(WORST_PATHS_RUN)/parasitics/SS.spef || { echo "worst-paths: no SS parasitics in $(WORST_PATHS_RUN)"; exit 1; }
+	PATHS_RUN=$(WORST_PATHS_RUN) PATHS_OUT=$(WORST_PATHS_RUN)/worst_paths.txt \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/worst_paths.tcl > $(WORST_PATHS_RUN)/worst_paths.log 2>&1 \
+	  || { tail -20 $(WORST_PATHS_RUN)/worst_paths.log; exit 1; }
+	@grep -q "^Found 0 unannotated" $(WORST_PATHS_RUN)/worst_paths.log || grep "unannotated" $(WORST_PATHS_RUN)/worst_paths.log
+	cat $(WORST_PATHS_RUN)/worst_paths.txt
