@@ -16,6 +16,7 @@ WINDOW_UM = 10.0
 SLOT_MARGIN_UM = 0.8
 UPRIGHT_LAYERS = {(30, 0), (50, 0), (70, 0)}
 ACROSS_LAYERS = {(20, 0), (40, 0), (60, 0)}
+MARKER_SPAN_UM = 2.0
 
 
 def die_area(path):
@@ -53,34 +54,68 @@ def layer_extents(path):
     return extents
 
 
-def slot(intervals, origin, pitch, count, path, axis):
+def fitting_slots(intervals, origin, pitch, count):
     fits = []
     for number in range(count):
         low = origin + number * pitch - SLOT_MARGIN_UM
         high = origin + (number + 1) * pitch + SLOT_MARGIN_UM
         if all(low <= first and last <= high for first, last in intervals):
             fits.append(number)
-    if not intervals or len(fits) != 1:
-        sys.exit(f"FAIL: {path}: the {axis} is not found ({len(intervals)} layers, slots {fits})")
-    return fits[0]
+    return fits if intervals else []
+
+
+def marker_boxes(path):
+    # markers along whole supply rails span the die, so only small markers place a window
+    boxes = []
+    for value in re.findall(r"<value>[a-z-]+: ([^<]*)</value>", open(path).read()):
+        points = [(float(x), float(y)) for x, y in re.findall(r"(-?\d+(?:\.\d+)?),(-?\d+(?:\.\d+)?)", value)]
+        if not points:
+            continue
+        xs = [x for x, y in points]
+        ys = [y for x, y in points]
+        if max(xs) - min(xs) <= MARKER_SPAN_UM and max(ys) - min(ys) <= MARKER_SPAN_UM:
+            boxes.append((min(xs), min(ys), max(xs), max(ys)))
+    return boxes
 
 
 def draw_windows(drc_dir, die):
+    # A window that the routing layers leave open between two slots (a few wires near its edge,
+    # over a macro) is placed by the deck's markers of rules that stock blocks break. One that
+    # neither places is counted as unidentified, and not as read.
     columns, rows, pitch_x, pitch_y = grid(die)
-    files = glob.glob(f"{drc_dir}/window*.gds")
-    if not files:
-        sys.exit(f"FAIL: no window GDS in {drc_dir}")
-    found = set()
-    for path in files:
-        extents = layer_extents(path)
-        upright = [(box.left, box.right) for layer, box in extents.items() if layer in UPRIGHT_LAYERS]
-        across = [(box.bottom, box.top) for layer, box in extents.items() if layer in ACROSS_LAYERS]
-        column = slot(upright, die[0], pitch_x, columns, path, "column")
-        row = slot(across, die[1], pitch_y, rows, path, "row")
-        if (column, row) in found:
-            sys.exit(f"FAIL: {path}: window ({column}, {row}) found twice in one draw")
-        found.add((column, row))
-    return found
+    logs = glob.glob(f"{drc_dir}/window*.log")
+    if not logs:
+        sys.exit(f"FAIL: no window logs in {drc_dir}")
+    found = {}
+    unidentified = []
+    for log in logs:
+        name = os.path.basename(log)[:-len(".log")]
+        place = None
+        gds = f"{drc_dir}/{name}.gds"
+        if os.path.exists(gds):
+            extents = layer_extents(gds)
+            upright = [(box.left, box.right) for layer, box in extents.items() if layer in UPRIGHT_LAYERS]
+            across = [(box.bottom, box.top) for layer, box in extents.items() if layer in ACROSS_LAYERS]
+            columns_fit = fitting_slots(upright, die[0], pitch_x, columns)
+            rows_fit = fitting_slots(across, die[1], pitch_y, rows)
+            if len(columns_fit) == 1 and len(rows_fit) == 1:
+                place = (columns_fit[0], rows_fit[0])
+        if place is None:
+            report = f"{drc_dir}/{name}.lyrdb"
+            if not os.path.exists(report):
+                sys.exit(f"FAIL: {name} has neither a placed GDS nor a marker database")
+            boxes = marker_boxes(report)
+            columns_fit = fitting_slots([(box[0], box[2]) for box in boxes], die[0], pitch_x, columns)
+            rows_fit = fitting_slots([(box[1], box[3]) for box in boxes], die[1], pitch_y, rows)
+            if len(columns_fit) == 1 and len(rows_fit) == 1:
+                place = (columns_fit[0], rows_fit[0])
+        if place is None:
+            unidentified.append(name)
+            continue
+        if place in found.values():
+            sys.exit(f"FAIL: {name}: window {place} found twice in one draw")
+        found[name] = place
+    return set(found.values()), unidentified
 
 
 def drc_verdict(report_path):
@@ -103,9 +138,9 @@ def write_draw(args):
     columns, rows, _, _ = grid(die)
     if columns * rows != total:
         sys.exit(f"FAIL: {columns} x {rows} windows from the DEF, {total} in the report")
-    windows = draw_windows(f"{args.run}/drc", die)
-    if len(windows) != ran:
-        sys.exit(f"FAIL: {len(windows)} windows found, the report says the deck ran on {ran}")
+    windows, unidentified = draw_windows(f"{args.run}/drc", die)
+    if len(windows) + len(unidentified) != ran:
+        sys.exit(f"FAIL: {len(windows) + len(unidentified)} windows found, the report says the deck ran on {ran}")
     gds_hash = next((value for key, value in inputs.items() if key.endswith(".gds")), None)
     if gds_hash is None:
         sys.exit(f"FAIL: the report names no GDS among its inputs")
@@ -117,17 +152,21 @@ def write_draw(args):
         handle.write(f"grid {columns} {rows}\n")
         for column, row in sorted(windows, key=lambda item: (item[1], item[0])):
             handle.write(f"window {column} {row}\n")
-    print(f"draw {args.draw}: {status}, {len(windows)} windows")
+        for name in sorted(unidentified):
+            handle.write(f"unidentified {name}\n")
+    print(f"draw {args.draw}: {status}, {len(windows)} windows placed, {len(unidentified)} unidentified")
 
 
 def read_draw(path):
-    draw = {"windows": set()}
+    draw = {"windows": set(), "unidentified": []}
     for line in open(path):
         if line.startswith("#") or not line.strip():
             continue
         words = line.split()
         if words[0] == "window" and len(words) == 3:
             draw["windows"].add((int(words[1]), int(words[2])))
+        elif words[0] == "unidentified" and len(words) == 2:
+            draw["unidentified"].append(words[1])
         elif words[0] == "grid" and len(words) == 3:
             draw["grid"] = (int(words[1]), int(words[2]))
         elif words[0] in ("draw", "verdict", "gds_sha256") and len(words) == 2:
@@ -156,7 +195,7 @@ def write_union(args):
         before = len(read)
         if passing:
             read |= draw["windows"]
-        lines.append(f"draw {draw['draw']} {draw['verdict']} windows {len(draw['windows'])} new {len(read) - before} union {len(read)}")
+        lines.append(f"draw {draw['draw']} {draw['verdict']} windows {len(draw['windows'])} unidentified {len(draw['unidentified'])} new {len(read) - before} union {len(read)}")
     hashes = {}
     for draw in order:
         hashes.setdefault(draw["gds_sha256"], []).append(draw["draw"])
