@@ -147,6 +147,8 @@ The csr port is AXI4-Lite with 32-bit data and 12-bit byte addresses. Every regi
 
 csr_irq is high while any bit of IRQ_STATUS & IRQ_ENABLE is set.
 
+The history window is held in eight banks of 2,048 words, and each word holds four bytes of the output. Byte p of a job's output is byte p mod 4 of the word at row (p / 32) mod 2,048 of bank (p / 4) mod 8. Every output byte is written to its word. A word inside which the output of a job ends is written before STATUS.BUSY falls, with undefined bytes after the last one and with parity that matches them.
+
 A scrubber pass begins at a clk_half edge P, which is the second edge after the one that takes the CTRL.SCRUB write, or the edge after the one at which STATUS.BUSY falls at the end of a job. Row r of all eight banks is read in the clk_eng cycle that starts at edge P + r. The scrubber registers the row's result at edge P + r + 2, SCRUB_FIRST takes the row at P + r + 3 if a word was bad and VALID is clear, and SCRUB_ERRORS adds the row's bad words at P + r + 4. A clear acts on both registers alike: a row that SCRUB_FIRST takes on the edge of the clear or later stays in SCRUB_FIRST and is counted in SCRUB_ERRORS, and a row taken before that edge is dropped from both. Once a pass has ended, VALID is therefore set exactly when SCRUB_ERRORS is not zero. Only the scrubber's reads set SCRUB_FIRST. A bad word that a copy read finds during a job touches neither register. SCRUB_FIRST and SCRUB_ERRORS are registers of the clk_half domain, so rst_half_n clears them and rst_eng_n and rst_qtr_n leave them as they are.
 
 Requests that meet on one register are resolved as follows.

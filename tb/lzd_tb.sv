@@ -1358,6 +1358,7 @@ module lzd_tb;
   endtask
 
   `include "lzd_tb_tests.svh"
+  `include "lzd_tb_bank.svh"
 
   // run selection; each run is its own process
   bit run_ready = 1'b0;

@@ -529,6 +529,8 @@
     arm_and_go(3, 2);
     finish_job(CODE_PARITY, 3);
     small_job();
+    replay_in_hold();
+    start_replay_after_literal_mark();
 
     // replays with stalls on both streams and on the refetch port
     input_stall_percent = 30;
@@ -1179,6 +1181,7 @@
     if (value != 1 && value != 2) begin
       fail($sformatf("SCRUB_ERRORS %0d after two injections", value));
     end
+    last_word_injection();
     csr_stall_percent = 30;
     csr_skew = 1;
 
