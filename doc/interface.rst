@@ -30,7 +30,7 @@ Clocks and phase
      - input port
      - every port in mode shift
 
-clk_half and clk_qtr are made inside the block. Their rising edges coincide with rising edges of clk_eng. The neighbouring blocks run on the chip's own 530 MHz and 265 MHz clocks, so the block aligns its divider to them through clk_sync. clk_sync is high for exactly one clk_eng cycle, the cycle that ends at a rising edge common to the chip's 265 MHz and 530 MHz clocks, and is repeated every four clk_eng cycles or less often. Counting from the clk_eng edge that samples clk_sync high, the second edge after it is a clk_half edge and the fourth is a clk_qtr edge, so both divided clocks line up with the chip's. A misaligned divider is corrected by the first clk_sync pulse, which can shorten one clk_half period to one clk_eng cycle and one clk_qtr period to three, so the first pulse must come before any reset is released. While clk_sync stays low the divider runs on from its last alignment. Once the divider is aligned, every pulse must agree with it, because a pulse that moves it during operation shortens a clk_half period to one clk_eng cycle, for which no path of the block is timed. The release of all three resets together restarts the divider (see below), so that release must fall on a clk_qtr edge of the chip, or a clk_sync pulse must realign the divider before any traffic. While all three resets are asserted together, every branch clock passes every clk_eng edge, so each divided domain sees its reset, and the first clk_eng edge after a release is a clk_qtr edge.
+clk_half and clk_qtr are made inside the block. Their rising edges coincide with rising edges of clk_eng. The neighbouring blocks run on the chip's own 530 MHz and 265 MHz clocks, so the block aligns its divider to them through clk_sync. clk_sync is high for exactly one clk_eng cycle, the cycle that ends at a rising edge common to the chip's 265 MHz and 530 MHz clocks, and is repeated every four clk_eng cycles or less often. Counting from the clk_eng edge that samples clk_sync high, the second edge after it is a clk_half edge and the fourth is a clk_qtr edge, so both divided clocks line up with the chip's. A misaligned divider is corrected by the first clk_sync pulse, which can shorten one clk_half period to one clk_eng cycle and one clk_qtr period to three, so the first pulse must come before any reset is released. While clk_sync stays low the divider runs on from its last alignment. Once the divider is aligned, every pulse must agree with it, because a pulse that moves it during operation shortens a clk_half period to one clk_eng cycle, for which no path of the block is timed. The release of all three resets together restarts the divider (see below), so that release must fall in the clk_eng cycle that ends at a clk_qtr edge of the chip, or a clk_sync pulse must realign the divider before any traffic. While all three resets are asserted together, every branch clock passes every clk_eng edge, so each divided domain sees its reset, and the first clk_eng edge after a release is a clk_qtr edge.
 
 Every transfer on s_in, csr and m_out happens on a clk_half edge, and every transfer on m_rf on a clk_qtr edge. A partner sees the block's outputs change only just after those edges, and the block samples inputs only at those edges.
 
@@ -53,18 +53,18 @@ Resets
      - refetch unit
      - 4 clk_qtr cycles
 
-Each reset is active low and may be asserted and released at any time, with no relation to the clocks. Its assertion reaches the logic after at most 4 clk_eng cycles (two synchronizer stages and two retiming stages on clk_eng), and its release after the same delay. The resets of the clk_half and clk_qtr domains then change only on an edge of their own clock, one more clk_half or clk_qtr period at most, so the readies and valids that they gate change only just after those edges. While a domain is in reset, none of its ports accepts or offers a transfer: s_in_tready, csr_awready, csr_wready, csr_arready, csr_bvalid, csr_rvalid, m_out_tvalid and m_rf_arvalid, m_rf_rready are low, and csr_irq is low. An output valid that was high is withdrawn only while the reset of its own interface is asserted.
+Each reset is active low and may be asserted and released at any time, with no relation to the clocks. Its assertion reaches the logic after at most 4 clk_eng cycles (two synchronizer stages and two retiming stages on clk_eng). Its release reaches the logic at the fourth clk_eng edge after the pin rises, when the pin meets the synchronizer's setup and hold times. A release of all three resets in the clk_eng cycle that ends at a clk_qtr edge of the chip therefore leaves the divider aligned with no clk_sync pulse. The resets of the clk_half and clk_qtr domains then change only on an edge of their own clock, one more clk_half or clk_qtr period at most, so the readies and valids that they gate change only just after those edges. While a domain is in reset, none of its ports accepts or offers a transfer: s_in_tready, csr_awready, csr_wready, csr_arready, csr_bvalid, csr_rvalid, m_out_tvalid and m_rf_arvalid, m_rf_rready are low, and csr_irq is low. An output valid that was high is withdrawn only while the reset of its own interface is asserted.
 
-A reset of one domain alone aborts a running job in all three domains. The domains that are not in reset finish the transfer that is in progress on their own ports (a presented m_out beat stays until it is accepted, an issued m_rf burst is drained), return to idle and report error code RESET_ABORT in STATUS. The register settings survive unless rst_half_n was asserted. After rst_half_n every register holds its reset value and STATUS reports idle with no error.
+A reset of one domain alone aborts a running job in all three domains. The domains that are not in reset finish the transfer that is in progress on their own ports (a presented m_out beat stays until it is accepted, an issued m_rf burst is drained), return to idle and report error code RESET_ABORT in STATUS. A reset that is still asserted when the aborted job has ended holds its own domain until its release, and the next job after the release runs normally. The register settings survive unless rst_half_n was asserted. After rst_half_n every register holds its reset value and STATUS reports idle with no error.
 
 The minimum length of 4 clk_qtr cycles (16 clk_eng cycles) covers the 4-cycle delay to the logic and the alignment to the domain's edges, one full clk_qtr cycle in which every clk_qtr register sees the reset, and the clock gates, which are held open while any reset is asserted and for 4 clk_qtr cycles after the last one is released. A reset that is shorter than its minimum length has no defined effect. The first transfer after a release is accepted at the first clk_half (or clk_qtr) edge after the release has passed the synchronizer; the testbench may present one at any time.
 
 Mode pins
 ---------
 
-scan_mode and scan_en are held at 0 in mode func. In mode shift both are 1, scan_clk clocks every register except the reset synchronizers, and the 16 chains run from scan_in[i] to scan_out[i]. The chains invert, because the scan flops have only an inverted output. In mode func scan_out is driven by the chains' last flops and has no meaning.
+scan_mode and scan_en are held at 0 in mode func, and scan_clk then has no effect, whether it runs or stands at either level. In mode shift both are 1, scan_clk clocks every register except the reset synchronizers, and the 16 chains run from scan_in[i] to scan_out[i]. The chains invert, because the scan flops have only an inverted output. In mode func scan_out is driven by the chains' last flops and has no meaning.
 
-With scan_mode at 1 and scan_en at 0, as in a scan capture cycle, scan_clk takes the place of clk_eng at the root, the reset pins pass the synchronizers through their bypass and the gates follow their enables. Every port then behaves as in mode func, with scan_clk in place of clk_eng. Neither mode's constraints time this setting, which is used at the 10 ns of scan_clk.
+With scan_mode at 1 and scan_en at 0, as in a scan capture cycle, scan_clk takes the place of clk_eng at the root, the reset pins pass the synchronizers through their bypass and the gates follow their enables. Every port then behaves as in mode func, with scan_clk in place of clk_eng, and clk_eng has no effect, whether it runs or stands at either level. Neither mode's constraints time this setting, which is used at the 10 ns of scan_clk.
 
 Registers
 ---------

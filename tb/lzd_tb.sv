@@ -1018,8 +1018,12 @@ module lzd_tb;
         ->qtr_tick;
       end
       #(real'(high_ps - drive_ps) / 1000.0);
-      clk_eng = 1'b0;
-      scan_clk = 1'b0;
+      // only the root clock falls here, so a test can run the other one
+      if (scan_root) begin
+        scan_clk = 1'b0;
+      end else begin
+        clk_eng = 1'b0;
+      end
       #(real'(period_ps - high_ps - guard_ps) / 1000.0);
       sample_engine(eng_cycle + 1);
       if (is_half(eng_cycle + 1)) begin
@@ -1359,6 +1363,7 @@ module lzd_tb;
 
   `include "lzd_tb_tests.svh"
   `include "lzd_tb_bank.svh"
+  `include "lzd_tb_clk.svh"
 
   // run selection; each run is its own process
   bit run_ready = 1'b0;

@@ -724,6 +724,7 @@
     reset_job(QTR, 1'b1);
     reset_job(ENG, 1'b1);
     reset_job(HALF, 1'b1);
+    long_quarter_reset();
   endtask
 
   // resets at their minimum length
@@ -1237,7 +1238,10 @@
     wait_eng(16);
     edge_check_enable = 1'b1;
     small_job();
+    aligned_release();
+    scan_clock_in_func();
     scan_root_jobs();
+    engine_clock_in_scan();
   endtask
 
   // With scan_mode at 1 and scan_en at 0 the root is scan_clk, the gates follow their
