@@ -172,6 +172,8 @@ Requests that meet on one register are resolved as follows.
      - the pass ends at once and the job starts; SCRUB_DONE is not set
    * - CTRL.SCRUB while a job or a pass runs
      - ignored
+   * - CTRL.SCRUB on the edge at which a pass ends and sets SCRUB_DONE
+     - ignored, as the pass still runs on that edge; a CTRL.SCRUB taken on a later edge starts a new pass
    * - CTRL.START and CTRL.SCRUB in one write, while idle
      - the job starts and SCRUB is ignored
    * - SCRUB_ERRORS write with csr_wstrb zero

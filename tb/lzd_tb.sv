@@ -1364,6 +1364,7 @@ module lzd_tb;
   `include "lzd_tb_tests.svh"
   `include "lzd_tb_bank.svh"
   `include "lzd_tb_clk.svh"
+  `include "lzd_tb_ctl.svh"
 
   // run selection; each run is its own process
   bit run_ready = 1'b0;

@@ -354,6 +354,8 @@
     add_sequence(3, 40, 37);
     add_end(5);
     run_job();
+    far_second_offset();
+    twelve_byte_lengths();
 
     // valid empty blocks
     job_clear();
@@ -492,6 +494,8 @@
     start_job(CODE_NONE, -1, 1'b1);
     arm_and_go(3, 2);
     finish_job(CODE_NONE, 1, 20000);
+    replay_above_literal_lap();
+    full_literal_queue_replay();
 
     // a marked beat held by the consumer while the error hits
     out_hold_mark_at = 2048;
@@ -499,6 +503,7 @@
     parity_job(4, 2, 2048 + 64, 8, 0);
     out_hold_mark_at = -1;
     out_hold_mark_cycles = 0;
+    drop_behind_held_mark();
 
     // two errors in two intervals
     job_clear();
@@ -988,6 +993,7 @@
     csr_expect(IRQ_STATUS, 32'h0, 32'h4, "SCRUB_DONE during the job's own pass");
     wait_scrub_idle();
     csr_write(IRQ_STATUS, 32'h7);
+    scrub_at_pass_end();
 
     job_clear();
     add_sequence(100, 100, 50);
@@ -1192,6 +1198,7 @@
     csr_write(IRQ_ENABLE, 32'h0);
     csr_write(IRQ_STATUS, 32'h7);
     collision_sweep(IRQ_STATUS, 0, "IRQ_STATUS.DONE clear");
+    inject_write_during_use(16, 34);
     csr_stall_percent = 0;
   endtask
 
