@@ -25,7 +25,7 @@ diff -ru a/tb/lzd_tb_tests.svh b/tb/lzd_tb_tests.svh
      csr_expect(CTRL, 32'h0, 32'h3, {"CTRL ", when});
    endtask
  
-@@ -542,6 +543,7 @@
+@@ -549,6 +550,7 @@
      refetch_rvalid_percent = 70;
  
      test_two_sequence_parity();
@@ -33,7 +33,7 @@ diff -ru a/tb/lzd_tb_tests.svh b/tb/lzd_tb_tests.svh
    endtask
  
    // refetch port
-@@ -682,7 +684,7 @@
+@@ -689,7 +691,7 @@
      end
      reset_pulse(3'(1 << domain), 16 + bench_uniform(0, 24));
      csr_read_now(VERSION, value);
@@ -42,7 +42,7 @@ diff -ru a/tb/lzd_tb_tests.svh b/tb/lzd_tb_tests.svh
        fail($sformatf("VERSION %h in the first access after the reset", value));
      end
      if (domain == HALF) begin
-@@ -766,7 +768,7 @@
+@@ -774,7 +776,7 @@
          wait_half(wait_cycles);
          min_reset(which, phase);
          csr_read_now(VERSION, value);
@@ -51,7 +51,7 @@ diff -ru a/tb/lzd_tb_tests.svh b/tb/lzd_tb_tests.svh
            fail($sformatf("VERSION %h in the first access after a minimum reset", value));
          end
          if (which[HALF]) begin
-@@ -786,6 +788,7 @@
+@@ -794,6 +796,7 @@
          small_job();
        end
      end
@@ -59,7 +59,7 @@ diff -ru a/tb/lzd_tb_tests.svh b/tb/lzd_tb_tests.svh
    endtask
  
    // registers
-@@ -877,7 +880,7 @@
+@@ -885,7 +888,7 @@
  
    task automatic test_csr();
      logic [31:0] value;
@@ -68,7 +68,7 @@ diff -ru a/tb/lzd_tb_tests.svh b/tb/lzd_tb_tests.svh
      watchdog_cycles = 350000;
      generator_seed(seed + 71);
      csr_stall_percent = 30;
-@@ -885,7 +888,7 @@
+@@ -893,7 +896,7 @@
  
      // constant and unlisted addresses
      csr_write(VERSION, 32'h0);
@@ -77,15 +77,15 @@ diff -ru a/tb/lzd_tb_tests.svh b/tb/lzd_tb_tests.svh
      csr_write(IRQ_ENABLE, 32'h5);
      csr_write(OUT_BASE_LO, 32'h12345660);
      csr_write(OUT_BASE_HI, 32'h9ABCDEF0);
-@@ -1189,6 +1192,7 @@
-     csr_write(IRQ_STATUS, 32'h7);
+@@ -1200,6 +1203,7 @@
      collision_sweep(IRQ_STATUS, 0, "IRQ_STATUS.DONE clear");
+     inject_write_during_use(16, 34);
      csr_stall_percent = 0;
 +    test_scrub_first();
    endtask
  
    // divider alignment
-@@ -1644,3 +1648,592 @@
+@@ -1658,3 +1662,592 @@
        out_stall_percent = 0;
      end
    endtask
