@@ -91,3 +91,19 @@ ECO_DRC_DIR ?= $(BUILD)/signoff/lzd_engine_eco1/drc
 .PHONY: eco-drc-windows
 eco-drc-windows:
 	$(PYTHON_EXE) scripts/eco_windows.py --start $(BUILD)/flow/final.def --final $(ECO_FLOW)/final.def --drc $(ECO_DRC_DIR)
+
+# One draw of the drc check on the ECO'd layout (SEED=N, or none for the default draw) and the
+# list of its windows in runs/drc, then the union of every listed draw with the windows unread.
+ECO_DRC_DRAWS := runs/drc
+SEED ?=
+ECO_DRC_NAME = $(if $(SEED),$(SEED),default)
+.PHONY: eco-drc-draw eco-drc-union
+eco-drc-draw:
+	signoff run signoff/lzd_engine_eco1.toml -j $(THREADS) --only drc $(if $(SEED),--seed $(SEED)) \
+	  --out $(BUILD)/signoff/eco1_drc_$(ECO_DRC_NAME)
+	mkdir -p $(ECO_DRC_DRAWS)
+	$(PYTHON_EXE) scripts/drc_windows.py draw --run $(BUILD)/signoff/eco1_drc_$(ECO_DRC_NAME) \
+	  --def $(ECO_FLOW)/final.def --draw $(ECO_DRC_NAME) --out $(ECO_DRC_DRAWS)/draw_$(ECO_DRC_NAME).txt
+
+eco-drc-union:
+	$(PYTHON_EXE) scripts/drc_windows.py union --out $(ECO_DRC_DRAWS)/union.txt $(ECO_DRC_DRAWS)/draw_*.txt
