@@ -105,7 +105,7 @@ AXI4 partners
 
 The source of s_in sends one LZ4 block per job, with kept bytes contiguous from byte 0 and s_in_tlast on the last beat. The block accepts beats only while a job runs. After a format error it goes on accepting and discarding beats up to s_in_tlast, so the source is never left holding part of a block.
 
-The master of csr issues one write and one read at a time. An access takes at least three clk_half edges from its valid to its response, the first one after a reset included. VERSION reads 0x4C5A0101 from release 1.2 on, which adds SCRUB_FIRST at 0x030, the first row and banks with bad parity that the scrubber found since SCRUB_ERRORS was last cleared. Release 1.1 read 0x4C5A0100 and returned zero at 0x030, so software can tell the two apart by VERSION alone. A row that SCRUB_FIRST names again after each clear and pass points to a hard fault at that row of the named banks, while scattered rows point to soft errors.
+The master of csr issues one write and one read at a time. An access takes at least three clk_half edges from its valid to its response, the first one after a reset included. VERSION reads 0x4C5A0101 from release 1.2 on, which adds SCRUB_FIRST at 0x030, the first row and banks with bad parity that the scrubber found since SCRUB_ERRORS was last cleared. Release 1.1 read 0x4C5A0100 and returned zero at 0x030, so software can tell the two apart by VERSION alone. A row that SCRUB_FIRST names again after each clear and pass points to a hard fault at that row of the named banks, while scattered rows point to soft errors. Software must not write ERR_INJECT while an armed injection can still be used, that is between arming it and the scrubber pass that finds the marked word: in the handed-over design, a write of 0 that meets the use of the injection can arm a second one and mark two words (run record "Mutants", section "Design fault found"). Writes made before the job starts, as the bench's parity runs make them, were not seen to fail.
 
 The consumer of m_out writes the decompressed bytes to the job's output buffer at OUT_BASE and keeps the checkpoint and drop marks:
 

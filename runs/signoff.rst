@@ -97,6 +97,80 @@ the 328 cells that the ECO added (``make eco-drc-windows``). ``signoff run signo
 
 The project's own checks on the ECO'd layout then passed 7 of 7 (build/eco/own/own_checks.txt): clock insertion and skew, clock slew, idle power, SLVT share, utilization, four-state and scan shift, the last with every flop of the 16 chains probed.
 
+Worst functional paths of the ECO'd layout
+------------------------------------------
+
+The worst setup path in the sign-off's own report of mode func at SS is a test input (scan_in[14]
+into a chain head's SI pin, +12.4 ps at the 660 ps catch-all budget). ``make worst-paths`` reads
+the layout and SS parasitics of a sign-off run of lzd_engine_eco1 in the sign-off's timer, with
+the mode's own SDC and propagated clocks, takes every endpoint's worst path and keeps the worst
+of each pair of launch and capture clocks. Paths that start at scan_in, scan_en or scan_mode, end
+at scan_out, or hop along a chain into an SI or SE pin are left out. The figures below come from
+the release run of 1.2 (its build's signoff/lzd_engine_eco1 folder). Where the sign-off's own
+setup report lists the same path, the slack is the same (m_out_tready 166.6 ps, eng_retime[1]
+171.0 ps, refetch_request 439.4 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - launch to capture
+     - start and end
+     - slack (ps)
+     - largest stage delays
+   * - clk_eng to clk_eng
+     - u_token_queue/half_count[4] (queue read side) to u_copy_engine/literal_count[4]
+     - +26.3
+     - launch flop SDFHx1 RVT, clock to QN 110.3 ps; a ripple of five FAx1 carry stages,
+       three of them RVT (39 to 49 ps each); OR2x2 at 13 fF, 45.1 ps
+   * - clk_qtr to clk_eng
+     - u_refetch/refetch_write to g_bank[0].u_bank_port/reuse_valid
+     - +38.3
+     - AO332x1 70.7 ps, two OR5x1 of 65.4 and 64.1 ps, all RVT, in the row compare that drops
+       a bank's reuse word on a refetch write
+   * - clk_half to clk_eng
+     - u_csr/job_start to u_token_queue/restart_literal[9]
+     - +172.1
+     - BUFx4 94.0 ps and INVx3 71.1 ps of the job_start fan-out, OR3x1 72.9 ps
+   * - clk_eng to clk_half
+     - u_clock_reset/eng_retime[1] to u_csr/replays[28]
+     - +171.0
+     - INVx2 69.7 ps and INVx4 65.5 ps of the reset fan-out, OR2x2 69.0 ps
+   * - clk_half to clk_half
+     - u_token_queue/literal_released[1] to the write enable of the high literal macro
+     - +245.0
+     - OR4x2 109.3 ps, launch flop 98.8 ps, OR5x1 96.0 ps; the macro's setup is 50 ps
+   * - clk_eng to clk_qtr
+     - u_copy_engine/refetch_request to u_refetch/remaining[3]
+     - +439.4
+     - launch flop 86.7 ps, AO221x1 75.8 ps
+   * - clk_half to clk_qtr
+     - u_csr/out_base[5] to u_refetch/next_address[63]
+     - +527.2
+     - the 64-bit address adder, FAx1 carry stages of 39 to 43 ps
+   * - input on clk_half
+     - m_out_tready to u_packer/m_out_tkeep[18]
+     - +166.6
+     - the 1,040 ps budget and the ready's fan-out into the packer
+   * - output on clk_half
+     - u_packer/m_out_tdata[246] to m_out_tdata[246]
+     - +450.4
+     - launch flop 97.0 ps, two BUFx2 of 84.5 and 79.7 ps to the east edge
+   * - input and output on clk_qtr
+     - m_rf_rvalid to u_refetch/refetch_data[255]; u_refetch/m_rf_arlen[0] to m_rf_arlen[0]
+     - +1,542.7; +2,023.6
+     - the 1,510 ps budget against a 3,772 ps period
+
+The script keeps one path for each endpoint. No endpoint's worst path starts on clk_qtr and
+ends on a clk_qtr or clk_half register, so those pairs have at least the slack of the paths that
+end there: 439.4 ps into clk_qtr and 166.6 ps into clk_half. The two worst paths both end on the copy gate's branch of
+clk_eng, whose registers are clocked 52 and 54 ps before the launching registers on the queue
+read and refetch branches (clock arrivals 288.4 against 340.2 ps, and 293.0 against 347.2 ps),
+so about a fifth of their data time goes to the tree. The first thing to try for margin on the
+worst, the literal count path, is to trade that skew: the tree builder balances all sinks to one
+mean, and the copy engine's leaves could take the same arrival as the queue read side. Next would
+be the launch flop and the RVT full adders of the carry ripple in SLVT, which the 19.65% SLVT share
+leaves room for. Both are layout changes, so neither was made in this release.
+
 Release 1.1
 -----------
 
