@@ -106,4 +106,5 @@ eco-drc-draw:
 	  --def $(ECO_FLOW)/final.def --draw $(ECO_DRC_NAME) --out $(ECO_DRC_DRAWS)/draw_$(ECO_DRC_NAME).txt
 
 eco-drc-union:
-	$(PYTHON_EXE) scripts/drc_windows.py union --out $(ECO_DRC_DRAWS)/union.txt $(ECO_DRC_DRAWS)/draw_*.txt
+	$(PYTHON_EXE) scripts/drc_windows.py union --out $(ECO_DRC_DRAWS)/union.txt \
+	  --start $(BUILD)/flow/final.def --final $(ECO_FLOW)/final.def $(ECO_DRC_DRAWS)/draw_*.txt

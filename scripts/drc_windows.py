@@ -201,6 +201,17 @@ def write_union(args):
         hashes.setdefault(draw["gds_sha256"], []).append(draw["draw"])
     every = {(column, row) for column in range(columns) for row in range(rows)}
     unread = sorted(every - read, key=lambda item: (item[1], item[0]))
+    eco_line = None
+    if args.start and args.final:
+        import eco_windows
+        die = die_area(args.final)
+        _, _, pitch_x, pitch_y = grid(die)
+        start = eco_windows.components(args.start)
+        final = eco_windows.components(args.final)
+        added = [final[name] for name in final if name not in start and not final[name][0].startswith("FILLER")]
+        outside = [cell for cell in added
+                   if (int((cell[1] - die[0]) // pitch_x), int((cell[2] - die[1]) // pitch_y)) not in read]
+        eco_line = f"eco_cells {len(added)} in_unread_windows {len(outside)}"
     with open(args.out, "w") as handle:
         handle.write("# union of the windows read by passing draws of the drc check, written by\n")
         handle.write("# scripts/drc_windows.py union from the per-draw lists beside it\n")
@@ -210,6 +221,8 @@ def write_union(args):
         for line in lines:
             handle.write(line + "\n")
         handle.write(f"read {len(read)} of {len(every)}\n")
+        if eco_line:
+            handle.write(eco_line + "\n")
         for column, row in unread:
             handle.write(f"unread {column} {row}\n")
     print(f"{len(draws)} draws, {len(read)} of {len(every)} windows read by a passing draw, {len(unread)} unread")
@@ -229,6 +242,8 @@ def main():
     draw.add_argument("--out", required=True)
     union = commands.add_parser("union", help="the union of several draws")
     union.add_argument("--out", required=True)
+    union.add_argument("--start", help="DEF before the ECO, to count the ECO's cells in unread windows")
+    union.add_argument("--final", help="DEF after the ECO")
     union.add_argument("draws", nargs="+")
     args = parser.parse_args()
     sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
