@@ -1,3 +1,75 @@
+Release 1.3
+===========
+
+Release 1.3 of lzd_engine is commit 989402a. It strengthens the testbench against the sign-off's mutants on draws other than the default one, reads more DRC windows of the hand-off GDS, and records the worst functional path of each clock. The RTL, constraints, flow and synthesis script are those of release 1.1 (commit cd6573e), and the ECO's RTL patch and stage those of release 1.2 (commit 1e9ecf5), so the hand-off is the ECO'd layout of release 1.2. The testbench patch of the ECO was brought onto the new testbench. It rests on one ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean checkout of commit 989402a, with an empty HOME (the release run of 1.3). Later commits change documents, run records and generated window lists only.
+
+Release 1.3 is not signed off. A new testbench case found a fault of the design that this release keeps (section "Open items"), so the bench, coverage, mutants and gate-level checks are open beside the throughput goal in both configurations.
+
+Verdict
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result in the release run of 1.3
+   * - sign-off of lzd_engine (the release 1.1 layout, rebuilt)
+     - SIGNOFF OPEN: 23 checks pass; bench, coverage, mutants, gatesim and goals open
+   * - sign-off of lzd_engine_eco1 (the ECO'd layout)
+     - SIGNOFF OPEN: 24 checks pass, frozen among them (328 cells added, 0 moved, 562 nets rerouted); bench, coverage, mutants, gatesim and goals open
+   * - ECO'd DEF and GDS against those of release 1.2
+     - both final DEF files equal byte for byte; the ECO'd GDS equal apart from the dates of 306 library and structure records
+   * - project's own checks on the ECO'd layout
+     - The project's own checks on the ECO'd layout pass 7 of 7.
+
+What changed from 1.2
+---------------------
+
+- Testbench: new cases in the phase, resets, csr, parity and format runs (tb/lzd_tb_clk.svh, tb/lzd_tb_bank.svh, tb/lzd_tb_ctl.svh), each written from the interface chapter for a survivor of the mutants check, and one harness change that lets a test run the clock that is not at the root. Every check of release 1.2 stays. The twelve runs take 7.0 (lzd_engine_eco1) and 5.6 (lzd_engine, whose csr run stops at the fault) s together in the sign-off's build, against the limit of 40 s.
+- Interface chapter: the release latency of each reset in clk_eng edges, a reset still asserted when its aborted job ends, that the clock which is not at the root has no effect, the bank, row and lane of each output byte and the write of a job's last partial word, and the row for CTRL.SCRUB on the edge at which a pass ends.
+- Integration notes: software must not write ERR_INJECT while its armed injection can still be used.
+- Run records: "Mutants", section "Release 1.3" (draws 1 to 8 before and after, the new cases, every survivor that stays), "DRC windows of the ECO'd GDS", and "Whole sign-off runs", section "Worst functional paths of the ECO'd layout".
+- Scripts: scripts/drc_windows.py with ``make eco-drc-draw`` and ``make eco-drc-union``, scripts/gds_same.py, and ``make worst-paths`` (scripts/worst_paths.tcl).
+
+Mutants
+-------
+
+The release run's mutants check drew nothing in either configuration, because the csr run fails with no mutant on. Draws 1 to 8 of both configurations were run on the release bench without that one case, before and after the new cases (run record "Mutants", section "Release 1.3"). Before, the bars failed on 10 of the 16 draws. After, both bars hold on 13: draw 2 stays under both in both configurations (25 of 30 and 13 of 20), and draw 4 of lzd_engine_eco1 under the control bar (13 of 20). The new cases caught 33 survivors over the draws and configurations, and each survivor that stays has a row with its reason, seven of them backed by a machine proof run outside the repository and the rest argued. The same bench gives 99.19% of lines and 98.34% of branches.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - cause
+   * - bench, csr run, both configurations (bench: run/test=csr), with the gate-level runs of the csr run (gatesim: synth/test=csr, final/test=csr)
+     - 2 bad words after one armed injection and a write of 0 to ERR_INJECT 24 engine edges after the input release
+     - a fault of the register block's injection handshake, from reading lzd_csr: the write lands one clk_half edge before the done toggle is seen to move, and a second injection is armed. The RTL stays as it is in this release.
+   * - coverage and mutants of both configurations (coverage: run, mutants: run)
+     - not measured by the sign-off
+     - both checks need every run to pass with no mutant on. On the bench without the failing case they give the figures of section "Mutants".
+   * - throughput goal of both configurations (goals: bench_bytes_per_kcycle)
+     - 14,674 bytes per 1,000 engine cycles against 16,000
+     - as in releases 1.0 to 1.2: the single-port banks bind (run record "Throughput attempts")
+
+Known weak
+----------
+
+- On the bench without its failing case, draw 2 stays under both mutant bars in both configurations and draw 4 of lzd_engine_eco1 under the control bar. Mutant 106 of draw 5 is caught in lzd_engine_eco1 and not in lzd_engine, by chance of the parity run's random jobs.
+- Most survivors that stay rest on reasons that are argued from the RTL and not proved. Seven rest on proofs that were run outside the repository, which holds only their reasons. Three survivors stay open because the interface chapter defines no outcome for them.
+- 20 passing drc draws read 458 of the die's 696 windows; 238 were read by none, 109 of them wholly over a macro, and 2 of the ECO's cells lie in them (run record "DRC windows of the ECO'd GDS").
+- The worst functional setup path at SS has +26.3 ps, from the token queue's published literal count into the copy engine's literal count, and about 52 ps of its time goes to skew between the queue read and copy branches of the tree (run record "Whole sign-off runs", section "Worst functional paths of the ECO'd layout").
+- Release 1.2's weaknesses stand: the scrubber's report registers and a clk_sync pulse that moves an aligned divider (review finding ECO-2), setup slack of +12.4 ps at SS on a chain head's scan input in mode func, the M8 lines at the technology LEF's spacing (review finding GR-1), the synthesized cell count, the Liberty models that time every port against clk_eng, and the typical-only SRAM views, on which every drop and power figure is an estimate.
+
+Hand-over
+---------
+
+The hand-off is the ECO'd layout of release 1.2, rebuilt by ``make eco-layout`` and its views by ``make eco-views``. The hand-off records in runs/handoff come from the release build of 1.2, whose DEF the release run of 1.3 gave again byte for byte.
+
+
 Release 1.2
 ===========
 

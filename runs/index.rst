@@ -285,3 +285,30 @@ One line per run that decided something. Setup is at SS with 5% derates and 30 p
      - 0 router markers, 0 DRC violations, lvs passes, in both
      - 56,332 synthesized (56,215 frozen) / 280.3 x 233.8
      - signoff.rst, signoff.csv, eco_first_bad_row.rst
+   * - signoff run CONFIG --only mutants with --seed 2 to 8 and the default draw, both configurations, on the bench of commit bc0aa96 and again on that of 989402a without its failing case
+     - mutants check alone: before, the bars fail on draws 2, 3, 5 and 8 (lzd_engine) and 2, 3, 4, 5, 7 and 8 (lzd_engine_eco1); after, the bars hold on 13 of 16; draw 2 stays under both in both configurations and draw 4 of lzd_engine_eco1 under the control bar
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - RTL only
+     - mutants.rst
+   * - signoff run signoff/lzd_engine_eco1.toml --only drc with the default draw and --seed 2 to 20 on the ECO'd GDS
+     - drc check alone: every draw passes 3 of 3 items with 0 violations; 458 of 696 windows read
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - 0 DRC violations in every draw
+     - 56,332 synthesized / 280.3 x 233.8
+     - drc_windows.rst, drc/union.txt
+   * - make signoff SIGNOFF_FLAGS=--record THREADS=8 on a clean checkout of commit 989402a (release run of 1.3)
+     - release 1.1 layout, ECO, both sign-offs: lzd_engine SIGNOFF OPEN, 23 pass; lzd_engine_eco1 SIGNOFF OPEN, 24 pass with frozen; bench (csr run, design fault), coverage, mutants, gatesim and goals open in both; own checks pass 7 of 7.
+     - +12.4 (sign-off, SS) in both; +26.3 on the worst functional path
+     - 0
+     - +10.8 (lzd_engine) and +10.5 (lzd_engine_eco1), sign-off, shift FF
+     - 0
+     - 0 router markers, 0 DRC violations, lvs passes, in both
+     - 56,332 synthesized (56,215 frozen) / 280.3 x 233.8
+     - signoff.rst, signoff.csv, mutants.rst

@@ -698,7 +698,7 @@ Parser, token queue, register block, packer and refetch unit:
        The entries needed before the next release stay below that bound by the 96-entry
        checkpoint rule, so only the time of s_in_tready changes. Argued.
 
-Two survivors stay open, for want of a defined outcome rather than of a test. Mutant 13 of draw 8
+Three survivors stay open, for want of a defined outcome rather than of a test. Mutant 13 of draw 8
 (the engine synchronizer's bypass stuck at 0) delays a lone rst_eng_n release in the scan capture
 setting by two scan_clk cycles, which only a START written right after that release could show,
 and the chapter does not say from which edge such a START must not be aborted. Mutant 0 of draw 6

@@ -1,6 +1,71 @@
 Whole sign-off runs
 ===================
 
+Release 1.3
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` ran on a clean checkout of commit 989402a in a
+folder beside the project's, with an empty HOME (the release run of 1.3, 2 hours 18 minutes, exit
+0). It rebuilt the release 1.1 layout and the ECO'd layout, whose final DEF files equal those of
+the release run of 1.2 byte for byte and whose ECO'd GDS equals release 1.2's apart from the dates
+of its 306 library and structure records, wrote the hand-off views, ran both configurations and
+the project's own checks. runs/signoff.csv came out unchanged. lzd_engine ended with::
+
+   SIGNOFF OPEN lzd_engine (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+lzd_engine_eco1, the ECO'd layout::
+
+   signoff 1.6d: lzd_engine_eco1 (block, asap7); logs in build/signoff/lzd_engine_eco1
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 57 s
+   PASS  structure    7 of 7 items passed, 71 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed, 189 s
+   PASS  crossings    3 of 3 items passed, 195 s
+   OPEN  coverage     1 of 2 items passed, 332 s
+   PASS  equiv        6 of 6 items passed, 334 s
+   OPEN  bench        15 of 16 items passed, 342 s
+   OPEN  mutants      0 of 1 items passed, 344 s
+   PASS  frozen       5 of 5 items passed, 469 s
+   PASS  rtl          6 of 6 items passed, 662 s
+   PASS  lvs          7 of 7 items passed, 710 s
+   PASS  grid         7 of 7 items passed, 824 s
+   PASS  placement    4 of 4 items passed, 845 s
+   PASS  macros       11 of 11 items passed, 1125 s
+   PASS  parasitics   3 of 3 items passed, 1132 s
+   PASS  electrical   13 of 13 items passed, 1132 s
+   PASS  slack        42 of 42 items passed, 1137 s
+   PASS  corners      11 of 11 items passed, 1141 s
+   OPEN  gatesim      22 of 24 items passed, 1144 s
+   PASS  power        3 of 3 items passed, 1145 s
+   PASS  ir           2 of 2 items passed, 1659 s
+   PASS  drc          3 of 3 items passed, 1766 s
+   PASS  routing      6 of 6 items passed, 2723 s
+   PASS  exceptions   3 of 3 items passed, 2758 s
+   PASS  clocks       16 of 16 items passed, 2759 s
+   PASS  constrained  19 of 19 items passed, 2759 s
+   PASS  sdc          21 of 21 items passed, 2760 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   OPEN  goals        4 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN lzd_engine_eco1 (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, goals; not applicable: antenna, rebuilt, levels, faults, record
+   PASS own-clock-report (log build/eco/own/own-clock-report.log)
+   PASS own-clock-slew (log build/eco/own/own-clock-slew.log)
+   PASS own-idle-power (log build/eco/own/own-idle-power.log)
+   PASS own-slvt-share (log build/eco/own/own-slvt-share.log)
+   PASS own-utilization (log build/eco/own/own-utilization.log)
+   PASS own-four-state (log build/eco/own/own-four-state.log)
+   PASS own-scan-shift (log build/eco/own/own-scan-shift.log)
+
+The open items are the csr run's design fault (bench run/test=csr and gatesim synth/test=csr and
+final/test=csr, each failing on the same ERR_INJECT case), the coverage and mutants checks, which
+measure nothing while a run fails with no mutant on, and the throughput goal, each with its row
+in signoff/pending. The drc check's own draw passed on its 140 windows in both configurations, and
+the figures of frozen, slack, ir and power are those of the release run of 1.2. The project's own
+checks on the ECO'd layout passed 7 of 7.
+
 Release 1.2
 -----------
 
@@ -106,7 +171,8 @@ the layout and SS parasitics of a sign-off run of lzd_engine_eco1 in the sign-of
 the mode's own SDC and propagated clocks, takes every endpoint's worst path and keeps the worst
 of each pair of launch and capture clocks. Paths that start at scan_in, scan_en or scan_mode, end
 at scan_out, or hop along a chain into an SI or SE pin are left out. The figures below come from
-the release run of 1.2 (its build's signoff/lzd_engine_eco1 folder). Where the sign-off's own
+the release run of 1.3 (its build's signoff/lzd_engine_eco1 folder). The release run of 1.2 gave
+the same paths and slacks to the tenth of a picosecond. Where the sign-off's own
 setup report lists the same path, the slack is the same (m_out_tready 166.6 ps, eng_retime[1]
 171.0 ps, refetch_request 439.4 ps).
 

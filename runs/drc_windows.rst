@@ -1,0 +1,164 @@
+DRC windows of the ECO'd GDS
+============================
+
+The sign-off's drc check cuts the die into 29 x 24 windows of 9.74 x 9.83 um (696 windows) and
+runs the kit's KLayout deck on a draw of 140 of them, a fifth. Its --seed option draws others. The
+hand-off GDS of lzd_engine_eco1 was checked by 20 draws in the time this release had, with the
+cores shared with the mutants runs and the release run, each draw as ``make eco-drc-draw SEED=N THREADS=J`` (``signoff run
+signoff/lzd_engine_eco1.toml -j J --only drc --seed N`` with its own --out), then
+``make eco-drc-union``. The windows of each draw are found from that run's own output by
+scripts/drc_windows.py: a window's GDS keeps whole every shape that meets the window, so the
+extents of the upright routing layers (M3, M5, M7) give its column and those of the level ones
+(M2, M4, M6) its row, within 0.8 um of the window's edges, and only a single fitting slot is taken.
+A window that the layers leave between two slots (a few wires near an edge, over a macro) is
+placed by the deck's own small markers, and one that neither places is listed as unidentified
+and not counted as read. On the draw with --seed 2 the markers alone placed 127 of the 140
+windows, each where the layers placed it.
+
+Draws default and 2 ran in the release run of 1.2 on its GDS, the others on the development
+build of the same commit. The two GDS files are equal apart from the dates of their 306 library
+and structure records (``scripts/gds_same.py``), and their DEF files are equal byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - result
+     - windows placed
+     - unidentified
+     - new
+     - union
+   * - default
+     - pass, 3 of 3 items
+     - 140
+     - 0
+     - 140
+     - 140
+   * - 2
+     - pass, 3 of 3 items
+     - 140
+     - 0
+     - 77
+     - 217
+   * - 3
+     - pass, 3 of 3 items
+     - 140
+     - 0
+     - 43
+     - 260
+   * - 4
+     - pass, 3 of 3 items
+     - 140
+     - 0
+     - 29
+     - 289
+   * - 5
+     - pass, 3 of 3 items
+     - 140
+     - 0
+     - 24
+     - 313
+   * - 6
+     - pass, 3 of 3 items
+     - 120
+     - 20
+     - 15
+     - 328
+   * - 7
+     - pass, 3 of 3 items
+     - 122
+     - 18
+     - 9
+     - 337
+   * - 8
+     - pass, 3 of 3 items
+     - 140
+     - 0
+     - 15
+     - 352
+   * - 9
+     - pass, 3 of 3 items
+     - 140
+     - 0
+     - 13
+     - 365
+   * - 10
+     - pass, 3 of 3 items
+     - 139
+     - 1
+     - 9
+     - 374
+   * - 11
+     - pass, 3 of 3 items
+     - 140
+     - 0
+     - 7
+     - 381
+   * - 12
+     - pass, 3 of 3 items
+     - 140
+     - 0
+     - 9
+     - 390
+   * - 13
+     - pass, 3 of 3 items
+     - 140
+     - 0
+     - 18
+     - 408
+   * - 14
+     - pass, 3 of 3 items
+     - 139
+     - 1
+     - 9
+     - 417
+   * - 15
+     - pass, 3 of 3 items
+     - 140
+     - 0
+     - 7
+     - 424
+   * - 16
+     - pass, 3 of 3 items
+     - 140
+     - 0
+     - 12
+     - 436
+   * - 17
+     - pass, 3 of 3 items
+     - 140
+     - 0
+     - 6
+     - 442
+   * - 18
+     - pass, 3 of 3 items
+     - 140
+     - 0
+     - 7
+     - 449
+   * - 19
+     - pass, 3 of 3 items
+     - 139
+     - 1
+     - 6
+     - 455
+   * - 20
+     - pass, 3 of 3 items
+     - 139
+     - 1
+     - 3
+     - 458
+
+Every draw passed 3 of 3 items (wires, cells and deck), with 0 violations and 47,000 to 49,000
+markers in the 15 to 18 rules that stock blocks break too. A draw took 24 to 38 minutes on 3 or 4
+threads, with up to three side by side beside the mutants runs and the release run, about 4
+minutes of it in the check's own window export on one core (runs of draws 3 to 20 logged their
+times; draw 2 took 18 minutes in its own run after the release run of 1.2, and the default draw ran
+inside that release run).
+
+The union grew slowly after the first draws, by 3 to 18 windows a draw from draw 6 on. After 20
+draws, 109 of the 238 unread windows lie wholly over a macro (160 of the die's windows do), and
+the rest lie in the standard-cell regions. The draws were stopped short of the 40 that would have been
+tried, so 238 windows of the hand-off GDS have been read by no passing draw. They are
+listed in runs/drc/union.txt (lines ``unread COLUMN ROW``, column 0 at the west edge, row 0 at the
+south edge), and the README lists their count among the known weak points.
