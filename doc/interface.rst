@@ -55,7 +55,7 @@ Resets
 
 Each reset is active low and may be asserted and released at any time, with no relation to the clocks. Its assertion reaches the logic after at most 4 clk_eng cycles (two synchronizer stages and two retiming stages on clk_eng). Its release reaches the logic at the fourth clk_eng edge after the pin rises, when the pin meets the synchronizer's setup and hold times. A release of all three resets in the clk_eng cycle that ends at a clk_qtr edge of the chip therefore leaves the divider aligned with no clk_sync pulse. The resets of the clk_half and clk_qtr domains then change only on an edge of their own clock, one more clk_half or clk_qtr period at most, so the readies and valids that they gate change only just after those edges. While a domain is in reset, none of its ports accepts or offers a transfer: s_in_tready, csr_awready, csr_wready, csr_arready, csr_bvalid, csr_rvalid, m_out_tvalid and m_rf_arvalid, m_rf_rready are low, and csr_irq is low. An output valid that was high is withdrawn only while the reset of its own interface is asserted.
 
-A reset of one domain alone aborts a running job in all three domains. The domains that are not in reset finish the transfer that is in progress on their own ports (a presented m_out beat stays until it is accepted, an issued m_rf burst is drained), return to idle and report error code RESET_ABORT in STATUS. A reset that is still asserted when the aborted job has ended holds its own domain until its release, and the next job after the release runs normally. The register settings survive unless rst_half_n was asserted. After rst_half_n every register holds its reset value and STATUS reports idle with no error.
+A reset of one domain alone aborts a running job in all three domains. The domains that are not in reset finish the transfer that is in progress on their own ports (a presented m_out beat stays until it is accepted, an issued m_rf burst is drained), return to idle and report error code RESET_ABORT in STATUS. A reset that is still asserted when the aborted job has ended holds its own domain until its release, and the next job after the release runs normally. The register settings survive unless rst_half_n was asserted, except ERR_INJECT.ARM, which rst_eng_n clears. After rst_half_n every register holds its reset value and STATUS reports idle with no error.
 
 The minimum length of 4 clk_qtr cycles (16 clk_eng cycles) covers the 4-cycle delay to the logic and the alignment to the domain's edges, one full clk_qtr cycle in which every clk_qtr register sees the reset, and the clock gates, which are held open while any reset is asserted and for 4 clk_qtr cycles after the last one is released. A reset that is shorter than its minimum length has no defined effect. The first transfer after a release is accepted at the first clk_half (or clk_qtr) edge after the release has passed the synchronizer; the testbench may present one at any time.
 
@@ -133,12 +133,12 @@ The csr port is AXI4-Lite with 32-bit data and 12-bit byte addresses. Every regi
      - ERR_INJECT
      - read and write
      - 0
-     - bits 2:0 BANK, bits 5:4 BYTE, bit 8 ARM; while ARM is set, the next word written to bank BANK by any source gets the parity bit of byte BYTE inverted, and ARM then clears
+     - bits 2:0 BANK, bits 5:4 BYTE, bit 8 ARM; while ARM is set, the next word written to bank BANK by any source gets the parity bit of byte BYTE inverted, and ARM then clears (section "Error injection")
    * - 0x02C
      - VERSION
      - read
-     - 0x4C5A0101
-     - constant; the low byte is the revision, 0x01 from the register SCRUB_FIRST on
+     - 0x4C5A0102
+     - constant; the low byte is the revision: 0x00 in release 1.1, 0x01 from the register SCRUB_FIRST on (release 1.2), 0x02 from the ordered ERR_INJECT write on (release 1.4)
    * - 0x030
      - SCRUB_FIRST
      - read
@@ -150,6 +150,35 @@ csr_irq is high while any bit of IRQ_STATUS & IRQ_ENABLE is set.
 The history window is held in eight banks of 2,048 words, and each word holds four bytes of the output. Byte p of a job's output is byte p mod 4 of the word at row (p / 32) mod 2,048 of bank (p / 4) mod 8. Every output byte is written to its word. A word inside which the output of a job ends is written before STATUS.BUSY falls, with undefined bytes after the last one and with parity that matches them.
 
 A scrubber pass begins at a clk_half edge P, which is the second edge after the one that takes the CTRL.SCRUB write, or the edge after the one at which STATUS.BUSY falls at the end of a job. Row r of all eight banks is read in the clk_eng cycle that starts at edge P + r. The scrubber registers the row's result at edge P + r + 2, SCRUB_FIRST takes the row at P + r + 3 if a word was bad and VALID is clear, and SCRUB_ERRORS adds the row's bad words at P + r + 4. A clear acts on both registers alike: a row that SCRUB_FIRST takes on the edge of the clear or later stays in SCRUB_FIRST and is counted in SCRUB_ERRORS, and a row taken before that edge is dropped from both. Once a pass has ended, VALID is therefore set exactly when SCRUB_ERRORS is not zero. Only the scrubber's reads set SCRUB_FIRST. A bad word that a copy read finds during a job touches neither register. SCRUB_FIRST and SCRUB_ERRORS are registers of the clk_half domain, so rst_half_n clears them and rst_eng_n and rst_qtr_n leave them as they are.
+
+Error injection
+---------------
+
+An injection is armed by a write of ERR_INJECT with ARM set and used by the first word written to bank BANK after that, by a copy write-back, a refetch row or a scrubber write alike. The used word gets the parity bit of byte BYTE inverted, and exactly one word is marked for each injection that is used. A word is written on the clk_eng edge at which its bank macro takes it. For a use of a word written on edge W, the copy engine reports the use at edge W + 2, and from then on ARM is 0. A read returns ARM as it is in the clk_eng cycle that ends at the edge at which csr_rvalid rises, so a read whose csr_rvalid rises at edge W + 3 or later returns 0, and an earlier one returns 1.
+
+A write of ERR_INJECT takes effect at the clk_half edge E at which csr_bvalid rises for it. The bank ports act on the written value from edge E + 2 on. A word written on edge E + 1 or earlier takes the injection as it was armed before the write, and a word written on edge E + 2 or later takes the written value. Whatever a use before E + 2 does, the written value stands from E on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - write at E
+     - outcome
+   * - ARM 1 while ARM is 0
+     - one injection is armed
+   * - ARM 1 while an armed injection marks no word up to E + 1
+     - one injection stays armed; both writes together mark one word
+   * - ARM 1 while the armed injection marks a word on an edge up to E + 1, whether or not ARM still reads 1
+     - that word is marked for the first injection, and a second injection is armed, which marks a word written on E + 2 or later
+   * - ARM 0 while the armed injection marks a word on an edge up to E + 1
+     - that word stays marked, ARM reads 0 from E on, and no later word is marked
+   * - ARM 0 while an armed injection marks no word up to E + 1
+     - no word is marked
+   * - BANK or BYTE changed while ARM is set
+     - a word written on E + 2 or later is marked at the new bank and byte; a word written up to E + 1 at the old ones
+
+An armed injection that no job uses stays armed, across jobs too. The scrubber pass after a job writes every word, so it uses an injection that is still armed at the row that it writes next. rst_eng_n clears ARM, because it drops the record of a use in progress: ARM reads 0 while the engine domain is in reset, a write during that reset sets BANK and BYTE and leaves ARM at 0, and a word marked before the reset stays marked. rst_half_n gives ERR_INJECT its reset value, and rst_qtr_n leaves it as it is.
+
+Releases 1.1 to 1.3 (VERSION 0x4C5A0100 and 0x4C5A0101) do not order a write against a use in this way: a write that lands while the copy engine reports a use can arm the injection again, so that one armed injection marks two words.
 
 Requests that meet on one register are resolved as follows.
 
@@ -165,7 +194,7 @@ Requests that meet on one register are resolved as follows.
    * - SCRUB_ERRORS write, and a bad row that SCRUB_FIRST takes on the same edge (P + r + 3)
      - the row stands: SCRUB_FIRST holds it with VALID set, and SCRUB_ERRORS counts its bad words at the next edge (it reads 1 for one bad word)
    * - ERR_INJECT write, and the hardware uses the armed injection and clears ARM
-     - the written value stands, so a write that sets ARM arms a new injection
+     - the written value stands, so a write that sets ARM arms a new injection (section "Error injection" gives the edges)
    * - CTRL.START while a job runs
      - ignored
    * - CTRL.START while a scrubber pass runs
