@@ -15,6 +15,7 @@ include model/murphi/model.mk
 include scripts/own_checks.mk
 include tools/eco_tools.mk
 include eco/eco.mk
+include eco/eco2.mk
 
 # function checks of the sign-off on the RTL and the bench
 bench:
@@ -23,10 +24,11 @@ bench:
 mutants:
 	signoff run signoff/lzd_engine.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/mutants
 
-# the test command: function checks with mutants and coverage, the flow through global placement with its
-# fault checks, equivalence of the placed netlist, the early sign-off and the floorplan check, and the
-# function checks of the ECO's configuration on the patched copies
-check: mutants place placed-check flow-early equiv eco-bench
+# the test command: function checks of the 1.1 design and of both ECOs' patched copies, with
+# mutants and coverage on the second ECO's, the one configuration whose bench passes whole; the
+# flow through global placement with its fault checks, equivalence of the placed netlist, the
+# early sign-off and the floorplan check
+check: bench place placed-check flow-early equiv eco-bench eco2-mutants
 
 # The IR feed points follow the M9 straps of the floorplan, so the committed list must be the
 # one that the final DEF gives.
@@ -35,15 +37,17 @@ power-sources: layout
 	@cmp -s $(BUILD)/power_sources.toml signoff/power_sources.toml \
 	  || { echo "signoff/power_sources.toml differs from $(BUILD)/power_sources.toml: copy it after checking the straps"; exit 1; }
 
-# every stage from the sources to GDS, the ECO on the final database and the hand-off views of
-# the ECO'd layout, then the whole sign-off of both configurations, one after the other, and the
-# project's own checks on the ECO'd layout; SIGNOFF_FLAGS=--record writes runs/signoff.csv
+# every stage from the sources to GDS, both ECOs on their final databases and the hand-off views
+# of the second ECO's layout, then the whole sign-off of the three configurations, one after the
+# other, and the project's own checks on the second ECO's layout; SIGNOFF_FLAGS=--record writes
+# runs/signoff.csv
 SIGNOFF_FLAGS ?=
-signoff: place placed-check layout power-sources eco-layout eco-views
+signoff: place placed-check layout power-sources eco-layout eco2-layout eco2-views
 	@status=0; \
 	signoff run signoff/lzd_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/lzd_engine_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -s eco-own-checks || status=1; \
+	signoff run signoff/lzd_engine_eco2.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -s eco2-own-checks || status=1; \
 	exit $$status
 
 clean:

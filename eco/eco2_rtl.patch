@@ -1,0 +1,129 @@
+diff -u a/rtl/lzd_copy_engine.sv b/rtl/lzd_copy_engine.sv
+--- a/rtl/lzd_copy_engine.sv
++++ b/rtl/lzd_copy_engine.sv
+@@ -471,6 +471,8 @@
+   end
+ 
+   // error injection
++  // inject_done moves exactly two edges after the marked word is written, on any edge, so
++  // that the register block can tell a use decided before an ERR_INJECT write from one after.
+   always_ff @(posedge clock) begin
+     if (reset) begin
+       inject_done <= 1'b0;
+@@ -478,7 +480,7 @@
+       bank_inject <= '0;
+       bank_inject_byte <= '0;
+     end else begin
+-      if (half_edge_next && inject_seen) begin
++      if (inject_seen) begin
+         inject_done <= ~inject_done;
+         inject_seen <= 1'b0;
+       end else if (|(bank_inject & bank_inject_taken)) begin
+diff -u a/rtl/lzd_csr.sv b/rtl/lzd_csr.sv
+--- a/rtl/lzd_csr.sv
++++ b/rtl/lzd_csr.sv
+@@ -32,7 +32,7 @@
+  output logic job_abort,
+  output logic [63:5] out_base,
+  output logic scrub_start,
+- output logic inject_request,
++ output logic inject_toggle,
+  output logic [2:0] inject_bank,
+  output logic [1:0] inject_byte,
+  input logic inject_done,
+@@ -72,7 +72,7 @@
+   localparam logic [9:0] ADDRESS_ERR_INJECT = 10'h00A;
+   localparam logic [9:0] ADDRESS_VERSION = 10'h00B;
+   localparam logic [9:0] ADDRESS_SCRUB_FIRST = 10'h00C;
+-  localparam logic [31:0] VERSION = 32'h4C5A0101;
++  localparam logic [31:0] VERSION = 32'h4C5A0102;
+ 
+   // port input registers
+   logic write_address_valid;
+@@ -118,8 +118,10 @@
+   logic replay_pending;
+ 
+   // injection handshake
++  logic inject_request;
+   logic inject_seen;
+   logic inject_write_pending;
++  logic inject_write_late;
+   logic inject_write_arm;
+ 
+   // decoded requests
+@@ -140,7 +142,9 @@
+   logic job_end_error;
+   logic pass_end;
+   logic replay_event;
++  logic inject_write;
+   logic inject_event;
++  logic inject_write_window;
+   logic inject_arm_read;
+   logic [32:0] scrub_errors_sum;
+   logic scrub_errors_clear;
+@@ -456,33 +460,41 @@
+   end
+ 
+   // error injection
+-  // ARM is inject_request != inject_done. a write and a use of the armed injection on one
+-  // edge show up here one edge apart, so the write is applied again when inject_done is
+-  // seen to move right after it. under reset_eng the copy engine may reset inject_done,
+-  // and inject_request follows it to keep ARM as it was.
++  // ARM is inject_toggle != inject_done. The copy engine toggles inject_done two engine edges
++  // after it writes the marked word, so a use that it decided before a write can still show
++  // here in the two clk_half cycles after the write. In those cycles the written value is
++  // applied against the new inject_done, and the copy engine sees the result at once through
++  // inject_toggle. The engine domain's reset clears ARM, since it drops a use in progress.
++  assign inject_write = write_byte_1 & (write_address == ADDRESS_ERR_INJECT);
+   assign inject_event = inject_done != inject_seen;
+-  assign inject_arm_read = (inject_request != inject_done) | (inject_write_pending & inject_write_arm & inject_event);
++  assign inject_write_window = ~reset_eng & (inject_write_pending | inject_write_late);
++  assign inject_toggle = reset_eng ? inject_done
++                         : (inject_write_window & inject_event) ? (inject_done ^ inject_write_arm)
++                         : inject_request;
++  assign inject_arm_read = inject_toggle != inject_done;
+ 
+   always_ff @(posedge clock) begin
+     if (reset) begin
+       inject_seen <= inject_done;
+       inject_request <= inject_done;
+       inject_write_pending <= 1'b0;
++      inject_write_late <= 1'b0;
+       inject_write_arm <= 1'b0;
+       inject_bank <= 3'd0;
+       inject_byte <= 2'd0;
+     end else begin
+       inject_seen <= inject_done;
+-      inject_write_pending <= write_byte_1 & (write_address == ADDRESS_ERR_INJECT);
+-      if (write_byte_1 && write_address == ADDRESS_ERR_INJECT) begin
++      inject_write_pending <= inject_write;
++      inject_write_late <= inject_write_pending;
++      if (inject_write) begin
+         inject_write_arm <= write_data[8];
+       end
+-      if (write_byte_1 && write_address == ADDRESS_ERR_INJECT) begin
++      if (reset_eng) begin
++        inject_request <= inject_done;
++      end else if (inject_write) begin
+         inject_request <= write_data[8] ? ~inject_done : inject_done;
+-      end else if (reset_eng) begin
+-        inject_request <= inject_done ^ inject_request ^ inject_seen;
+-      end else if (inject_write_pending && inject_event) begin
+-        inject_request <= inject_write_arm ? ~inject_done : inject_done;
++      end else begin
++        inject_request <= inject_toggle;
+       end
+       if (write_byte_0 && write_address == ADDRESS_ERR_INJECT) begin
+         inject_bank <= write_data[2:0];
+diff -u a/rtl/lzd_engine.sv b/rtl/lzd_engine.sv
+--- a/rtl/lzd_engine.sv
++++ b/rtl/lzd_engine.sv
+@@ -244,7 +244,7 @@
+     .job_abort        (job_abort),
+     .out_base         (out_base),
+     .scrub_start      (scrub_start),
+-    .inject_request   (inject_request),
++    .inject_toggle    (inject_request),
+     .inject_bank      (inject_bank),
+     .inject_byte      (inject_byte),
+     .inject_done      (inject_done),
