@@ -42,7 +42,7 @@ diff -ru a/tb/lzd_tb_tests.svh b/tb/lzd_tb_tests.svh
        fail($sformatf("VERSION %h in the first access after the reset", value));
      end
      if (domain == HALF) begin
-@@ -774,7 +776,7 @@
+@@ -775,7 +777,7 @@
          wait_half(wait_cycles);
          min_reset(which, phase);
          csr_read_now(VERSION, value);
@@ -51,7 +51,7 @@ diff -ru a/tb/lzd_tb_tests.svh b/tb/lzd_tb_tests.svh
            fail($sformatf("VERSION %h in the first access after a minimum reset", value));
          end
          if (which[HALF]) begin
-@@ -794,6 +796,7 @@
+@@ -795,6 +797,7 @@
          small_job();
        end
      end
@@ -59,7 +59,7 @@ diff -ru a/tb/lzd_tb_tests.svh b/tb/lzd_tb_tests.svh
    endtask
  
    // registers
-@@ -885,7 +888,7 @@
+@@ -886,7 +889,7 @@
  
    task automatic test_csr();
      logic [31:0] value;
@@ -68,7 +68,7 @@ diff -ru a/tb/lzd_tb_tests.svh b/tb/lzd_tb_tests.svh
      watchdog_cycles = 350000;
      generator_seed(seed + 71);
      csr_stall_percent = 30;
-@@ -893,7 +896,7 @@
+@@ -894,7 +897,7 @@
  
      // constant and unlisted addresses
      csr_write(VERSION, 32'h0);
@@ -77,15 +77,15 @@ diff -ru a/tb/lzd_tb_tests.svh b/tb/lzd_tb_tests.svh
      csr_write(IRQ_ENABLE, 32'h5);
      csr_write(OUT_BASE_LO, 32'h12345660);
      csr_write(OUT_BASE_HI, 32'h9ABCDEF0);
-@@ -1200,6 +1203,7 @@
-     collision_sweep(IRQ_STATUS, 0, "IRQ_STATUS.DONE clear");
-     inject_write_during_use(16, 34);
+@@ -1203,6 +1206,7 @@
+     inject_order_cases();
+     outcome_csr_cases();
      csr_stall_percent = 0;
 +    test_scrub_first();
    endtask
  
    // divider alignment
-@@ -1658,3 +1662,592 @@
+@@ -1662,3 +1666,592 @@
        out_stall_percent = 0;
      end
    endtask

@@ -1365,6 +1365,9 @@ module lzd_tb;
   `include "lzd_tb_bank.svh"
   `include "lzd_tb_clk.svh"
   `include "lzd_tb_ctl.svh"
+  `include "lzd_tb_inject.svh"
+  `include "lzd_tb_outcomes.svh"
+  `include "lzd_tb_gates.svh"
 
   // run selection; each run is its own process
   bit run_ready = 1'b0;

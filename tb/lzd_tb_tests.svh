@@ -730,6 +730,7 @@
     reset_job(ENG, 1'b1);
     reset_job(HALF, 1'b1);
     long_quarter_reset();
+    outcome_reset_cases();
   endtask
 
   // resets at their minimum length
@@ -1199,6 +1200,8 @@
     csr_write(IRQ_STATUS, 32'h7);
     collision_sweep(IRQ_STATUS, 0, "IRQ_STATUS.DONE clear");
     inject_write_during_use(16, 34);
+    inject_order_cases();
+    outcome_csr_cases();
     csr_stall_percent = 0;
   endtask
 
@@ -1249,6 +1252,7 @@
     scan_clock_in_func();
     scan_root_jobs();
     engine_clock_in_scan();
+    outcome_phase_cases();
   endtask
 
   // With scan_mode at 1 and scan_en at 0 the root is scan_clk, the gates follow their

@@ -1,0 +1,4 @@
+  // branch clocks between jobs
+
+  task automatic gate_state_cases();
+  endtask
