@@ -267,3 +267,34 @@ SCRUB_FIRST and the ECO that adds it were reviewed against the requirements, the
      - low
      - Fixed: the ECO stage traces the chains after joining the flops and writes the position of every flop, which the own checks of the ECO'd layout use
      - the project's scan shift check on the ECO'd layout
+
+The ERR_INJECT fix of release 1.4 was reviewed before its ECO stage was run for the release, by a reviewer who had no part in the fix and got the requirements, the interface chapter's ERR_INJECT rows and section "Error injection", and the RTL patch. The review built its own directed bench on the patched RTL, placed each write, read and reset pin on a chosen clk_eng edge around a use by a scrubber write, a copy write-back and a refetch row, checked every marked word in the bank models and every ARM read against the chapter, and ran every case also in the scan capture setting and on the design before the fix, where it showed the original fault. The cases worked without a fault were writes of every kind (ARM 0, ARM 1 to the same and to another bank, csr_wstrb byte 0 or byte 1 alone) from seven edges before to six after a copy use, from the use to six edges after a scrubber use and from four before to ten after a refetch-row use, about 250 ARM reads around writes and uses, rst_eng_n alone at 11 places around a use and while idle, rst_qtr_n alone at 11 places, rst_half_n alone while idle, an injection never used, a second arm before the first use, two injections with a pass between, back-to-back writes, and a use on the last row of a pass with the copy clock stopping after it. Not run: scan_en at 1, and a rst_half_n chain fed by copy write-backs, as the job aborts under that reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - ECO2-1
+     - BANK 3 armed and used by the scrubber at edge W, and a lone rst_half_n of 16 or 48 engine cycles whose first register-block edge falls at W or W + 2: after the reset ERR_INJECT reads 0, but 6 or 14 words are marked (bank 3 row 198, then bank 0 rows 200 to 224). In reset the register block holds inject_request at inject_done, so the use reported at W + 2 makes them differ until the next clk_half edge, which arms the reset BANK 0 again, and each use repeats it. Releases 1.1 to 1.3 do the same.
+     - high
+     - Fixed in the patch: inject_toggle follows inject_done under the register block's reset as under the engine's (two more gates in the ECO stage), and the chapter says that no word is marked for a use reported from the reset's first clk_half edge on
+     - the csr run's review cases (rst_half_n at the report of a scrubber use)
+   * - ECO2-2
+     - A second injection armed by a write at E on the edge of a use at W = E marks bank 6 row 2 (written at E + 4), where the chapter gave the word written at E + 2. After a use the copy engine blocks every bank's injection on the three following edges.
+     - medium
+     - Fixed in the chapter: no word is marked on the three edges after a use, so a second injection armed around a use marks the first word of its bank written on E + 2 or W + 4, whichever is later. The count of marked words was already right
+     - the csr run's review cases (a second arm on the edge of a use)
+   * - ECO2-3
+     - The chapter said an armed injection that no job uses stays armed across jobs, and in the next sentence that the pass after a job uses it: a 5-byte job that writes only banks 0 and 1 leaves BANK 7 armed until its pass uses it at row 0.
+     - low
+     - Fixed in the chapter: an injection stays armed until a word of its bank is written, with no limit while idle, and the pass after every job uses it at the latest
+     - the csr run's review cases (an injection armed while idle and through a job)
+   * - ECO2-4
+     - The scrubber paragraph counts clk_half edges (P + r) and the injection section clk_eng edges (E + 1, W + 2) without saying so; bank 4's copy writes fall on odd clk_eng edges.
+     - low
+     - Fixed in the chapter: the injection section says that it counts clk_eng edges
+     - the csr run's review cases (a use on an odd clk_eng edge)

@@ -154,9 +154,9 @@ A scrubber pass begins at a clk_half edge P, which is the second edge after the 
 Error injection
 ---------------
 
-An injection is armed by a write of ERR_INJECT with ARM set and used by the first word written to bank BANK after that, by a copy write-back, a refetch row or a scrubber write alike. The used word gets the parity bit of byte BYTE inverted, and exactly one word is marked for each injection that is used. A word is written on the clk_eng edge at which its bank macro takes it. For a use of a word written on edge W, the copy engine reports the use at edge W + 2, and from then on ARM is 0. A read returns ARM as it is in the clk_eng cycle that ends at the edge at which csr_rvalid rises, so a read whose csr_rvalid rises at edge W + 3 or later returns 0, and an earlier one returns 1.
+An injection is armed by a write of ERR_INJECT with ARM set and used by the first word written to bank BANK after that, by a copy write-back, a refetch row or a scrubber write alike. The used word gets the parity bit of byte BYTE inverted, and exactly one word is marked for each injection that is used. Edges in this section are clk_eng edges. A word is written on the edge at which its bank macro takes it. For a use of a word written on edge W, the copy engine reports the use at edge W + 2, and from then on ARM is 0. No word is marked on the three edges after a use, so the next marked word, of any bank, is written on W + 4 or later. A read returns ARM as it is in the clk_eng cycle that ends at the edge at which csr_rvalid rises, so a read whose csr_rvalid rises at edge W + 3 or later returns 0, and an earlier one returns 1.
 
-A write of ERR_INJECT takes effect at the clk_half edge E at which csr_bvalid rises for it. The bank ports act on the written value from edge E + 2 on. A word written on edge E + 1 or earlier takes the injection as it was armed before the write, and a word written on edge E + 2 or later takes the written value. Whatever a use before E + 2 does, the written value stands from E on:
+A write of ERR_INJECT takes effect at the clk_half edge E at which csr_bvalid rises for it. The bank ports act on the written value from edge E + 2 on. A word written on edge E + 1 or earlier takes the injection as it was armed before the write, and a word written on edge E + 2 or later takes the written value, but for the three edges after a use. Whatever a use before E + 2 does, the written value stands from E on:
 
 .. list-table::
    :header-rows: 1
@@ -168,7 +168,7 @@ A write of ERR_INJECT takes effect at the clk_half edge E at which csr_bvalid ri
    * - ARM 1 while an armed injection marks no word up to E + 1
      - one injection stays armed; both writes together mark one word
    * - ARM 1 while the armed injection marks a word on an edge up to E + 1, whether or not ARM still reads 1
-     - that word is marked for the first injection, and a second injection is armed, which marks a word written on E + 2 or later
+     - that word (edge W) is marked for the first injection, and a second injection is armed, which marks the first word of its bank written on E + 2 or W + 4, whichever is later
    * - ARM 0 while the armed injection marks a word on an edge up to E + 1
      - that word stays marked, ARM reads 0 from E on, and no later word is marked
    * - ARM 0 while an armed injection marks no word up to E + 1
@@ -176,9 +176,9 @@ A write of ERR_INJECT takes effect at the clk_half edge E at which csr_bvalid ri
    * - BANK or BYTE changed while ARM is set
      - a word written on E + 2 or later is marked at the new bank and byte; a word written up to E + 1 at the old ones
 
-An armed injection that no job uses stays armed, across jobs too. The scrubber pass after a job writes every word, so it uses an injection that is still armed at the row that it writes next. rst_eng_n clears ARM, because it drops the record of a use in progress: ARM reads 0 while the engine domain is in reset, a write during that reset sets BANK and BYTE and leaves ARM at 0, and a word marked before the reset stays marked. rst_half_n gives ERR_INJECT its reset value, and rst_qtr_n leaves it as it is.
+An armed injection stays armed until a word of its bank is written, with no limit while the engine is idle. A job, a refetch or a scrubber pass can write that word, and the scrubber pass that follows every job and every CTRL.SCRUB writes every word, so an injection armed before a job is used by the end of that job's pass at the latest, at the row that the pass writes next. rst_eng_n clears ARM, because it drops the record of a use in progress: ARM reads 0 while the engine domain is in reset, a write during that reset sets BANK and BYTE and leaves ARM at 0, and a word marked before the reset stays marked. rst_half_n gives ERR_INJECT its reset value: ARM reads 0 while the register block is in reset, and no word is marked for a use reported from the first clk_half edge of that reset on. rst_qtr_n leaves ERR_INJECT as it is.
 
-Releases 1.1 to 1.3 (VERSION 0x4C5A0100 and 0x4C5A0101) do not order a write against a use in this way: a write that lands while the copy engine reports a use can arm the injection again, so that one armed injection marks two words.
+Releases 1.1 to 1.3 (VERSION 0x4C5A0100 and 0x4C5A0101) do not order a write against a use in this way: a write that lands while the copy engine reports a use can arm the injection again, so that one armed injection marks two words, and a lone rst_half_n that begins while a use is reported arms the reset BANK, bank 0, for a cycle on every use, so that words of bank 0 are marked while the reset lasts.
 
 Requests that meet on one register are resolved as follows.
 
