@@ -392,7 +392,11 @@ set request_on [gate INVx1 [list A [qn $request]] $csr_point]
 # mux outputs: OAI22 with the selects on both sides and complemented data
 set kept_off [gate OAI22x1 [list A1 $select_off A2 $flipped B1 $select B2 $request_on] $csr_point]
 set kept_on [gate INVx1 [list A $kept_off] $csr_point]
-set toggle_off [gate OAI22x1 [list A1 $reset_eng_off A2 $done_on B1 $reset_eng_on B2 $kept_on] $csr_point]
+# under either reset the copy engine sees inject_done, so no use arms it again
+set reset_half_on [signal $reset_half 0 $csr_point]
+set held_on [gate OR2x2 [list A $reset_eng_on B $reset_half_on] $csr_point]
+set held_off [gate NOR2x1 [list A $reset_eng_on B $reset_half_on] $csr_point]
+set toggle_off [gate OAI22x1 [list A1 $held_off A2 $done_on B1 $held_on B2 $kept_on] $csr_point]
 
 # the next state takes inject_done under the engine's reset
 set next_off [gate INVx1 [list A $request_next] $csr_point]

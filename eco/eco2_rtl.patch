@@ -61,7 +61,7 @@ diff -u a/rtl/lzd_csr.sv b/rtl/lzd_csr.sv
    logic inject_arm_read;
    logic [32:0] scrub_errors_sum;
    logic scrub_errors_clear;
-@@ -456,33 +460,41 @@
+@@ -456,33 +460,43 @@
    end
  
    // error injection
@@ -74,11 +74,13 @@ diff -u a/rtl/lzd_csr.sv b/rtl/lzd_csr.sv
 +  // here in the two clk_half cycles after the write. In those cycles the written value is
 +  // applied against the new inject_done, and the copy engine sees the result at once through
 +  // inject_toggle. The engine domain's reset clears ARM, since it drops a use in progress.
++  // inject_toggle also follows inject_done under this block's own reset, or a use reported
++  // during it would arm the reset BANK for a cycle.
 +  assign inject_write = write_byte_1 & (write_address == ADDRESS_ERR_INJECT);
    assign inject_event = inject_done != inject_seen;
 -  assign inject_arm_read = (inject_request != inject_done) | (inject_write_pending & inject_write_arm & inject_event);
 +  assign inject_write_window = ~reset_eng & (inject_write_pending | inject_write_late);
-+  assign inject_toggle = reset_eng ? inject_done
++  assign inject_toggle = (reset_eng | reset) ? inject_done
 +                         : (inject_write_window & inject_event) ? (inject_done ^ inject_write_arm)
 +                         : inject_request;
 +  assign inject_arm_read = inject_toggle != inject_done;

@@ -64,9 +64,9 @@ workload = "test=workload"
 from_ns = "sustained_start_ns"
 to_ns = "sustained_end_ns"
 
-# targets of the change (specification, section "Second functional ECO"): 1 flop and 21 gates
+# targets of the change (specification, section "Second functional ECO"): 1 flop and 23 gates
 # by construction, up to 2 repair buffers at each of the 15 register inputs whose paths change,
-# no frozen cell moved, and the 22 new and 15 changed nets with those of the repair buffers and
+# no frozen cell moved, and the 24 new and 15 changed nets with those of the repair buffers and
 # neighbours that the router moves
 [[goal]]
 figure = "cells_added"
