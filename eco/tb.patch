@@ -1,4 +1,4 @@
-diff -ru a/tb/lzd_tb.sv b/tb/lzd_tb.sv
+diff -u a/tb/lzd_tb.sv b/tb/lzd_tb.sv
 --- a/tb/lzd_tb.sv
 +++ b/tb/lzd_tb.sv
 @@ -19,6 +19,9 @@
@@ -11,7 +11,7 @@ diff -ru a/tb/lzd_tb.sv b/tb/lzd_tb.sv
  
    localparam int CODE_NONE = 0;
    localparam int CODE_FORMAT = 1;
-diff -ru a/tb/lzd_tb_tests.svh b/tb/lzd_tb_tests.svh
+diff -u a/tb/lzd_tb_tests.svh b/tb/lzd_tb_tests.svh
 --- a/tb/lzd_tb_tests.svh
 +++ b/tb/lzd_tb_tests.svh
 @@ -71,8 +71,9 @@
@@ -77,15 +77,15 @@ diff -ru a/tb/lzd_tb_tests.svh b/tb/lzd_tb_tests.svh
      csr_write(IRQ_ENABLE, 32'h5);
      csr_write(OUT_BASE_LO, 32'h12345660);
      csr_write(OUT_BASE_HI, 32'h9ABCDEF0);
-@@ -1203,6 +1206,7 @@
-     inject_order_cases();
+@@ -1204,6 +1207,7 @@
+     inject_review_cases();
      outcome_csr_cases();
      csr_stall_percent = 0;
 +    test_scrub_first();
    endtask
  
    // divider alignment
-@@ -1662,3 +1666,592 @@
+@@ -1663,3 +1667,592 @@
        out_stall_percent = 0;
      end
    endtask

@@ -1366,6 +1366,7 @@ module lzd_tb;
   `include "lzd_tb_clk.svh"
   `include "lzd_tb_ctl.svh"
   `include "lzd_tb_inject.svh"
+  `include "lzd_tb_inject_review.svh"
   `include "lzd_tb_outcomes.svh"
   `include "lzd_tb_gates.svh"
 

@@ -1201,6 +1201,7 @@
     collision_sweep(IRQ_STATUS, 0, "IRQ_STATUS.DONE clear");
     inject_write_during_use(16, 34);
     inject_order_cases();
+    inject_review_cases();
     outcome_csr_cases();
     csr_stall_percent = 0;
   endtask
