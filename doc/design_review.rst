@@ -268,7 +268,7 @@ SCRUB_FIRST and the ECO that adds it were reviewed against the requirements, the
      - Fixed: the ECO stage traces the chains after joining the flops and writes the position of every flop, which the own checks of the ECO'd layout use
      - the project's scan shift check on the ECO'd layout
 
-The ERR_INJECT fix of release 1.4 was reviewed before its ECO stage was run for the release, by a reviewer who had no part in the fix and got the requirements, the interface chapter's ERR_INJECT rows and section "Error injection", and the RTL patch. The review built its own directed bench on the patched RTL, placed each write, read and reset pin on a chosen clk_eng edge around a use by a scrubber write, a copy write-back and a refetch row, checked every marked word in the bank models and every ARM read against the chapter, and ran every case also in the scan capture setting and on the design before the fix, where it showed the original fault. The cases worked without a fault were writes of every kind (ARM 0, ARM 1 to the same and to another bank, csr_wstrb byte 0 or byte 1 alone) from seven edges before to six after a copy use, from the use to six edges after a scrubber use and from four before to ten after a refetch-row use, about 250 ARM reads around writes and uses, rst_eng_n alone at 11 places around a use and while idle, rst_qtr_n alone at 11 places, rst_half_n alone while idle, an injection never used, a second arm before the first use, two injections with a pass between, back-to-back writes, and a use on the last row of a pass with the copy clock stopping after it. Not run: scan_en at 1, and a rst_half_n chain fed by copy write-backs, as the job aborts under that reset.
+The ERR_INJECT fix of release 1.4 was reviewed before its ECO stage was run for the release, apart from the fix's design and from the requirements, the interface chapter's ERR_INJECT rows and section "Error injection", and the RTL patch alone. The review built its own directed bench on the patched RTL, placed each write, read and reset pin on a chosen clk_eng edge around a use by a scrubber write, a copy write-back and a refetch row, checked every marked word in the bank models and every ARM read against the chapter, and ran every case also in the scan capture setting and on the design before the fix, where it showed the original fault. The cases worked without a fault were writes of every kind (ARM 0, ARM 1 to the same and to another bank, csr_wstrb byte 0 or byte 1 alone) from seven edges before to six after a copy use, from the use to six edges after a scrubber use and from four before to ten after a refetch-row use, about 250 ARM reads around writes and uses, rst_eng_n alone at 11 places around a use and while idle, rst_qtr_n alone at 11 places, rst_half_n alone while idle, an injection never used, a second arm before the first use, two injections with a pass between, back-to-back writes, and a use on the last row of a pass with the copy clock stopping after it. Not run: scan_en at 1, and a rst_half_n chain fed by copy write-backs, as the job aborts under that reset.
 
 .. list-table::
    :header-rows: 1
