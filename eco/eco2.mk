@@ -87,3 +87,24 @@ eco2-handoff-records: eco2-sources
 
 eco2-layout-picture:
 	$(MAKE) -s -o finish layout-picture BACKEND_DIR=$(ECO2_FLOW)
+
+# The drc windows whose shapes the second ECO changed, from a layout XOR of its GDS against the
+# first ECO's, each widened by the deck's largest spacing rule. Draws of the drc check on the new
+# GDS must read every one of them; the other windows carry the draws of the first ECO's GDS.
+ECO2_DRC_DRAWS := runs/drc/eco2
+.PHONY: eco2-drc-xor eco2-drc-draw eco2-drc-union
+eco2-drc-xor:
+	mkdir -p $(ECO2_DRC_DRAWS)
+	$(PYTHON_EXE) scripts/gds_xor.py --new $(ECO2_FLOW)/final.gds --old $(ECO_FLOW)/final.gds \
+	  --def $(ECO2_FLOW)/final.def --threads 2 --out $(ECO2_DRC_DRAWS)/xor.txt
+
+eco2-drc-draw:
+	signoff run signoff/lzd_engine_eco2.toml -j $(THREADS) --only drc $(if $(SEED),--seed $(SEED)) \
+	  --out $(BUILD)/signoff/eco2_drc_$(ECO_DRC_NAME)
+	mkdir -p $(ECO2_DRC_DRAWS)
+	$(PYTHON_EXE) scripts/drc_windows.py draw --run $(BUILD)/signoff/eco2_drc_$(ECO_DRC_NAME) \
+	  --def $(ECO2_FLOW)/final.def --draw $(ECO_DRC_NAME) --out $(ECO2_DRC_DRAWS)/draw_$(ECO_DRC_NAME).txt
+
+eco2-drc-union:
+	$(PYTHON_EXE) scripts/drc_windows.py union --out $(ECO2_DRC_DRAWS)/union.txt --required $(ECO2_DRC_DRAWS)/xor.txt \
+	  --start $(ECO_FLOW)/final.def --final $(ECO2_FLOW)/final.def $(ECO2_DRC_DRAWS)/draw_*.txt

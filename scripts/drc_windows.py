@@ -179,6 +179,17 @@ def read_draw(path):
     return draw
 
 
+def read_windows(path):
+    windows = set()
+    for line in open(path):
+        words = line.split()
+        if words and words[0] == "window":
+            if len(words) != 3:
+                sys.exit(f"FAIL: {path}: line not understood: {line.strip()}")
+            windows.add((int(words[1]), int(words[2])))
+    return windows
+
+
 def write_union(args):
     draws = [read_draw(path) for path in args.draws]
     if not draws:
@@ -212,6 +223,10 @@ def write_union(args):
         outside = [cell for cell in added
                    if (int((cell[1] - die[0]) // pitch_x), int((cell[2] - die[1]) // pitch_y)) not in read]
         eco_line = f"eco_cells {len(added)} in_unread_windows {len(outside)}"
+    required_unread = []
+    if args.required:
+        required = read_windows(args.required)
+        required_unread = sorted(required - read, key=lambda item: (item[1], item[0]))
     with open(args.out, "w") as handle:
         handle.write("# union of the windows read by passing draws of the drc check, written by\n")
         handle.write("# scripts/drc_windows.py union from the per-draw lists beside it\n")
@@ -223,9 +238,16 @@ def write_union(args):
         handle.write(f"read {len(read)} of {len(every)}\n")
         if eco_line:
             handle.write(eco_line + "\n")
+        if args.required:
+            handle.write(f"required {len(required)} from {args.required} unread {len(required_unread)}\n")
+            for column, row in required_unread:
+                handle.write(f"required_unread {column} {row}\n")
         for column, row in unread:
             handle.write(f"unread {column} {row}\n")
     print(f"{len(draws)} draws, {len(read)} of {len(every)} windows read by a passing draw, {len(unread)} unread")
+    if required_unread:
+        print(f"FAIL: {len(required_unread)} of the {len(required)} windows in {args.required} were read by no passing draw")
+        sys.exit(1)
     failed = [draw["draw"] for draw in draws if draw["verdict"] != "pass"]
     if failed:
         print(f"FAIL: draws that did not pass: {' '.join(failed)}")
@@ -244,6 +266,7 @@ def main():
     union.add_argument("--out", required=True)
     union.add_argument("--start", help="DEF before the ECO, to count the ECO's cells in unread windows")
     union.add_argument("--final", help="DEF after the ECO")
+    union.add_argument("--required", help="windows that a passing draw must read, as the window lines of scripts/gds_xor.py")
     union.add_argument("draws", nargs="+")
     args = parser.parse_args()
     sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
