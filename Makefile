@@ -12,6 +12,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk
 include model/murphi/model.mk
+include model/proofs/proofs.mk
 include scripts/own_checks.mk
 include tools/eco_tools.mk
 include eco/eco.mk
