@@ -358,9 +358,11 @@ Survivors of draws 1 to 8
 Each row below was run against every bench run by the mutants check itself, and its reason comes
 from reading the RTL against the interface chapter. A reason marked proved rests on a machine
 check of the RTL (SymbiYosys k-induction, a Yosys SAT check or ABC pdr on a miter), whose
-deliberately false variant was seen to fail. The scripts of those proofs were run outside the
-project and are not committed, so the proofs cannot be repeated from this repository. Every other
-reason is argued only. Numbers are per draw; a number without a draw is one of the default draw.
+deliberately false variant was seen to fail. Release 1.3 ran those proofs outside the project;
+from release 1.4 they are committed in model/proofs/ and run from the repository with ``make
+proofs`` (every proof must pass) and ``make proofs-false`` (every false variant must fail), both
+outside CI, as the rows below cite them. Six rows, covering eight mutants, rest on them; the
+README of release 1.3 counted seven. Every other reason is argued only. Numbers are per draw; a number without a draw is one of the default draw.
 Rows of the earlier table above still stand where a row here names them.
 
 Clock and reset unit, and the unit enables:
@@ -433,11 +435,12 @@ Bank ports and copy engine:
      - the macro also reads in cycles without an access. The bank port loads its output
        register only in the cycle after a copy or scrubber read, whose enable was high
        anyway, so the extra read data is never taken. Only power changes. Proved for the port:
-       k-induction on lzd_bank_port with the macro as a stub of free outputs shows that the
-       output register loads only after a cycle with the enable high and that no write comes
-       without the enable (proof/m9.sby). The false claim that the register never loads
-       fails at step 3 from reset. That an enabled read leaves the macro's contents as
-       they are is read from its model. The sign-off set this mutant aside.
+       k-induction (smtbmc, z3) on lzd_bank_port with its macro, model/proofs/bank_enable.sby,
+       shows that the output register loads only after a cycle with the enable high, that no
+       write comes without the enable, and, through the testbench's model of the macro, that
+       the mutated macro keeps the same contents. Its false variant, a macro that also writes
+       every cycle, fails at step 1; the false claim of release 1.3 that the register never
+       loads fails at step 2 (in release 1.3, step 3). The sign-off set this mutant aside.
    * - 90
      - one write mask bit of bank 7 stuck at 1 in the lane merge
      - unchanged from the earlier round: lane 3 is a word's last lane in output order, so
@@ -492,13 +495,15 @@ Bank ports and copy engine:
      - bit 0 of the token take count stuck at 0 in the compare for the second token
      - the take count is never 3, so ``token_take == 2`` and its bit 1 agree. Proved: a SAT
        check of the take count's logic, cut at its registers, finds no input and no register
-       state that gives 3 (proof/m18.ys), and finds one that gives 2.
+       state that gives 3 (model/proofs/take_count.ys), and its false variant finds one that
+       gives 2.
    * - 105 (seed 3)
      - ``!stage_b.valid`` stuck at 0 in the copy engine's issue stage ready
      - the issue stage never holds a needed bank without a valid cycle, so the ready term is
-       redundant. Proved: k-induction (SymbiYosys, yices) of that invariant on the copy engine
-       alone, with free inputs and reset in the first cycle (proof/m105.sby). The false
-       claim that no bank is ever needed fails there, at step 7 from reset.
+       redundant. Proved: k-induction (SymbiYosys, smtbmc with z3 and --stbv) of that
+       invariant and of the mutated term itself on the copy engine alone, with free inputs and
+       reset in the first cycle (model/proofs/issue_ready.sby). The false claim that no bank is
+       ever needed fails there at step 6 (step 7 in release 1.3, with yices).
    * - 100 (seed 3)
      - ``job_abort || failing`` stuck at 0 in the copy engine's token and position register
        block
@@ -549,8 +554,8 @@ Bank ports and copy engine:
    * - 10 (seed 7), 94 and 104 (seed 6)
      - chip enable of the bank 0 macro stuck at 1 (10), or the enable of bank 2 or bank 5
        held high (94, 104)
-     - as for 9: extra macro reads whose data the port never takes. Proved for the port by
-       the same k-induction. The sign-off set them aside.
+     - as for 9: extra macro reads whose data the port never takes. Proved by the same
+       k-induction (model/proofs/bank_enable.sby). The sign-off set them aside.
    * - 106 (seed 4)
      - ``pass_end_go`` inverted in the copy engine's beat byte count
      - the count keeps its value at an end beat and clears on a free beat slot without a
@@ -581,8 +586,10 @@ Parser, token queue, register block, packer and refetch unit:
        replay_event is unchanged, except on the first edge after rst_half_n is released, where
        both hold replay_toggle. On that edge job_busy is 0, because csr_awready was cleared by
        the reset, and the event is not counted. Proved: ABC pdr on a miter of lzd_csr against
-       the mutated copy, every input free and the flops from zero, proved the outputs equal
-       in 11 s. The same miter with replay_seen left unmutated fails in frame 5.
+       the mutated copy, every input free and the flops from zero, proves the outputs equal
+       in about 18 s (model/proofs/replay_stage.sby, on the frozen lzd_csr; the copies patched
+       by the ECOs passed in runs outside the repository). The same miter with replay_seen left
+       unmutated fails in frame 5.
    * - 104 (seed 2)
      - rst_half_n taken out of the clear of parser_error
      - the flag keeps its value from a reset to the next job_start. The register block reads
@@ -615,8 +622,10 @@ Parser, token queue, register block, packer and refetch unit:
      - row 26 stands. Argued.
    * - 10 (seed 1)
      - write enable of the low literal RAM stuck at 1
-     - row 10 stands. Proved for the model: the mask is the byte enables expanded, zero
-       whenever the true enable is low, and the model writes (mem & ~mask) | (data & mask).
+     - row 10 stands. Proved: k-induction (model/proofs/literal_write.sby) shows that the token
+       queue leaves the low mask zero whenever the low enable is low, in any state, and that a
+       pair of literal RAM models, one with its write enable held high, then keep the same
+       contents. Its false variant, without the mask-zero condition, fails at step 1.
    * - 0 (seed 1)
      - ``~token_read[0]`` stuck at 1 in the token queue
      - row 1 stands. Argued.
