@@ -413,6 +413,21 @@ foreach iterm $pending_loads {
   move_pin $iterm $window_n
 }
 
+# register block: the end of a pass that rst_half_n left running
+# A scrub_done that arrives while the block's own CTRL.SCRUB is still in scrub_launch or
+# scrub_start is not taken, so every logic load of scrub_done, all of them in the register
+# block, takes ~scrub_done | scrub_launch | scrub_start in place of its complement.
+set scrub_done [register u_scrubber/scrub_done]
+set scrub_launch [register u_csr/scrub_launch]
+set scrub_start [register u_csr/scrub_start]
+set done_loads [logic_loads $scrub_done]
+set pass_point [centre [register u_csr/pass_running]]
+set pass_done_off [gate OR3x1 [list A [qn $scrub_done] B [signal $scrub_launch 0 $pass_point] C [signal $scrub_start 0 $pass_point]] $pass_point]
+foreach iterm $done_loads {
+  move_pin $iterm $pass_done_off
+}
+puts "eco2: scrub_done has [llength $done_loads] logic loads"
+
 # register block: VERSION 0x4C5A0102
 # The first ECO gave VERSION's bit 0 to csr_rdata[0] through the third input of an OR3 whose
 # other inputs are the frozen read mux and the SCRUB_FIRST term. That input moves to the

@@ -51,9 +51,11 @@ diff -u a/rtl/lzd_csr.sv b/rtl/lzd_csr.sv
    logic inject_write_arm;
  
    // decoded requests
-@@ -140,7 +142,9 @@
+@@ -139,8 +141,11 @@
+   logic job_end;
    logic job_end_error;
    logic pass_end;
++  logic pass_done;
    logic replay_event;
 +  logic inject_write;
    logic inject_event;
@@ -61,7 +63,29 @@ diff -u a/rtl/lzd_csr.sv b/rtl/lzd_csr.sv
    logic inject_arm_read;
    logic [32:0] scrub_errors_sum;
    logic scrub_errors_clear;
-@@ -456,33 +460,43 @@
+@@ -294,8 +299,11 @@
+   // scrubber pass
+   // scrub_busy answers scrub_start one edge after the pulse, so the pass is judged by it
+   // only once the pulse is over.
++  // A pass that rst_half_n left running can end while this block's own CTRL.SCRUB is still on
++  // its way to the scrubber. That end is not the requested pass's, so it is not taken as done.
+   assign pass_end = pass_running & ~scrub_launch & ~scrub_start & ~scrub_busy;
+-  assign pass_running_next = ~start_request & (scrub_request | (job_end & ~reset_eng) | (pass_running & ~scrub_done & ~pass_end));
++  assign pass_done = scrub_done & ~scrub_launch & ~scrub_start;
++  assign pass_running_next = ~start_request & (scrub_request | (job_end & ~reset_eng) | (pass_running & ~pass_done & ~pass_end));
+ 
+   always_ff @(posedge clock) begin
+     if (reset) begin
+@@ -332,7 +340,7 @@
+   end
+ 
+   // status and interrupts
+-  assign irq_set = {scrub_done & pass_running & ~start_request, job_end & job_end_error, job_end & ~job_end_error};
++  assign irq_set = {pass_done & pass_running & ~start_request, job_end & job_end_error, job_end & ~job_end_error};
+   assign irq_status_next = (irq_status & ~irq_clear) | irq_set;
+   assign irq_enable_next = (write_byte_0 && write_address == ADDRESS_IRQ_ENABLE) ? write_data[2:0] : irq_enable;
+ 
+@@ -456,33 +464,43 @@
    end
  
    // error injection

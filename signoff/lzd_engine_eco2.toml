@@ -64,13 +64,13 @@ workload = "test=workload"
 from_ns = "sustained_start_ns"
 to_ns = "sustained_end_ns"
 
-# targets of the change (specification, section "Second functional ECO"): 1 flop and 23 gates
-# by construction, up to 2 repair buffers at each of the 15 register inputs whose paths change,
-# no frozen cell moved, and the 24 new and 15 changed nets with those of the repair buffers and
+# targets of the change (specification, section "Second functional ECO"): 1 flop and 26 gates
+# by construction, up to 2 repair buffers at each of the 17 register inputs whose paths change,
+# no frozen cell moved, and the 27 new and 18 changed nets with those of the repair buffers and
 # neighbours that the router moves
 [[goal]]
 figure = "cells_added"
-max = 55
+max = 65
 
 [[goal]]
 figure = "cells_moved"
@@ -78,4 +78,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 130
+max = 140
