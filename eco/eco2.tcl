@@ -413,14 +413,40 @@ foreach iterm $pending_loads {
   move_pin $iterm $window_n
 }
 
+# The gates of a register's next state, back to registers and ports.
+proc next_state_cone {inst} {
+  set cone {}
+  set queue [list [[$inst findITerm D] getNet]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    set source [driver_of $net]
+    if {$source eq "NULL" || [dict exists $cone [$source getName]] || [$source findITerm SE] ne "NULL"
+        || [[$source getMaster] isBlock]} {
+      continue
+    }
+    dict set cone [$source getName] 1
+    foreach {pin input} [input_nets $source] {
+      lappend queue $input
+    }
+  }
+  return $cone
+}
+
 # register block: the end of a pass that rst_half_n left running
 # A scrub_done that arrives while the block's own CTRL.SCRUB is still in scrub_launch or
-# scrub_start is not taken, so every logic load of scrub_done, all of them in the register
-# block, takes ~scrub_done | scrub_launch | scrub_start in place of its complement.
+# scrub_start is not taken, so every logic load of scrub_done outside its own next state (the
+# scrubber holds it there) takes ~scrub_done | scrub_launch | scrub_start in place of its
+# complement. Those loads are the register block's.
 set scrub_done [register u_scrubber/scrub_done]
 set scrub_launch [register u_csr/scrub_launch]
 set scrub_start [register u_csr/scrub_start]
-set done_loads [logic_loads $scrub_done]
+set own_cone [next_state_cone $scrub_done]
+set done_loads {}
+foreach iterm [logic_loads $scrub_done] {
+  if {![dict exists $own_cone [[$iterm getInst] getName]]} {
+    lappend done_loads $iterm
+  }
+}
 set pass_point [centre [register u_csr/pass_running]]
 set pass_done_off [gate OR3x1 [list A [qn $scrub_done] B [signal $scrub_launch 0 $pass_point] C [signal $scrub_start 0 $pass_point]] $pass_point]
 foreach iterm $done_loads {
