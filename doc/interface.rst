@@ -59,12 +59,16 @@ A reset of one domain alone aborts a running job in all three domains. The domai
 
 The minimum length of 4 clk_qtr cycles (16 clk_eng cycles) covers the 4-cycle delay to the logic and the alignment to the domain's edges, one full clk_qtr cycle in which every clk_qtr register sees the reset, and the clock gates, which are held open while any reset is asserted and for 4 clk_qtr cycles after the last one is released. A reset that is shorter than its minimum length has no defined effect. The first transfer after a release is accepted at the first clk_half (or clk_qtr) edge after the release has passed the synchronizer; the testbench may present one at any time.
 
+A job counts a lone rst_eng_n as asserted during the job if the engine domain is still in reset in the clk_eng cycle that ends at the first clk_half edge after the one that takes the CTRL.START write. A START taken on clk_half edge S after a lone rst_eng_n therefore runs normally if the release reaches the logic on clk_eng edge S + 1 or earlier, and is aborted with RESET_ABORT if the release reaches it later. In mode func, a START taken on the third clk_eng edge after the pin rises, or on any later edge, runs normally.
+
 Mode pins
 ---------
 
 scan_mode and scan_en are held at 0 in mode func, and scan_clk then has no effect, whether it runs or stands at either level. In mode shift both are 1, scan_clk clocks every register except the reset synchronizers, and the 16 chains run from scan_in[i] to scan_out[i]. The chains invert, because the scan flops have only an inverted output. In mode func scan_out is driven by the chains' last flops and has no meaning.
 
 With scan_mode at 1 and scan_en at 0, as in a scan capture cycle, scan_clk takes the place of clk_eng at the root, the reset pins pass the synchronizers through their bypass and the gates follow their enables. Every port then behaves as in mode func, with scan_clk in place of clk_eng, and clk_eng has no effect, whether it runs or stands at either level. Neither mode's constraints time this setting, which is used at the 10 ns of scan_clk.
+
+The bypass leaves only the two retiming stages, so in this setting a reset release reaches the logic at the second scan_clk edge after the pin rises, when the pin meets the setup and hold times of the first retiming stage. After a lone rst_eng_n, a CTRL.START taken on any clk_half edge after the pin rises therefore runs normally, and one taken on an earlier edge is aborted with RESET_ABORT (section "Resets").
 
 Registers
 ---------
@@ -149,7 +153,7 @@ csr_irq is high while any bit of IRQ_STATUS & IRQ_ENABLE is set.
 
 The history window is held in eight banks of 2,048 words, and each word holds four bytes of the output. Byte p of a job's output is byte p mod 4 of the word at row (p / 32) mod 2,048 of bank (p / 4) mod 8. Every output byte is written to its word. A word inside which the output of a job ends is written before STATUS.BUSY falls, with undefined bytes after the last one and with parity that matches them.
 
-A scrubber pass begins at a clk_half edge P, which is the second edge after the one that takes the CTRL.SCRUB write, or the edge after the one at which STATUS.BUSY falls at the end of a job. Row r of all eight banks is read in the clk_eng cycle that starts at edge P + r. The scrubber registers the row's result at edge P + r + 2, SCRUB_FIRST takes the row at P + r + 3 if a word was bad and VALID is clear, and SCRUB_ERRORS adds the row's bad words at P + r + 4. A clear acts on both registers alike: a row that SCRUB_FIRST takes on the edge of the clear or later stays in SCRUB_FIRST and is counted in SCRUB_ERRORS, and a row taken before that edge is dropped from both. Once a pass has ended, VALID is therefore set exactly when SCRUB_ERRORS is not zero. Only the scrubber's reads set SCRUB_FIRST. A bad word that a copy read finds during a job touches neither register. SCRUB_FIRST and SCRUB_ERRORS are registers of the clk_half domain, so rst_half_n clears them and rst_eng_n and rst_qtr_n leave them as they are.
+A scrubber pass begins at a clk_half edge P, which is the second edge after the one that takes the CTRL.SCRUB write, or the edge after the one at which STATUS.BUSY falls at the end of a job. Row r of all eight banks is read in the clk_eng cycle that starts at edge P + r. The scrubber registers the row's result at edge P + r + 2, SCRUB_FIRST takes the row at P + r + 3 if a word was bad and VALID is clear, and SCRUB_ERRORS adds the row's bad words at P + r + 4. The pass ends at edge P + 2,050, where SCRUBBING falls and SCRUB_DONE is set. A clear acts on both registers alike: a row that SCRUB_FIRST takes on the edge of the clear or later stays in SCRUB_FIRST and is counted in SCRUB_ERRORS, and a row taken before that edge is dropped from both. Once a pass has ended, VALID is therefore set exactly when SCRUB_ERRORS is not zero. Only the scrubber's reads set SCRUB_FIRST. A bad word that a copy read finds during a job touches neither register. SCRUB_FIRST and SCRUB_ERRORS are registers of the clk_half domain, so rst_half_n clears them and rst_eng_n and rst_qtr_n leave them as they are.
 
 Error injection
 ---------------
@@ -219,6 +223,8 @@ Requests that meet on one register are resolved as follows.
      - the pass ends; a row not yet reported to the register block is neither captured nor counted, and SCRUB_FIRST and SCRUB_ERRORS keep their values
    * - rst_half_n alone during a scrubber pass
      - SCRUB_FIRST and SCRUB_ERRORS clear; the scrubber goes on to the end of its pass, and the rows reported after the register block leaves reset are captured and counted
+   * - CTRL.SCRUB taken on edge X after rst_half_n alone has left a pass running, which ends at edge D (P + 2,050 of that pass)
+     - SCRUBBING is set from X on. If X is D - 3 or earlier, the request is served by that pass. SCRUBBING falls and SCRUB_DONE is set at D, and no other pass begins. If X is D - 2 or D - 1, that pass has ended by X + 2, where a new pass begins and serves the request. No SCRUB_DONE is set until the new pass ends at X + 2,052, where SCRUBBING falls and SCRUB_DONE is set. If X is D or later, the request is taken as while idle. The pass left by the reset sets SCRUB_DONE only if it serves a request.
    * - rst_qtr_n alone during a scrubber pass
      - no effect on the pass, SCRUB_FIRST or SCRUB_ERRORS
    * - several errors on one edge
@@ -276,6 +282,8 @@ Refetch port
 ------------
 
 m_rf reads the output buffer after a parity error. With R the checkpoint that replay starts from, it reads the bytes from max(0, R - 65,536) up to R, from address OUT_BASE plus that byte offset, in incrementing bursts of 32-byte beats (m_rf_arsize 5, m_rf_arburst INCR) that do not cross a 4 KiB boundary and have at most 128 beats (m_rf_arlen at most 127). m_rf_arid is always 0, and the port expects data in order. Up to two bursts are outstanding. m_rf_rresp other than OKAY on any beat ends the job with REFETCH, after every beat of every issued burst has arrived; m_rf_rready stays high until then. m_rf_arvalid is never withdrawn before m_rf_arready, except under rst_qtr_n.
+
+A job that is aborted while its window reload runs, by a lone rst_eng_n or rst_half_n or by an error that the parser finds, issues no further burst and drains the bursts already issued. The beats of the drain are discarded. No bank word is written for them, so the banks keep the words that they held and an armed injection stays armed. After such a reset, every beat accepted on a clk_qtr edge 4 clk_qtr cycles or more after the pin falls belongs to the drain. Rows written before the abort stay written.
 
 Normal operation of a job
 -------------------------
