@@ -1,3 +1,80 @@
+diff -u a/rtl/lzd_clock_reset.sv b/rtl/lzd_clock_reset.sv
+--- a/rtl/lzd_clock_reset.sv
++++ b/rtl/lzd_clock_reset.sv
+@@ -196,4 +196,73 @@
+     .gated_clock(clock_refetch)
+   );
+ 
++  // branch clock rule
++  // Every rising edge of a branch clock must be one that its rule allows. The rule is formed
++  // from the unit enables, the retimed resets, the hold count and the phase, apart from the
++  // gate enables. An edge that the rule calls for and the gate withholds is not checked,
++  // since seeing it would take a register, and synthesis keeps every register.
++  // The netlists carry no assertions, so the check covers RTL runs only.
++  logic rule_hold;
++  logic rule_half;
++  logic rule_quarter;
++  logic rule_live;
++  logic rule_armed;
++
++  assign rule_hold = eng_retime[1] | half_retime[1] | quarter_retime[1] | (hold_count != 5'd0);
++  assign rule_half = phase[0];
++  assign rule_quarter = phase == 2'd3;
++
++  // The branch clocks can pulse at time zero as the power-up state settles, so no edge is
++  // judged while all three reset pins are low, as they are at power-up. The enables hold
++  // their power-up values until the first reset has passed.
++  assign rule_live = rst_eng_n | rst_half_n | rst_qtr_n;
++  assign rule_armed = rst_eng_n & rst_half_n & rst_qtr_n & ~rule_hold;
++
++  always_ff @(posedge clock_copy) begin
++    assert (!rule_live || scan_en || enable_copy || rule_hold)
++      else $error("clock and reset: clock_copy edge with enable_copy low outside a reset hold");
++  end
++
++  always_ff @(posedge clock_scrub) begin
++    assert (!rule_live || scan_en || enable_scrub || rule_hold)
++      else $error("clock and reset: clock_scrub edge with enable_scrub low outside a reset hold");
++  end
++
++  always_ff @(posedge clock_queue_read) begin
++    assert (!rule_live || scan_en || enable_queue_read || rule_hold)
++      else $error("clock and reset: clock_queue_read edge with enable_queue_read low outside a reset hold");
++  end
++
++  always_ff @(posedge clock_parser) begin
++    assert (!rule_live || scan_en || (rule_half && (enable_parser || rule_hold)))
++      else $error("clock and reset: clock_parser edge off clk_half or with enable_parser low outside a reset hold");
++  end
++
++  always_ff @(posedge clock_packer) begin
++    assert (!rule_live || scan_en || (rule_half && (enable_packer || rule_hold)))
++      else $error("clock and reset: clock_packer edge off clk_half or with enable_packer low outside a reset hold");
++  end
++
++  always_ff @(posedge clock_csr) begin
++    assert (!rule_live || scan_en || rule_half)
++      else $error("clock and reset: clock_csr edge off clk_half");
++  end
++
++  always_ff @(posedge clock_refetch) begin
++    assert (!rule_live || scan_en || (rule_quarter && (enable_refetch || rule_hold)))
++      else $error("clock and reset: clock_refetch edge off clk_qtr or with enable_refetch low outside a reset hold");
++  end
++
++  // unit enables
++  // The parser, packer and queue read side share one condition, and the scrubber and the
++  // refetch unit reach the banks through the copy branch.
++  always_ff @(posedge clock_root) begin
++    if (rule_armed) begin
++      assert (enable_parser == enable_packer && enable_parser == enable_queue_read)
++        else $error("clock and reset: enable_parser, enable_packer and enable_queue_read differ");
++      assert (enable_copy || !(enable_scrub || enable_refetch))
++        else $error("clock and reset: enable_scrub or enable_refetch high with enable_copy low");
++    end
++  end
++
+ endmodule
 diff -u a/rtl/lzd_copy_engine.sv b/rtl/lzd_copy_engine.sv
 --- a/rtl/lzd_copy_engine.sv
 +++ b/rtl/lzd_copy_engine.sv
