@@ -25,7 +25,7 @@ diff -u a/tb/lzd_tb_tests.svh b/tb/lzd_tb_tests.svh
      csr_expect(CTRL, 32'h0, 32'h3, {"CTRL ", when});
    endtask
  
-@@ -549,6 +550,7 @@
+@@ -550,6 +551,7 @@
      refetch_rvalid_percent = 70;
  
      test_two_sequence_parity();
@@ -33,7 +33,7 @@ diff -u a/tb/lzd_tb_tests.svh b/tb/lzd_tb_tests.svh
    endtask
  
    // refetch port
-@@ -689,7 +691,7 @@
+@@ -690,7 +692,7 @@
      end
      reset_pulse(3'(1 << domain), 16 + bench_uniform(0, 24));
      csr_read_now(VERSION, value);
@@ -42,7 +42,7 @@ diff -u a/tb/lzd_tb_tests.svh b/tb/lzd_tb_tests.svh
        fail($sformatf("VERSION %h in the first access after the reset", value));
      end
      if (domain == HALF) begin
-@@ -775,7 +777,7 @@
+@@ -776,7 +778,7 @@
          wait_half(wait_cycles);
          min_reset(which, phase);
          csr_read_now(VERSION, value);
@@ -51,7 +51,7 @@ diff -u a/tb/lzd_tb_tests.svh b/tb/lzd_tb_tests.svh
            fail($sformatf("VERSION %h in the first access after a minimum reset", value));
          end
          if (which[HALF]) begin
-@@ -795,6 +797,7 @@
+@@ -796,6 +798,7 @@
          small_job();
        end
      end
@@ -59,7 +59,7 @@ diff -u a/tb/lzd_tb_tests.svh b/tb/lzd_tb_tests.svh
    endtask
  
    // registers
-@@ -886,7 +889,7 @@
+@@ -887,7 +890,7 @@
  
    task automatic test_csr();
      logic [31:0] value;
@@ -68,7 +68,7 @@ diff -u a/tb/lzd_tb_tests.svh b/tb/lzd_tb_tests.svh
      watchdog_cycles = 350000;
      generator_seed(seed + 71);
      csr_stall_percent = 30;
-@@ -894,7 +897,7 @@
+@@ -895,7 +898,7 @@
  
      // constant and unlisted addresses
      csr_write(VERSION, 32'h0);
@@ -77,7 +77,7 @@ diff -u a/tb/lzd_tb_tests.svh b/tb/lzd_tb_tests.svh
      csr_write(IRQ_ENABLE, 32'h5);
      csr_write(OUT_BASE_LO, 32'h12345660);
      csr_write(OUT_BASE_HI, 32'h9ABCDEF0);
-@@ -1204,6 +1207,7 @@
+@@ -1205,6 +1208,7 @@
      inject_review_cases();
      outcome_csr_cases();
      csr_stall_percent = 0;
@@ -85,7 +85,7 @@ diff -u a/tb/lzd_tb_tests.svh b/tb/lzd_tb_tests.svh
    endtask
  
    // divider alignment
-@@ -1663,3 +1667,592 @@
+@@ -1664,3 +1668,592 @@
        out_stall_percent = 0;
      end
    endtask

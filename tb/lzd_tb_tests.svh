@@ -504,6 +504,7 @@
     out_hold_mark_at = -1;
     out_hold_mark_cycles = 0;
     drop_behind_held_mark();
+    drop_behind_buffered_mark();
 
     // two errors in two intervals
     job_clear();
