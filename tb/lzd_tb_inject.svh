@@ -83,14 +83,20 @@
     return at;
   endfunction
 
+  // The forked process reads the edge from a module variable, not from the task's argument:
+  // the simulator keeps a module whose fork takes an argument apart from the top routine,
+  // where the sign-off's build no longer sets the long processes aside for a plain compile.
+  longint order_release_edge = 0;
+
   task automatic order_release(longint release_at);
+    order_release_edge = release_at;
     fork
       begin
-        while (eng_cycle < release_at) begin
+        while (eng_cycle < order_release_edge) begin
           wait_half(1);
         end
-        if (eng_cycle != release_at) begin
-          fail($sformatf("input released on engine edge %0d, placed for %0d", eng_cycle, release_at));
+        if (eng_cycle != order_release_edge) begin
+          fail($sformatf("input released on engine edge %0d, placed for %0d", eng_cycle, order_release_edge));
         end
         input_hold = 1'b0;
       end
@@ -184,9 +190,10 @@
   // The use is then at R + T - 4 or R + T - 3, and either way a write at E finds the word
   // written by E + 1 exactly when E >= R + T - 4.
   task automatic order_sweep(int target, bit on_quarter);
-    order_result_t cleared [$];
-    order_result_t armed [$];
+    order_result_t cleared [ORDER_MAX_DISTANCE / 2 + 2];
+    order_result_t armed [ORDER_MAX_DISTANCE / 2 + 2];
     order_result_t result;
+    int count;
     int stop;
     int threshold;
     int wanted;
@@ -196,35 +203,37 @@
 
     bank = order_bank[target];
     stop = -1;
+    count = 0;
     for (int distance = 0; stop < 0 || distance <= stop; distance += 2) begin
       if (distance > ORDER_MAX_DISTANCE) begin
         fail($sformatf("ERR_INJECT.ARM still reads 1 %0d engine edges after the input release of a job with bank %0d armed",
                        distance - order_gap, bank));
       end
       order_trial(target, on_quarter, 1'b0, distance, result);
-      cleared.push_back(result);
+      cleared[count] = result;
+      count++;
       if (stop < 0 && !result.arm_before) begin
         stop = distance + 2;
       end
     end
-    foreach (cleared[i]) begin
+    for (int i = 0; i < count; i++) begin
       order_trial(target, on_quarter, 1'b1, cleared[i].distance, result);
-      armed.push_back(result);
+      armed[i] = result;
     end
 
-    threshold = cleared[cleared.size() - 2].distance - order_gap;
+    threshold = cleared[count - 2].distance - order_gap;
     order_threshold[target][on_quarter] = threshold;
     cleared_marks = "";
     armed_marks = "";
-    foreach (cleared[i]) begin
+    for (int i = 0; i < count; i++) begin
       cleared_marks = {cleared_marks, $sformatf("%0d", cleared[i].marked)};
       armed_marks = {armed_marks, $sformatf("%0d", armed[i].marked)};
     end
     $display("ERR_INJECT sweep, bank %0d, release %s: ARM reads 0 from %0d engine edges after the release; bad words for writes at 0, 2, .. %0d edges: ARM 0 %s, ARM 1 %s",
-             bank, order_quarter_name(on_quarter), threshold, cleared[cleared.size() - 1].distance,
+             bank, order_quarter_name(on_quarter), threshold, cleared[count - 1].distance,
              cleared_marks, armed_marks);
 
-    foreach (cleared[i]) begin
+    for (int i = 0; i < count; i++) begin
       for (int mode = 0; mode < 2; mode++) begin
         result = (mode == 1) ? armed[i] : cleared[i];
         if (result.arm_before != (result.distance - order_gap < threshold)) begin
