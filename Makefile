@@ -38,17 +38,24 @@ power-sources: layout
 	@cmp -s $(BUILD)/power_sources.toml signoff/power_sources.toml \
 	  || { echo "signoff/power_sources.toml differs from $(BUILD)/power_sources.toml: copy it after checking the straps"; exit 1; }
 
-# every stage from the sources to GDS, both ECOs on their final databases and the hand-off views
-# of the second ECO's layout, then the whole sign-off of the three configurations, one after the
-# other, and the project's own checks on the second ECO's layout; SIGNOFF_FLAGS=--record writes
-# runs/signoff.csv
+# every stage from the sources to GDS, both ECOs and the hand-off views of the second ECO's layout,
+# then the whole sign-off of the three configurations side by side, the hand-off's with THREADS
+# and the two earlier layouts' with SIGNOFF_SIDE_THREADS each, beside the project's own checks on
+# the second ECO's layout; SIGNOFF_FLAGS=--record writes runs/signoff.csv
 SIGNOFF_FLAGS ?=
+SIGNOFF_SIDE_THREADS ?= 4
 signoff: place placed-check layout power-sources eco-layout eco2-layout eco2-views
 	@status=0; \
-	signoff run signoff/lzd_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/lzd_engine_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/lzd_engine_eco2.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -s eco2-own-checks || status=1; \
+	$(MAKE) -s eco2-own-checks > $(BUILD)/own_checks.log 2>&1 & own=$$!; \
+	signoff run signoff/lzd_engine_eco2.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_lzd_engine_eco2.log 2>&1 & third=$$!; \
+	sleep 120; \
+	signoff run signoff/lzd_engine.toml -j $(SIGNOFF_SIDE_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_lzd_engine.log 2>&1 & first=$$!; \
+	sleep 120; \
+	signoff run signoff/lzd_engine_eco1.toml -j $(SIGNOFF_SIDE_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_lzd_engine_eco1.log 2>&1 & second=$$!; \
+	wait $$first || status=1; cat $(BUILD)/signoff_lzd_engine.log; \
+	wait $$second || status=1; cat $(BUILD)/signoff_lzd_engine_eco1.log; \
+	wait $$third || status=1; cat $(BUILD)/signoff_lzd_engine_eco2.log; \
+	wait $$own || status=1; cat $(BUILD)/own_checks.log; \
 	exit $$status
 
 clean:
