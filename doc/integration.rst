@@ -3,7 +3,7 @@ Integration notes
 
 lzd_engine is one flat hard block of 282.474 x 235.980 um with its pins on all four edges: s_in and csr on the west edge next to the DMA engine, m_out on the east edge towards the crossbar, m_rf on the north edge towards the memory fabric, and the clock, reset and test pins at the middle of the south edge, where clk_eng arrives from the spine. The ports and registers are specified in the chapter "lzd_engine interface". This chapter states what the chip around the block must provide and what the block hands over.
 
-The block handed over is the ECO'd layout of release 1.2. Figures in this chapter come from its release run, ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean checkout of commit 1e9ecf5 (run record "Whole sign-off runs"), followed by ``make eco-handoff-records`` and ``make eco-views-readback`` on the same build, where a line names no other run.
+The block handed over is the layout of the second ECO, release 1.4 (configuration lzd_engine_eco2), which changes the register block and the copy engine of release 1.2's layout in 27 cells and leaves every other cell where it was. Figures in this chapter come from ``make eco2-handoff-records`` and ``make eco2-views-readback`` on the development build of commit d46445b, whose final DEF of the second ECO equals that of the release run, and from the release run of 1.4 where a line says so (run record "Whole sign-off runs"). Lines that name release 1.2 give figures of its layout, which the second ECO changes only in those cells.
 
 Pins and layers
 ---------------
@@ -105,7 +105,7 @@ AXI4 partners
 
 The source of s_in sends one LZ4 block per job, with kept bytes contiguous from byte 0 and s_in_tlast on the last beat. The block accepts beats only while a job runs. After a format error it goes on accepting and discarding beats up to s_in_tlast, so the source is never left holding part of a block.
 
-The master of csr issues one write and one read at a time. An access takes at least three clk_half edges from its valid to its response, the first one after a reset included. VERSION reads 0x4C5A0101 from release 1.2 on, which adds SCRUB_FIRST at 0x030, the first row and banks with bad parity that the scrubber found since SCRUB_ERRORS was last cleared. Release 1.1 read 0x4C5A0100 and returned zero at 0x030, so software can tell the two apart by VERSION alone. A row that SCRUB_FIRST names again after each clear and pass points to a hard fault at that row of the named banks, while scattered rows point to soft errors. Software must not write ERR_INJECT while an armed injection can still be used, that is between arming it and the scrubber pass that finds the marked word: in the handed-over design, a write of 0 that meets the use of the injection can arm a second one and mark two words (run record "Mutants", section "Design fault found"). Writes made before the job starts, as the bench's parity runs make them, were not seen to fail.
+The master of csr issues one write and one read at a time. An access takes at least three clk_half edges from its valid to its response, the first one after a reset included. VERSION reads 0x4C5A0102 from release 1.4 on and read 0x4C5A0101 in releases 1.2 and 1.3, which add SCRUB_FIRST at 0x030, the first row and banks with bad parity that the scrubber found since SCRUB_ERRORS was last cleared. Release 1.1 read 0x4C5A0100 and returned zero at 0x030, so software can tell the two apart by VERSION alone. A row that SCRUB_FIRST names again after each clear and pass points to a hard fault at that row of the named banks, while scattered rows point to soft errors. In releases 1.1 to 1.3 (VERSION 0x4C5A0100 and 0x4C5A0101) software must not write ERR_INJECT while an armed injection can still be used, that is between arming it and the scrubber pass that finds the marked word: there a write of 0 that meets the use of the injection can arm a second one and mark two words, and a lone rst_half_n while a use is reported marks words of bank 0 (run record "Second functional ECO"). Writes made before the job starts, as the bench's parity runs make them, were not seen to fail. From release 1.4 (VERSION 0x4C5A0102) the warning is lifted: a write of ERR_INJECT is ordered against the use edge by edge, as the chapter "lzd_engine interface", section "Error injection", gives it, and software may write it at any time.
 
 The consumer of m_out writes the decompressed bytes to the job's output buffer at OUT_BASE and keeps the checkpoint and drop marks:
 
@@ -139,7 +139,7 @@ A top that times the block flat reads lzd_engine.v with the SPEF and the SDC of 
 Hand-over
 ---------
 
-``make eco-views`` builds every view from the final routed database of the ECO'd layout into build/eco/flow/views, which is never committed (``make views`` gives the same views of the release 1.1 layout in build/flow/views). ``make eco-handoff-records`` runs the clock report and the idle power check on the ECO'd layout and writes the records in runs/handoff, which are committed.
+``make eco2-views`` builds every view from the final routed database of the second ECO's layout into build/eco2/flow/views, which is never committed (``make eco-views`` and ``make views`` give the same views of the release 1.2 and 1.1 layouts). ``make eco2-handoff-records`` runs the clock report and the idle power check on the second ECO's layout and writes the records in runs/handoff, which are committed.
 
 .. list-table::
    :header-rows: 1
@@ -193,13 +193,13 @@ Runs behind the hand-over
 
    * - step
      - result
-   * - ``make signoff`` (release run of 1.2)
-     - the release 1.1 layout rebuilt, the ECO'd layout routed to GDS with 0 router markers, the flow's own ECO stage at +16.5 ps setup at SS and +13.2 ps hold at FF; lzd_engine_eco1 SIGNOFF OPEN with goals open, +12.4 ps setup at SS and +10.5 ps hold at FF
-   * - ``make eco-views``
+   * - ``make eco2-layout`` (development build of commit d46445b, and the release run of 1.4)
+     - the second ECO's 27 cells placed with every frozen cell locked and routed with 0 router markers, 46 nets touched (19 of them frozen nets with wires), the flow's own ECO stage at +16.5 ps setup at SS and +13.2 ps hold at FF
+   * - ``make eco2-views``
      - every view above, the LEF passing scripts/check_lef.py (every port on its edge and layer, the supply pins and the obstructions)
-   * - ``make eco-handoff-records``
-     - clock report passing at SS, TT and FF (9,656 crossing pairs at each corner), idle power 1.29 mW at TT, 3.42% of the 37.7 mW of the sustained window against 15%
-   * - ``make eco-views-readback``
+   * - ``make eco2-handoff-records``
+     - clock report passing at SS, TT and FF (9,697 crossing pairs at each corner, 26.7 ps at worst at SS), idle power 1.29 mW at TT, 3.42% of the 37.7 mW of the sustained window against 15%
+   * - ``make eco2-views-readback``
      - each view SDC, read by a top-level session on lzd_engine.v and the SPEF of its corner, gave the clocks, worst slacks and unconstrained endpoints of the mode's own SDC read in the same way
 
 .. list-table::
@@ -209,7 +209,7 @@ Runs behind the hand-over
      - setup slack SS / TT / FF
      - hold slack SS / TT / FF
    * - func
-     - +18.2 / +94.1 / +134.3 ps
+     - +14.4 / +94.1 / +134.2 ps
      - +29.9 / +20.8 / +13.2 ps
    * - shift
      - +762.3 / +822.6 / +853.3 ps
