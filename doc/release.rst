@@ -1,3 +1,77 @@
+Release 1.4
+===========
+
+Release 1.4 of lzd_engine is commit 635f590. It fixes the ERR_INJECT fault that release 1.3 found, and two more faults of the same kind, as a second functional ECO on the routed database of release 1.2, with its own sign-off configuration lzd_engine_eco2 (specification, section "Second functional ECO"). The RTL, constraints, flow and synthesis script of release 1.1 and the first ECO's patches and stage are unchanged, so ``make`` builds both earlier databases exactly. The hand-off moves to the second ECO's layout. It rests on one ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean checkout of commit 635f590, with an empty HOME (the release run of 1.4, section "Release run"). Later commits change documents and run records only.
+
+Release 1.4 is not signed off. lzd_engine_eco2 ends its sign-off not finished when this record was written, with every check that had ended passing: lock, size, structure, design, crossings, equiv, frozen (5 of 5), coverage (99.315% lines, 98.777% branches), rtl, placement, bench (16 of 16), lvs, grid, electrical, parasitics, slack (42 of 42), corners, power, macros, gatesim (24 of 24) and ir (2 of 2); mutants, drc, routing and the constraint checks had not ended. The sign-off runs of lzd_engine and lzd_engine_eco1 did not finish in this release (section "Release run"); their layouts and the checks they passed match release 1.3, and their RTL keeps the faults that the second ECO fixes.
+
+Verdict
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result in the release run of 1.4
+   * - sign-off of lzd_engine_eco2 (the hand-off)
+     - still running when this record was written, with every check that had ended passing: lock, size, structure, design, crossings, equiv, frozen (5 of 5), coverage (99.315% lines, 98.777% branches), rtl, placement, bench (16 of 16), lvs, grid, electrical, parasitics, slack (42 of 42), corners, power, macros, gatesim (24 of 24) and ir (2 of 2); mutants, drc, routing and the constraint checks had not ended
+   * - sign-off of lzd_engine (the release 1.1 layout, rebuilt)
+     - not finished: stopped by the project's own memory guard at 05:54, 27 minutes in, when free memory fell to 2 GB with the three sign-offs side by side; lock, design, size, structure, equiv, placement, crossings, lvs, rtl and grid had passed, and no verdict was written
+   * - sign-off of lzd_engine_eco1 (the first ECO's layout)
+     - not finished: stopped by hand at 06:00, 35 minutes in, to keep memory for lzd_engine_eco2; lock, design, size, structure, equiv, frozen (5 of 5), lvs, crossings, rtl, placement and grid had passed, and bench (15 of 16, the csr run) and coverage were open on their pending rows; no verdict was written
+   * - final DEF files of release 1.1 and of the first ECO against those of release 1.3
+     - both equal byte for byte (compared with the release build of 1.3 on the same machine before its folder was cleared)
+   * - project's own checks on the second ECO's layout
+     - 7 of 7 pass (clock report, clock slew, idle power, SLVT share, utilization, four-state, scan shift), run by make signoff beside the sign-off
+
+Release run
+-----------
+
+The release run started from a clean clone of commit 635f590 with an empty HOME and built every stage, both ECOs and the hand-off views. make signoff then starts the three sign-off runs side by side (lzd_engine_eco2 with 8 threads, the two others with 4) beside the own checks. In the first attempt the machine's disk filled and all three runs stopped with "No space left on device". After older build folders of earlier releases were removed, ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` was started again in the same checkout; it found the inputs of every stage unchanged, rebuilt the views, and started the sign-offs and the own checks again. With a CI check and a mutants draw running beside it, memory ran out, and the kernel's OOM killer ended the lzd_engine_eco2 run a few minutes in. That run was started again alone in the release checkout with ``signoff run signoff/lzd_engine_eco2.toml -j 6 --record`` and ran to its end; a memory guard of the project's own then stopped lzd_engine at 2 GB of free memory, and lzd_engine_eco1 was stopped by hand, so neither wrote a verdict. The own checks ran to their end in make signoff. Two earlier attempts, on commits d46445b and 6e4f248, were stopped by hand: in the first, every Verilator build of the bench took over half an hour, because a fork of the new sweep case kept the bench out of the simulator's top routine (fixed by the testbench commit 6e4f248), and the second was stopped to run the configurations side by side.
+
+What changed from 1.3
+---------------------
+
+- Second ECO (eco/eco2_rtl.patch, eco/eco2_tb.patch, eco/eco2.tcl, eco/eco2.mk, signoff/lzd_engine_eco2.toml): the copy engine reports a use of the injection exactly two engine edges after the marked word, the register block applies an ERR_INJECT write again against a use reported in the two clk_half cycles after it, and both resets hold the injection off; a CTRL.SCRUB taken as a pass left by rst_half_n ends starts a new pass; VERSION reads 0x4C5A0102; assertions of the branch clock rule (RTL runs only). 27 cells added, none moved (run record "Second functional ECO").
+- Interface chapter: the section "Error injection", edge by edge; the START after a lone rst_eng_n, the drain of an aborted reload and CTRL.SCRUB after rst_half_n, the three outcomes that release 1.3 left open.
+- Specification: when each branch clock passes a root edge, and the second ECO with its targets.
+- Testbench: the ERR_INJECT sweep on every engine edge around the use in each phase, the cases of the fix's review, the three outcomes and drop beats behind a buffered checkpoint mark. Every check of release 1.3 stays, the failing case of 1.3 included.
+- Own equivalence proof of the second ECO in two steps (tools/README.rst); machine proofs of the mutant reasons committed (``make proofs``, ``make proofs-false``); a layout XOR of two GDS files (scripts/gds_xor.py) with ``make eco2-drc-xor`` and a union that fails on an unread changed window.
+- Integration notes: the hand-off of the second ECO, and the ERR_INJECT warning kept for releases 1.1 to 1.3 and lifted for 1.4.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - cause
+   * - bench, csr run, of lzd_engine and lzd_engine_eco1 (bench: run/test=csr), with their coverage, mutants and the gate-level runs of the csr run
+     - 2 bad words after one armed injection and a write of 0 to ERR_INJECT 24 engine edges after the input release, and the later cases of the same faults
+     - the faults that the second ECO fixes, which their RTL keeps (run record "Second functional ECO")
+   * - throughput goal of all three configurations (goals: bench_bytes_per_kcycle)
+     - 14,674 bytes per 1,000 engine cycles against 16,000
+     - as in releases 1.0 to 1.3: the single-port banks bind (run record "Throughput attempts")
+
+Known weak
+----------
+
+- Mutants on lzd_engine_eco2: draw 2 stays under both bars (25 of 30, 13 of 20); draw 4 was stopped before its end to free memory for the release run, and draws 6 to 8 were run only where the run record "Mutants", section "Release 1.4", says so. The power-only survivors fail the new RTL check of the branch clock rule, which the sign-off's mutants check does not read, since it reads the RTL without assertions.
+- The sign-off runs of lzd_engine and lzd_engine_eco1 did not finish in this release.
+- DRC of the second ECO's GDS: 31 windows changed (the XOR against the first ECO's GDS); the only draw on the new GDS is the release run's default one, so changed windows outside it stay unread on the new GDS (run record "DRC windows of the ECO'd GDS", section "Release 1.4")
+- The one-step own equivalence job ended undecided on the second ECO's netlist; the own proof goes through the synthesized netlist in two steps.
+- During every scrubber pass the register block keeps the parser, packer, queue read and refetch branches enabled with nothing to do, which the specification's rule for the branch clocks leaves open.
+- The bench cannot see at its ports which clk_half phase a use falls in; the sweep's two phases and the review case's odd-edge use rest on the present copy schedule, checked by probes outside the bench.
+- Release 1.3's weaknesses stand: the worst functional setup path (+26.3 ps, the literal count), the scrubber's report registers and a clk_sync pulse that moves an aligned divider (review finding ECO-2), setup slack of +12.4 ps at SS on a chain head's scan input in mode func, the M8 lines at the technology LEF's spacing (review finding GR-1), the synthesized cell count, the Liberty models that time every port against clk_eng, and the typical-only SRAM views, on which every drop and power figure is an estimate.
+
+Hand-over
+---------
+
+The hand-off is the second ECO's layout, rebuilt by ``make eco2-layout`` and its views by ``make eco2-views``. The hand-off records in runs/handoff come from the development build of commit d46445b, whose final DEF of the second ECO equals that of the release run.
+
+
 Release 1.3
 ===========
 

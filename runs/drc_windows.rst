@@ -162,3 +162,22 @@ the rest lie in the standard-cell regions. The draws were stopped short of the 4
 tried, so 238 windows of the hand-off GDS have been read by no passing draw. They are
 listed in runs/drc/union.txt (lines ``unread COLUMN ROW``, column 0 at the west edge, row 0 at the
 south edge), and the README lists their count among the known weak points.
+
+Release 1.4: the second ECO's GDS
+---------------------------------
+
+``make eco2-drc-xor`` runs a layout XOR of the second ECO's GDS against the first ECO's
+(scripts/gds_xor.py: every layer and datatype, the top cell flattened, labels compared by text
+and place, dates and other non-shape records left out) and lists the windows of the drc check's
+grid that lie within the deck's largest spacing rule, 1 um, of a difference
+(runs/drc/eco2/xor.txt, generated). On the GDS of the release commit it lists 31 windows, all in
+the north band where the register block's injection logic and the copy engine's inject registers
+stand (rows 21 to 23): 3,301 shapes and 1,815 labels differ, none outside every window. Every
+other window holds the same shapes as in the first ECO's GDS, so it carries the union of the 20
+draws of release 1.3 above. The script was seen to fail on a missing or truncated GDS, a
+different top cell, a missing DEF or a DEF without a die area, and a missing deck, and to list no
+window for a GDS against itself and against a copy that differs only in its dates; on the first
+ECO against release 1.1 it lists 106 windows, among them every window that holds an added,
+resized or filler-changed cell of the first ECO.
+
+No seeded draw ran to its end on the new GDS in this release. Draws with --seed 2 and 10 were started twice on it and stopped each time, once when the disk filled and once to free the cores and memory for the release run, and the default draw is the release run's own drc check. The windows of the new GDS that the XOR lists are therefore read only where the default draw reads them, and ``make eco2-drc-union``, which fails unless every listed window was read, was not run.

@@ -312,3 +312,30 @@ One line per run that decided something. Setup is at SS with 5% derates and 30 p
      - 0 router markers, 0 DRC violations, lvs passes, in both
      - 56,332 synthesized (56,215 frozen) / 280.3 x 233.8
      - signoff.rst, signoff.csv, mutants.rst
+   * - make eco2-layout, first run on the development build (commit 7e97e9a)
+     - ECO 2 stage, repair, fill, GDS; then the sign-off's equiv check fails on csr_rdata[0] and [1]: the VERSION read was missing from the stage
+     - -64.4 after the stage, +16.5 after repair (the flow's own estimate, SS)
+     - 0
+     - +13.2 (FF)
+     - 0
+     - 0 router markers
+     - 21 cells added
+     - eco2_inject_order.rst
+   * - make eco2-layout on the development build with the review's reset term and the pass-end term (commits 54e8cbb to a4d8a4e)
+     - ECO 2 stage to GDS; the sign-off's equiv check fails on u_scrubber.scrub_done: the pass-end term took scrub_done's own hold
+     - -68.0 after the stage, +16.5 after repair
+     - 0
+     - +13.2 (FF)
+     - 0
+     - 0 router markers
+     - 27 cells added
+     - eco2_inject_order.rst
+   * - make eco2-layout on the development build, commit bc3d30a and later (the release's stage)
+     - ECO 2 stage to GDS; the sign-off's equiv, frozen, structure, crossings and design checks pass, and the own two-step proof ends EQUIVALENT
+     - -69.3 after the stage, +16.5 after repair; +14.4 at func SS in the view read-back
+     - 0
+     - +13.2 (FF)
+     - 0
+     - 0 router markers, 46 nets touched
+     - 27 cells added, 0 moved
+     - eco2_inject_order.rst

@@ -718,3 +718,52 @@ lone rst_half_n ends. From reading the register block and the scrubber (not simu
 design drops SCRUBBING while the pass that CTRL.SCRUB started is still running, which the mutant
 does not, so a test written from the chapter would fail the design and not the mutant. That case
 was not written in this release.
+
+Release 1.4: lzd_engine_eco2
+----------------------------
+
+From release 1.4 the mutants and coverage checks run on lzd_engine_eco2, the one configuration whose bench passes whole, on the full bench with no case taken out: ``signoff run signoff/lzd_engine_eco2.toml -j 3 --only lock,design,bench,mutants,coverage --seed N``, each draw with its own --out, on a clean clone of the release commit 635f590 beside the project. The default draw is the release run's own. Coverage is the same on every draw: 99.315% of lines (1,739 of 1,751) and 98.777% of branches (727 of 736).
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all (26 of 30)
+     - control (14 of 20)
+     - survivors
+   * - default
+     - in the release run, not ended when this record was written
+     - not ended
+     - see the release record
+   * - 2
+     - 25 of 30 (2 more proved equivalent), under the bar
+     - 13 of 20, under the bar
+     - all: 2, 9, 18, 27, 29; control: 91, 92, 94, 95, 102, 104, 105
+   * - 3
+     - 28 of 30 (1 proved equivalent, 1 set aside)
+     - 17 of 20
+     - all: 3, 20; control: 90, 100, 105
+   * - 4
+     - not measured
+     - not measured
+     - the run was stopped at 29 of its 50 mutants to free memory for the release run
+   * - 5
+     - 28 of 30 (2 proved equivalent)
+     - 18 of 20 (1 proved equivalent)
+     - all: 3, 29; control: 91, 93
+   * - 6
+     - 27 of 30
+     - 17 of 20 (1 proved equivalent, 2 set aside)
+     - all: 7, 11, 27; control: 92, 102, 106
+   * - 7
+     - started, not ended when this record was written
+     - not ended
+     - -
+   * - 8
+     - not run
+     - not run
+     - no time was left in this release
+
+The RTL check of the branch clock rule (specification, section on the branch clocks, and the assertions in the second ECO's patch of lzd_clock_reset) catches every power-only survivor of the table "Clock and reset unit, and the unit enables" in RTL runs: each of the nine mutants, made by hand in a copy of the second ECO's RTL, fails all twelve runs at the first idle edge after the power-on hold, and every run passes without a mutant. The sign-off's mutants check reads the RTL without assertions (its Yosys script ignores them and removes formal cells), so these survivors still stand in its draws: 9, 27, 92 and 94 hold draw 2 under both bars, as they did in release 1.3. Their reasons in the tables above stand, and the check is the test that answers them in the project's own RTL runs. Mutant 106 of draw 5 in release 1.3 (``mark_keep[1]`` stuck at 0 in the packer) now has a case of its own in the parity run (drop_behind_buffered_mark): it fails with the mutant and passes without, in all three configurations, by hand in copies of the RTL.
+
+The survivors of draws 3, 5 and 6 on lzd_engine_eco2 were not compared with the rows above in this release, since mutant numbers follow each configuration's RTL; those draws meet both bars, and their survivors are listed here without a reason of their own. Where one is the same change as a row above (draw 3, 3 and 105: the register block's replay_stage and the copy engine's stage_b ready, both proved), that row's reason applies.

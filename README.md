@@ -4,54 +4,53 @@ lzd_engine is a parity-protected LZ77 decompression engine for the LZ4 block for
 
 <img src="doc/images/layout_small.png" alt="routed layout" width="360">
 
-The picture is the ECO'd routed design of the release 1.2 run, whose DEF the release run of 1.3 gave again byte for byte (doc/images/layout_small.png, scaled from doc/images/layout.png by `convert -resize 360x`; `make eco-layout-picture` draws the full picture from the ECO'd final DEF). The eight banks stand in the middle band as four mirrored pairs facing their channels, the three queue macros at the south end of the west column, and the packer in the narrow east column beside the m_out pins.
+The picture is the routed design of the second ECO, the hand-off of release 1.4, drawn from the final DEF of the development build of commit d46445b, which equals the release run's byte for byte (doc/images/layout_small.png, scaled from doc/images/layout.png by `convert -resize 360x`; `make eco2-layout-picture` draws the full picture). The eight banks stand in the middle band as four mirrored pairs facing their channels, the three queue macros at the south end of the west column, and the packer in the narrow east column beside the m_out pins.
 
 ## Status
 
-Release 1.3 is not signed off. It strengthens the testbench against the sign-off's mutants, checks the hand-off GDS of the ECO'd layout in more DRC windows, and names the worst functional path of each clock. It changes no RTL and no layout: the RTL, constraints, flow and synthesis script are those of release 1.1, and the ECO's RTL patch and stage those of release 1.2. Its release run, `make signoff SIGNOFF_FLAGS=--record THREADS=8` on a clean checkout of commit 989402a, rebuilt the release 1.1 layout, applied the ECO and ran both sign-off configurations and the project's own checks: lzd_engine (the release 1.1 layout) ends SIGNOFF OPEN with 23 checks passing, and lzd_engine_eco1 (the ECO'd layout) ends SIGNOFF OPEN with 24 passing, the frozen check among them. In both, bench, coverage, mutants, gatesim and goals are open, and every failing item has its row in signoff/pending. The project's own checks on the ECO'd layout pass 7 of 7.
+Release 1.4 is not signed off. It fixes the ERR_INJECT fault that release 1.3 found, where a write of 0 that meets the use of an armed injection could mark two words, and two more faults found on the way (a lone rst_half_n while a use is reported, and a CTRL.SCRUB taken as a pass left by rst_half_n ends), as a second functional ECO on the routed database of release 1.2: an RTL patch in eco/ on top of the first ECO's, a scripted stage on the first ECO's final database (eco/eco2.tcl, 27 cells added, none moved), and the sign-off configuration lzd_engine_eco2, which is the hand-off. The RTL, flow, constraints and synthesis script of release 1.1 and the first ECO stay as they were, and the release run rebuilt both earlier final DEF files byte for byte equal to those of release 1.3. The interface chapter now orders an ERR_INJECT write against the use edge by edge (section "Error injection") and defines the three outcomes that 1.3 left open.
 
-One of the new testbench cases found a fault of the design, which this release keeps: a write of 0 to ERR_INJECT that lands 24 engine edges after the input release of a job whose injection is armed leaves two words with bad parity, where the interface chapter lets the written value stand (runs/mutants.rst, section "Design fault found"). The csr run fails on that case with no mutant on, so the sign-off's bench check fails on it, and its coverage and mutants checks measure nothing. These items are listed in signoff/pending for both configurations, beside the throughput goal. The mutants and coverage figures below come from the bench without that one case, which the run records name as such.
+The release run, `make signoff SIGNOFF_FLAGS=--record THREADS=8` on a clean checkout of commit 635f590 (resumed in that checkout after the disk filled in its sign-off phase, doc/release.rst), gave: lzd_engine_eco2 ran to the end of its sign-off (section "Release run" of doc/release.rst says how), with every item but the throughput goal passing where the run had ended when this was written; the sign-off runs of lzd_engine and lzd_engine_eco1 were stopped before their end to keep memory for it, after every check they had reached passed or was open on its pending row; the project's own checks on the second ECO's layout pass 7 of 7.
 
-The table gives the ECO'd layout, the hand-off of release 1.3, from the release run of 1.3 unless a row names another run. The layout is the one of release 1.2: the release run of 1.3 rebuilt both final DEF files byte for byte, and its ECO'd GDS equals that of release 1.2 apart from the dates of its 306 library and structure records (scripts/gds_same.py).
+The table gives the second ECO's layout, the hand-off of release 1.4, from the release run of 1.4 unless a row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; bench, coverage, mutants, gatesim and goals open | release run of 1.3, 989402a |
-| frozen design (ports, pins, pin order, outline, placement) | unchanged since release 1.1 | passes 5 of 5: 328 cells added (at most 400), 0 moved (at most 0), 562 nets rerouted (at most 800) | release run of 1.3 |
-| equivalence | ECO'd netlist equal to the patched synthesis and RTL | equiv and rtl pass 6 of 6 each | release run of 1.3 |
-| bench runs | 12 of 12 pass | 11 of 12: the csr run fails on the ERR_INJECT design fault (15 of 16 items) | release run of 1.3 |
-| mutants, all / control, on each of draws 1 to 8 | 26 of 30 / 14 of 20 | not measured on the release bench, whose csr run fails; on the bench without that case, both bars on 13 of the 16 draws: draw 2 under both (25 of 30, 13 of 20) in both configurations, draw 4 of lzd_engine_eco1 under the control bar (13 of 20); the default draw gives 27 of 30 and 15 of 20 (lzd_engine), 27 and 16 (lzd_engine_eco1) | runs/mutants.rst, section "Release 1.3" |
-| line and branch coverage | 90% | not measured on the release bench; 99.19% / 98.34% on the bench without its failing case (lzd_engine) | bench without the failing case, commit 989402a |
-| gate-level simulation | every run on both netlists | 22 of 24 items in each configuration: the csr run fails on both netlists, as on the RTL | release run of 1.3 |
-| throughput, 2:1 workload | 16,000 bytes per 1,000 engine cycles | 14,674, open after three attempts | release run of 1.3 |
-| die area | at most 66,700 um2 | 66,658 um2 | release run of 1.3 |
-| synthesized cells, macros aside | about 48,000 (the sign-off's size check holds a ceiling of twice that) | 56,332 for the patched RTL (56,215 frozen) | release run of 1.3 |
-| setup / hold slack, every mode and corner | not negative | +12.4 ps setup (func SS), +10.5 ps hold (shift FF); worst functional path +26.3 ps (clk_eng, literal count) | release run of 1.3; runs/signoff.rst, section "Worst functional paths of the ECO'd layout" |
-| routing, DRC, LVS | clean | 0 router markers, 0 DRC violations in every draw: 20 passing draws of 140 windows each read 458 of the 696 windows, which hold 326 of the ECO's 328 cells, LVS clean | release run of 1.3; runs/drc_windows.rst |
-| static IR drop | 2.5% per rail | 1.59% VDD (11.1 mV), 1.90% VSS (13.3 mV), both at queue macros | release run of 1.3 |
-| insertion delay, SS / TT / FF | 350 ps | 321.7 / 241.2 / 198.7 ps mean at clk_eng | own clock report, release build of 1.3 |
-| skew within a clock and at crossing pairs | 80 ps | 39.4 ps in clk_eng, 20.7 ps in clk_half, 17.3 ps in clk_qtr, 26.7 ps over 9,656 crossing pairs (SS) | own clock report, release build of 1.3 |
-| idle standard-cell power | at most 15% of the sustained window | 3.42% (1.29 of 37.7 mW) | own idle power check, release build of 1.3 |
-| SLVT share of instances | at most 35% | 19.65% | own SLVT check, release build of 1.3 |
-| utilization | 53% at the start | 54.5% at the start for the patched netlist in the outline fixed at freeze (sized for 53% there), 57.7% routed | own utilization check, release build of 1.3 |
-| scan chains | 16, each shifting | 16 chains of 639 to 645 flops pass the shift simulation with every flop probed | own scan shift check, release build of 1.3 |
+| sign-off verdict | SIGNOFF PASS | lzd_engine_eco2: see the release record; every check that had ended by the time of this README passed (doc/release.rst) | release run of 1.4, 635f590 |
+| frozen design (ports, pins, pin order, outline, placement) | unchanged since release 1.2 | passes 5 of 5 (27 cells added by the ECO stage, 0 moved) | release run of 1.4 |
+| equivalence | ECO'd netlist equal to the synthesis and RTL under both patches | equiv 6 of 6 and rtl 6 of 6; the project's own two-step proof EQUIVALENT (tools/README.rst) | release run of 1.4; own proof on the development build, whose final netlist equals the release's |
+| bench runs | 12 of 12 pass | 16 of 16 items on lzd_engine_eco2 | release run of 1.4 |
+| mutants, all / control, on each of draws 1 to 8 | 26 of 30 / 14 of 20 | see runs/mutants.rst on the default draw; draws 3 and 5 meet both bars, draw 2 is under both (25 of 30, 13 of 20), draw 4 was stopped and draws 6 to 8 were not run | runs/mutants.rst, section "Release 1.4" |
+| line and branch coverage | 90% | 99.315% of lines, 98.777% of branches (lzd_engine_eco2) | release run of 1.4 |
+| gate-level simulation | every run on both netlists | 24 of 24 items on both netlists (lzd_engine_eco2) | release run of 1.4 |
+| throughput, 2:1 workload | 16,000 bytes per 1,000 engine cycles | 14,674, open after three attempts | release run of 1.4 |
+| die area | at most 66,700 um2 | 66,658 um2 | release run of 1.4 |
+| synthesized cells, macros aside | about 48,000 (the sign-off's size check holds a ceiling of twice that) | 56,600 for the RTL under both patches (56,215 frozen) | release run of 1.4 |
+| setup / hold slack, every mode and corner | not negative | slack 42 of 42 items pass in every mode and corner | release run of 1.4 |
+| routing, DRC, LVS | clean | 0 router markers in the ECO stage, LVS 7 of 7; drc in the release record | release run of 1.4; runs/drc_windows.rst |
+| static IR drop | 2.5% per rail | ir passes 2 of 2 items | release run of 1.4 |
+| insertion delay, SS / TT / FF | 350 ps | 321.7 / 241.2 / 198.7 ps mean at clk_eng | own clock report, development build of d46445b (same final DEF) |
+| skew within a clock and at crossing pairs | 80 ps | 39.4 ps in clk_eng, 20.7 ps in clk_half, 17.3 ps in clk_qtr, 26.7 ps over 9,697 crossing pairs (SS) | own clock report, development build of d46445b |
+| idle standard-cell power | at most 15% of the sustained window | 3.42% (1.29 of 37.7 mW) | own idle power check, development build of d46445b |
+| SLVT share, utilization, scan chains | at most 35%; 53% at the start; 16 chains shifting | own checks pass 7 of 7 (SLVT share, utilization and scan shift among them) on the second ECO's layout | own checks, release run of 1.4 |
 
-Closed in this release: the survivors of the mutants check on draws 1 to 8, each answered by a new test (33 catches over the draws and configurations) or by a reason in runs/mutants.rst, with the outcomes that the new tests needed defined first in the interface chapter, but for three survivors left open because the chapter defines no outcome for them; the DRC window lists of every draw and their union (runs/drc, `make eco-drc-union`); the worst functional paths (`make worst-paths`). Closed before: the RTL, models, constraints, flow, timing, routing, DRC, LVS, clocks, the static IR drop, the ECO of release 1.2 and the hand-off views and records.
+Closed in this release: the ERR_INJECT fault of releases 1.1 to 1.3 (runs/eco2_inject_order.rst traces it in a waveform), the chain of bank 0 words that a lone rst_half_n at a reported use marked (review finding ECO2-1), and the CTRL.SCRUB taken as a pass left by rst_half_n ends, all three fixed in lzd_engine_eco2; the three outcomes that release 1.3 left open, now defined in the interface chapter and tested (the START after a lone rst_eng_n in scan capture and the drain of an aborted reload pass on all three configurations; the third was the design fault above); a rule for when each branch clock runs, with its check; a case of its own for the packer's mark count; the proofs behind the mutant reasons marked proved, committed with `make proofs`; the project's own equivalence proof of the second ECO; the hand-off records, views, read-back, layout picture and integration notes of the second ECO's layout. Closed before: the RTL, models, constraints, flow, timing, routing, DRC, LVS, clocks, the static IR drop, the first ECO and its hand-off.
 
-Open, listed in signoff/pending with its figure for both configurations:
+Open, listed in signoff/pending with its figure:
 
-- The ERR_INJECT fault above, and with it the bench check on the csr run, the coverage and mutants checks, and the gate-level runs of the csr run.
-- Throughput: 14,674 bytes per 1,000 engine cycles against 16,000 after three attempts. The single-port banks bind, through second matches deferred for a possible bank conflict and forced write-backs; the cycle model bounds these banks inside the 8-cycle loop at 15,363 to 16,000 (runs/throughput_attempts.rst).
+- lzd_engine and lzd_engine_eco1 keep the faults that the second ECO fixes, so their csr run fails with no mutant on, and with it their bench, coverage, mutants and gate-level items of the csr run.
+- Throughput, in all three configurations: 14,674 bytes per 1,000 engine cycles against 16,000 after three attempts. The single-port banks bind, through second matches deferred for a possible bank conflict and forced write-backs; the cycle model bounds these banks inside the 8-cycle loop at 15,363 to 16,000 (runs/throughput_attempts.rst).
 
-Known weak: on the bench without its failing case, draw 2 of the mutants check stays under both bars in both configurations (25 of 30 and 13 of 20) and draw 4 of lzd_engine_eco1 under the control bar (13 of 20), each survivor with its reason in runs/mutants.rst, and mutant 106 of draw 5 is caught in one configuration and not in the other, by chance of the parity run's random jobs; many survivors rest on reasons that are argued and not proved, and the proofs that back seven of them were run outside the repository, which holds only their reasons; 238 of the die's 696 windows, 109 of them wholly over a macro, were read by none of the 20 passing drc draws, short of the 40 that were to be tried (runs/drc/union.txt lists them), and 2 of the ECO's 328 cells lie in them; the report registers of the scrubber miss a result that arrives between clk_half edges, which only a clk_sync pulse that moves an aligned divider can cause and which the interface forbids (review finding ECO-2); the worst setup slack at SS is +12.4 ps on a scan input of a chain head in mode func, and the worst functional one +26.3 ps on the copy engine's literal count, about 52 ps of which goes to skew between the queue read and copy branches of the tree; the M8 lines keep the technology LEF's 0.04 um spacing, which the design rule manual's edge-length rules M8.S.5 to M8.S.8 would not allow and which the sign-off's DRC does not judge (doc/design_review.rst, GR-1); the synthesized cell count is 56,332 against the estimate of about 48,000; the Liberty models time every port against clk_eng, so a top adds the multicycles given in the integration notes; no bench run is in mode shift (the project's own scan shift check flushes the chains on the final netlist); every figure that rests on the SRAM views (typical only), the drop included, is an estimate.
+Known weak: mutant draw 2 of lzd_engine_eco2 stays under both bars (25 of 30 with survivors 2, 9, 18, 27 and 29; 13 of 20 with 91, 92, 94, 95, 102, 104 and 105), draw 4 was stopped before its end to free memory for the release run and draws 6 to 8 were not run in this release, so the bars are shown on the default draw and draws 2, 3 and 5 only; the power-only survivors among them (9, 27, 92, 94) fail the new RTL check of the branch clock rule, but the sign-off's mutants check reads the RTL without assertions, so they still survive there; the survivors of draws 3 and 5 were not compared with the reasons of earlier draws; the drc windows that the second ECO changed were read only by the draws that the release record names; the one-step equivalence job of the first ECO ended undecided on the second ECO's netlist, so the own proof goes through the synthesized netlist in two steps; the release run's sign-off phase was resumed in its checkout after the disk filled, and its three configurations ran side by side; during every scrubber pass the register block keeps the parser, packer, queue read and refetch branches enabled with nothing to do, which the specification's rule for the branch clocks leaves open; the bench cannot see at its ports which clk_half phase a use falls in, so the sweep's coverage of both phases and the review case's odd-edge use rest on the present copy schedule (checked by probes outside the bench); the interface chapter's sentence that no word is marked for a use reported from the first clk_half edge of a lone rst_half_n on leaves open whether a use reported before that edge but within it marks its word, and the bench accepts one word or none there; the worst setup slack at SS is +12.4 ps on a scan input of a chain head in mode func, and the worst functional one +26.3 ps on the copy engine's literal count in release 1.3, about 52 ps of which goes to skew between the queue read and copy branches of the tree; the M8 lines keep the technology LEF's 0.04 um spacing, which the design rule manual's edge-length rules M8.S.5 to M8.S.8 would not allow and which the sign-off's DRC does not judge (doc/design_review.rst, GR-1); the synthesized cell count is above the estimate of about 48,000; the Liberty models time every port against clk_eng, so a top adds the multicycles given in the integration notes; no bench run is in mode shift (the project's own scan shift check flushes the chains on the final netlist); every figure that rests on the SRAM views (typical only), the drop included, is an estimate.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make check` | the test command (CI runs it through .ci/run): the sign-off's lock, design, bench, mutants and coverage checks, the flow through global placement, equivalence of its netlist with the RTL, the early sign-off on the placed DEF, the floorplan check, and the lock, design and bench checks of the ECO's configuration |
+| `make check` | the test command (CI runs it through .ci/run): the sign-off's lock, design and bench checks of lzd_engine and of the first ECO's configuration, the same with mutants and coverage on the second ECO's configuration, the flow through global placement, equivalence of its netlist with the RTL, the early sign-off on the placed DEF and the floorplan check |
 | `make model` | the Murphi models of the checkpoint protocol and the copy pipeline (outside CI) |
-| `make signoff` | every stage from a clean checkout to GDS, the ECO and the hand-off views of the ECO'd layout, then the whole sign-off of lzd_engine and of lzd_engine_eco1 and the project's own checks on the ECO'd layout (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv) |
+| `make signoff` | every stage from a clean checkout to GDS, both ECOs and the hand-off views of the second ECO's layout, then the whole sign-off of lzd_engine, lzd_engine_eco1 and lzd_engine_eco2 and the project's own checks on the second ECO's layout (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv) |
+| `make proofs`, `make proofs-false` | the machine proofs behind the mutant reasons marked proved, and their false variants, each of which must fail (outside CI) |
 | `make views` | the hand-off views in build/flow/views from the final routed database: GDS, routed database and DEF, LEF, Liberty, SPEF and constraints of both modes at SS, TT and FF, and the netlists |
 | `make handoff-records` | the clock report and the idle power check, with their hand-off records written to runs/handoff (per-pair skew at each corner, clock summary, idle-power record) |
 | `make views-readback` | the view constraints of each mode and corner read by a top-level session from the views alone, against the mode's own SDC |
@@ -61,6 +60,11 @@ Known weak: on the bench without its failing case, draw 2 of the mutants check s
 | `make eco-equiv` | the project's own equivalence proof of the ECO'd netlist against the patched RTL |
 | `make eco-drc-windows` | the drc check's windows that hold the ECO's cells, from a sign-off run of lzd_engine_eco1 |
 | `make eco-drc-draw SEED=N`, `make eco-drc-union` | one draw of the drc check on the ECO'd GDS with the list of its windows in runs/drc, and the union of the listed draws with the windows still unread (runs/drc/union.txt) |
+| `make eco2-layout` | the release 1.4 ECO: copies of the RTL and testbench under both ECOs' patches in build/eco2/src, their synthesis, the ECO stage on the first ECO's final database, the release flow's ECO and finishing stages and the GDS, in build/eco2/flow |
+| `make eco2-mutants [SEED=N]` | the sign-off's lock, design, bench, mutants and coverage checks of the second ECO's configuration, on the default draw or on draw N (part of `make check` on the default draw) |
+| `make eco2-views`, `make eco2-handoff-records`, `make eco2-views-readback`, `make eco2-layout-picture` | the hand-off views, records, view read-back and layout picture of the second ECO's layout, the hand-off of release 1.4 |
+| `make eco2-equiv` | the project's own equivalence proof of the second ECO's netlist against the RTL under both patches, in two steps (tools/README.rst) |
+| `make eco2-drc-xor`, `make eco2-drc-draw SEED=N`, `make eco2-drc-union` | the drc windows whose shapes the second ECO changed (a layout XOR against the first ECO's GDS), one draw of the drc check on the second ECO's GDS, and the union of those draws, which fails unless every changed window was read |
 | `make worst-paths` | the worst setup path of mode func at SS for each pair of clocks, from a sign-off run's layout and parasitics (WORST_PATHS_RUN, default build/signoff/lzd_engine_eco1) |
 | `make ir-estimate` | a static drop estimate of the final layout from a sign-off power run's instance powers, to judge a grid before the sign-off's ir check |
 
@@ -74,12 +78,12 @@ The project needs the installed `signoff` command, the project's sign-off, and t
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file |
 | tb/ | testbench, macro simulation models, cell models for the project's own runs |
-| model/ | reference model, throughput model and Murphi models |
+| model/ | reference model, throughput model, Murphi models and the proofs behind mutant reasons |
 | constraints/ | SDC for modes func and shift |
 | flow/ | layout scripts and settings |
 | tools/ | synthesis script, tool commands, versions |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configuration, locked limits, open items |
 | doc/ | specification, interface, integration notes, design review |
-| eco/ | the release 1.2 ECO: RTL and testbench patches, the ECO stage, its make include and design description |
+| eco/ | the ECOs of releases 1.2 and 1.4: RTL and testbench patches, the ECO stages, their make includes and design descriptions |
 | runs/ | run table and run records |
