@@ -20,7 +20,7 @@ The table gives the second ECO's layout, the hand-off of release 1.4, from the r
 | frozen design (ports, pins, pin order, outline, placement) | unchanged since release 1.2 | passes 5 of 5 (27 cells added by the ECO stage, 0 moved) | release run of 1.4 |
 | equivalence | ECO'd netlist equal to the synthesis and RTL under both patches | equiv 6 of 6 and rtl 6 of 6; the project's own two-step proof EQUIVALENT (tools/README.rst) | release run of 1.4; own proof on the development build, whose final netlist equals the release's |
 | bench runs | 12 of 12 pass | 16 of 16 items on lzd_engine_eco2 | release run of 1.4 |
-| mutants, all / control, on each of draws 1 to 8 | 26 of 30 / 14 of 20 | see runs/mutants.rst on the default draw; draws 3 and 5 meet both bars, draw 2 is under both (25 of 30, 13 of 20), draw 4 was stopped and draws 6 to 8 were not run | runs/mutants.rst, section "Release 1.4" |
+| mutants, all / control, on each of draws 1 to 8 | 26 of 30 / 14 of 20 | see runs/mutants.rst on the default draw; draws 3, 5, 6 and 7 meet both bars, draw 2 is under both (25 of 30, 13 of 20), draw 4 was stopped and draw 8 was not run | runs/mutants.rst, section "Release 1.4" |
 | line and branch coverage | 90% | 99.315% of lines, 98.777% of branches (lzd_engine_eco2) | release run of 1.4 |
 | gate-level simulation | every run on both netlists | 24 of 24 items on both netlists (lzd_engine_eco2) | release run of 1.4 |
 | throughput, 2:1 workload | 16,000 bytes per 1,000 engine cycles | 14,674, open after three attempts | release run of 1.4 |
@@ -41,7 +41,7 @@ Open, listed in signoff/pending with its figure:
 - lzd_engine and lzd_engine_eco1 keep the faults that the second ECO fixes, so their csr run fails with no mutant on, and with it their bench, coverage, mutants and gate-level items of the csr run.
 - Throughput, in all three configurations: 14,674 bytes per 1,000 engine cycles against 16,000 after three attempts. The single-port banks bind, through second matches deferred for a possible bank conflict and forced write-backs; the cycle model bounds these banks inside the 8-cycle loop at 15,363 to 16,000 (runs/throughput_attempts.rst).
 
-Known weak: mutant draw 2 of lzd_engine_eco2 stays under both bars (25 of 30 with survivors 2, 9, 18, 27 and 29; 13 of 20 with 91, 92, 94, 95, 102, 104 and 105), draw 4 was stopped before its end to free memory for the release run and draws 6 to 8 were not run in this release, so the bars are shown on the default draw and draws 2, 3 and 5 only; the power-only survivors among them (9, 27, 92, 94) fail the new RTL check of the branch clock rule, but the sign-off's mutants check reads the RTL without assertions, so they still survive there; the survivors of draws 3 and 5 were not compared with the reasons of earlier draws; the drc windows that the second ECO changed were read only by the draws that the release record names; the one-step equivalence job of the first ECO ended undecided on the second ECO's netlist, so the own proof goes through the synthesized netlist in two steps; the release run's sign-off phase was resumed in its checkout after the disk filled, and its three configurations ran side by side; during every scrubber pass the register block keeps the parser, packer, queue read and refetch branches enabled with nothing to do, which the specification's rule for the branch clocks leaves open; the bench cannot see at its ports which clk_half phase a use falls in, so the sweep's coverage of both phases and the review case's odd-edge use rest on the present copy schedule (checked by probes outside the bench); the interface chapter's sentence that no word is marked for a use reported from the first clk_half edge of a lone rst_half_n on leaves open whether a use reported before that edge but within it marks its word, and the bench accepts one word or none there; the worst setup slack at SS is +12.4 ps on a scan input of a chain head in mode func, and the worst functional one +26.3 ps on the copy engine's literal count in release 1.3, about 52 ps of which goes to skew between the queue read and copy branches of the tree; the M8 lines keep the technology LEF's 0.04 um spacing, which the design rule manual's edge-length rules M8.S.5 to M8.S.8 would not allow and which the sign-off's DRC does not judge (doc/design_review.rst, GR-1); the synthesized cell count is above the estimate of about 48,000; the Liberty models time every port against clk_eng, so a top adds the multicycles given in the integration notes; no bench run is in mode shift (the project's own scan shift check flushes the chains on the final netlist); every figure that rests on the SRAM views (typical only), the drop included, is an estimate.
+Known weak: mutant draw 2 of lzd_engine_eco2 stays under both bars (25 of 30 with survivors 2, 9, 18, 27 and 29; 13 of 20 with 91, 92, 94, 95, 102, 104 and 105), draw 4 was stopped before its end to free memory for the release run and draw 8 was not run in this release, so the bars are shown on draws 2, 3, 5, 6 and 7 and the release run's default draw; the power-only survivors among them (9, 27, 92, 94) fail the new RTL check of the branch clock rule, but the sign-off's mutants check reads the RTL without assertions, so they still survive there; the survivors of draws 3 and 5 were not compared with the reasons of earlier draws; the drc windows that the second ECO changed were read only by the draws that the release record names; the one-step equivalence job of the first ECO ended undecided on the second ECO's netlist, so the own proof goes through the synthesized netlist in two steps; the release run's sign-off phase was resumed in its checkout after the disk filled, and its three configurations ran side by side; during every scrubber pass the register block keeps the parser, packer, queue read and refetch branches enabled with nothing to do, which the specification's rule for the branch clocks leaves open; the bench cannot see at its ports which clk_half phase a use falls in, so the sweep's coverage of both phases and the review case's odd-edge use rest on the present copy schedule (checked by probes outside the bench); the interface chapter's sentence that no word is marked for a use reported from the first clk_half edge of a lone rst_half_n on leaves open whether a use reported before that edge but within it marks its word, and the bench accepts one word or none there; the worst setup slack at SS is +12.4 ps on a scan input of a chain head in mode func, and the worst functional one +26.3 ps on the copy engine's literal count in release 1.3, about 52 ps of which goes to skew between the queue read and copy branches of the tree; the M8 lines keep the technology LEF's 0.04 um spacing, which the design rule manual's edge-length rules M8.S.5 to M8.S.8 would not allow and which the sign-off's DRC does not judge (doc/design_review.rst, GR-1); the synthesized cell count is above the estimate of about 48,000; the Liberty models time every port against clk_eng, so a top adds the multicycles given in the integration notes; no bench run is in mode shift (the project's own scan shift check flushes the chains on the final netlist); every figure that rests on the SRAM views (typical only), the drop included, is an estimate.
 
 ## Use
 
