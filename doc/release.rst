@@ -3,7 +3,7 @@ Release 1.4
 
 Release 1.4 of lzd_engine is commit 635f590. It fixes the ERR_INJECT fault that release 1.3 found, and two more faults of the same kind, as a second functional ECO on the routed database of release 1.2, with its own sign-off configuration lzd_engine_eco2 (specification, section "Second functional ECO"). The RTL, constraints, flow and synthesis script of release 1.1 and the first ECO's patches and stage are unchanged, so ``make`` builds both earlier databases exactly. The hand-off moves to the second ECO's layout. It rests on one ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean checkout of commit 635f590, with an empty HOME (the release run of 1.4, section "Release run"). Later commits change documents and run records only.
 
-Release 1.4 is not signed off. lzd_engine_eco2 ends its sign-off not finished when this record was written, with every check that had ended passing: lock, size, structure, design, crossings, equiv, frozen (5 of 5), coverage (99.315% lines, 98.777% branches), rtl, placement, bench (16 of 16), lvs, grid, electrical, parasitics, slack (42 of 42), corners, power, macros, gatesim (24 of 24) and ir (2 of 2); mutants, drc, routing and the constraint checks had not ended. The sign-off runs of lzd_engine and lzd_engine_eco1 did not finish in this release (section "Release run"); their layouts and the checks they passed match release 1.3, and their RTL keeps the faults that the second ECO fixes.
+Release 1.4 is not signed off. lzd_engine_eco2 ends SIGNOFF OPEN with 28 checks passing and only the throughput goal open, so bench, gatesim, coverage and mutants pass on the hand-off. The sign-off runs of lzd_engine and lzd_engine_eco1 did not finish in this release (section "Release run"); their layouts and the checks they passed match release 1.3, and their RTL keeps the faults that the second ECO fixes.
 
 Verdict
 -------
@@ -14,7 +14,7 @@ Verdict
    * - check
      - result in the release run of 1.4
    * - sign-off of lzd_engine_eco2 (the hand-off)
-     - still running when this record was written, with every check that had ended passing: lock, size, structure, design, crossings, equiv, frozen (5 of 5), coverage (99.315% lines, 98.777% branches), rtl, placement, bench (16 of 16), lvs, grid, electrical, parasitics, slack (42 of 42), corners, power, macros, gatesim (24 of 24) and ir (2 of 2); mutants, drc, routing and the constraint checks had not ended
+     - SIGNOFF OPEN: 28 checks pass; goals open (throughput). frozen 5 of 5 (27 cells added, 0 moved, 64 nets rerouted), equiv 6 of 6, rtl, bench 16 of 16, gatesim 24 of 24, coverage 99.315% of lines and 98.777% of branches, mutants 27 of 30 and 16 of 20, +12.3 ps setup at SS, +10.5 ps hold at FF, drop 1.59% and 1.90%, drc 3 of 3 with 0 violations, lvs 7 of 7
    * - sign-off of lzd_engine (the release 1.1 layout, rebuilt)
      - not finished: stopped by the project's own memory guard at 05:54, 27 minutes in, when free memory fell to 2 GB with the three sign-offs side by side; lock, design, size, structure, equiv, placement, crossings, lvs, rtl and grid had passed, and no verdict was written
    * - sign-off of lzd_engine_eco1 (the first ECO's layout)
@@ -60,7 +60,7 @@ Known weak
 
 - Mutants on lzd_engine_eco2: draw 2 stays under both bars (25 of 30, 13 of 20); draw 4 was stopped before its end to free memory for the release run, and draws 6 to 8 were run only where the run record "Mutants", section "Release 1.4", says so. The power-only survivors fail the new RTL check of the branch clock rule, which the sign-off's mutants check does not read, since it reads the RTL without assertions.
 - The sign-off runs of lzd_engine and lzd_engine_eco1 did not finish in this release.
-- DRC of the second ECO's GDS: 31 windows changed (the XOR against the first ECO's GDS); the only draw on the new GDS is the release run's default one, so changed windows outside it stay unread on the new GDS (run record "DRC windows of the ECO'd GDS", section "Release 1.4")
+- DRC of the second ECO's GDS: 31 windows changed (the XOR against the first ECO's GDS); the only draw on the new GDS is the release run's default one, which read 12 of them with 0 violations, so 19, holding all 27 of the ECO's cells, stay unread on the new GDS (run record "DRC windows of the ECO'd GDS", section "Release 1.4")
 - The one-step own equivalence job ended undecided on the second ECO's netlist; the own proof goes through the synthesized netlist in two steps.
 - During every scrubber pass the register block keeps the parser, packer, queue read and refetch branches enabled with nothing to do, which the specification's rule for the branch clocks leaves open.
 - The bench cannot see at its ports which clk_half phase a use falls in; the sweep's two phases and the review case's odd-edge use rest on the present copy schedule, checked by probes outside the bench.

@@ -180,4 +180,4 @@ window for a GDS against itself and against a copy that differs only in its date
 ECO against release 1.1 it lists 106 windows, among them every window that holds an added,
 resized or filler-changed cell of the first ECO.
 
-No seeded draw ran to its end on the new GDS in this release. Draws with --seed 2 and 10 were started twice on it and stopped each time, once when the disk filled and once to free the cores and memory for the release run, and the default draw is the release run's own drc check. The windows of the new GDS that the XOR lists are therefore read only where the default draw reads them, and ``make eco2-drc-union``, which fails unless every listed window was read, was not run.
+No seeded draw ran to its end on the new GDS in this release. Draws with --seed 2 and 10 were started twice on it and stopped each time, once when the disk filled and once to free the cores and memory for the release run. The release run's own drc check, the default draw, passed 3 of 3 items with 0 violations on the new GDS (runs/drc/eco2/draw_default.txt, generated). ``make eco2-drc-union`` on that draw fails, as it must: the default draw read 12 of the 31 windows that the XOR lists, and 19 stay unread on the new GDS, holding all 27 of the ECO's cells (runs/drc/eco2/union.txt, generated, lists them). Every other window carries the 20 draws of release 1.3 on the first ECO's GDS.

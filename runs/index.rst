@@ -339,3 +339,12 @@ One line per run that decided something. Setup is at SS with 5% derates and 30 p
      - 0 router markers, 46 nets touched
      - 27 cells added, 0 moved
      - eco2_inject_order.rst
+   * - make signoff SIGNOFF_FLAGS=--record THREADS=8 on a clean checkout of commit 635f590 (release run of 1.4), with its lzd_engine_eco2 sign-off run again alone
+     - all layouts and both ECOs; lzd_engine_eco2 SIGNOFF OPEN, 28 pass, goals (throughput) open; lzd_engine and lzd_engine_eco1 stopped before their verdicts; own checks 7 of 7
+     - +12.3 (sign-off, func SS)
+     - 0
+     - +10.5 (sign-off, shift FF)
+     - 0
+     - 0 router markers, 0 DRC violations on the default draw, lvs passes
+     - 56,600 synthesized / 280.3 x 233.8; 27 cells added, 0 moved
+     - signoff.rst, signoff.csv, eco2_inject_order.rst

@@ -732,9 +732,9 @@ From release 1.4 the mutants and coverage checks run on lzd_engine_eco2, the one
      - control (14 of 20)
      - survivors
    * - default
-     - in the release run, not ended when this record was written
-     - not ended
-     - see the release record
+     - 27 of 30 (1 proved equivalent, 1 set aside)
+     - 16 of 20
+     - all: 0, 10, 29; control: 90, 93, 99, 106
    * - 2
      - 25 of 30 (2 more proved equivalent), under the bar
      - 13 of 20, under the bar

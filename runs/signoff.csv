@@ -35,3 +35,21 @@ lzd_engine_eco1,setup_slack_ns,0.012387
 lzd_engine_eco1,synth_cells,56332
 lzd_engine_eco1,timed_endpoints,43501
 lzd_engine_eco1,wire_length_um,670862
+lzd_engine_eco2,bench_bytes_per_kcycle,14674
+lzd_engine_eco2,bench_idle_end_ns,24971.7
+lzd_engine_eco2,bench_idle_start_ns,21199.7
+lzd_engine_eco2,bench_sustained_end_ns,17155.9
+lzd_engine_eco2,bench_sustained_start_ns,310.187
+lzd_engine_eco2,cell_area_um2,9600.2
+lzd_engine_eco2,core_area_um2,65543
+lzd_engine_eco2,die_area_um2,66658.2
+lzd_engine_eco2,excepted_endpoints,42
+lzd_engine_eco2,exceptions,8
+lzd_engine_eco2,hold_slack_ns,0.010522
+lzd_engine_eco2,max_delays_ns,0.943
+lzd_engine_eco2,period_ns,0.943
+lzd_engine_eco2,power_mw,103.885
+lzd_engine_eco2,setup_slack_ns,0.012267
+lzd_engine_eco2,synth_cells,56600
+lzd_engine_eco2,timed_endpoints,43505
+lzd_engine_eco2,wire_length_um,670960

@@ -1,6 +1,57 @@
 Whole sign-off runs
 ===================
 
+Release 1.4
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` ran on a clean checkout of commit 635f590 in a
+folder beside the project's, with an empty HOME (the release run of 1.4). It built every stage:
+the release 1.1 layout and the first ECO's, whose final DEF files equal those of release 1.3 byte
+for byte, and the second ECO's, whose final DEF equals the development build's and whose GDS
+equals it apart from the dates of 308 library and structure records. Its sign-off phase was
+resumed in the same checkout after the disk filled, and the lzd_engine_eco2 run, which the
+kernel's OOM killer ended there, was run again alone with ``signoff run
+signoff/lzd_engine_eco2.toml -j 6 --record`` (55 minutes, exit 0; doc/release.rst, section
+"Release run"). runs/signoff.csv took its 18 figures. lzd_engine and lzd_engine_eco1 were stopped
+before their verdicts to keep memory for it. lzd_engine_eco2, the hand-off::
+
+   signoff 1.6d: lzd_engine_eco2 (block, asap7); logs in /var/cache/lzd/rel14b_build/signoff/lzd_engine_eco2
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 71 s
+   PASS  structure    7 of 7 items passed, 97 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed, 180 s
+   PASS  crossings    3 of 3 items passed, 228 s
+   PASS  equiv        6 of 6 items passed, 397 s
+   PASS  frozen       5 of 5 items passed, 518 s
+   PASS  coverage     3 of 3 items passed, 534 s
+   PASS  rtl          6 of 6 items passed, 546 s
+   PASS  placement    4 of 4 items passed, 547 s
+   PASS  bench        16 of 16 items passed, 557 s
+   PASS  lvs          7 of 7 items passed, 723 s
+   PASS  grid         7 of 7 items passed, 1120 s
+   PASS  electrical   13 of 13 items passed, 1127 s
+   PASS  parasitics   3 of 3 items passed, 1129 s
+   PASS  slack        42 of 42 items passed, 1132 s
+   PASS  corners      11 of 11 items passed, 1133 s
+   PASS  power        3 of 3 items passed, 1630 s
+   PASS  macros       11 of 11 items passed, 1685 s
+   PASS  gatesim      24 of 24 items passed, 1916 s
+   PASS  ir           2 of 2 items passed, 2229 s
+   PASS  exceptions   3 of 3 items passed, 2949 s
+   PASS  clocks       16 of 16 items passed, 2950 s
+   PASS  constrained  19 of 19 items passed, 2950 s
+   PASS  sdc          21 of 21 items passed, 2951 s
+   PASS  routing      6 of 6 items passed, 3057 s
+   PASS  drc          3 of 3 items passed, 3140 s
+   PASS  mutants      2 of 2 items passed, 3270 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   OPEN  goals        4 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN lzd_engine_eco2 (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
 Release 1.3
 -----------
 
