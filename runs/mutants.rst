@@ -767,3 +767,11 @@ From release 1.4 the mutants and coverage checks run on lzd_engine_eco2, the one
 The RTL check of the branch clock rule (specification, section on the branch clocks, and the assertions in the second ECO's patch of lzd_clock_reset) catches every power-only survivor of the table "Clock and reset unit, and the unit enables" in RTL runs: each of the nine mutants, made by hand in a copy of the second ECO's RTL, fails all twelve runs at the first idle edge after the power-on hold, and every run passes without a mutant. The sign-off's mutants check reads the RTL without assertions (its Yosys script ignores them and removes formal cells), so these survivors still stand in its draws: 9, 27, 92 and 94 hold draw 2 under both bars, as they did in release 1.3. Their reasons in the tables above stand, and the check is the test that answers them in the project's own RTL runs. Mutant 106 of draw 5 in release 1.3 (``mark_keep[1]`` stuck at 0 in the packer) now has a case of its own in the parity run (drop_behind_buffered_mark): it fails with the mutant and passes without, in all three configurations, by hand in copies of the RTL.
 
 The survivors of draws 3, 5, 6 and 7 on lzd_engine_eco2 were not compared with the rows above in this release, since mutant numbers follow each configuration's RTL; those draws meet both bars, and their survivors are listed here without a reason of their own. Where one is the same change as a row above (draw 3, 3 and 105: the register block's replay_stage and the copy engine's stage_b ready, both proved), that row's reason applies.
+
+Mutant 104 of draw 4 in release 1.3 (``~scrub_done`` stuck at 1 in the register block's
+pass_running_next) was answered by the case of CTRL.SCRUB around the end of a pass left by a lone
+rst_half_n, which failed the design with no mutant on and led to the second ECO's pass-end fix.
+With that fix, the ``~pass_done`` term in pass_running_next is redundant with pass_end, because
+scrub_done and scrub_busy are never high together, so the mutant changes no output of
+lzd_engine_eco2 and only irq_set strictly needs the new gate. Argued, not proved; draw 4 of
+lzd_engine_eco2 did not run to its end in this release.
