@@ -5,7 +5,13 @@ if {![info exists ::clock_tree_built]} {
 }
 
 # engine clock
-create_clock -name clk_eng -period 943 [get_ports clk_eng]
+# A speed grade gives its own period in LZD_ENGINE_PERIOD. The divided clocks and the reset
+# bound follow it.
+set engine_period 943
+if {[info exists ::env(LZD_ENGINE_PERIOD)]} {
+  set engine_period $::env(LZD_ENGINE_PERIOD)
+}
+create_clock -name clk_eng -period $engine_period [get_ports clk_eng]
 
 # The divided clocks are made in the branch gates, which pass every second (clk_half) or
 # fourth (clk_qtr) root pulse, so each is a generated clock on the outputs of all gates of its kind.
@@ -84,9 +90,18 @@ set_input_delay {*}$engine -min 0 $engine_inputs
 set_output_delay {*}$engine -max 660 [get_ports {scan_out[*]}]
 set_output_delay {*}$engine -min 0 [get_ports {scan_out[*]}]
 
+# A speed grade whose period leaves the scan inputs no window between setup at SS and hold at FF
+# sets LZD_SCAN_IN_HOLD_ONLY.
+if {[info exists ::env(LZD_SCAN_IN_HOLD_ONLY)]} {
+  # In this mode scan_en is 0, so every scan flop takes D and scan_in reaches no register, as the
+  # equivalence proof with scan_en at 0 shows. The setup check from scan_in goes, and the port
+  # keeps its hold check.
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+}
+
 # resets
 set resets [get_ports {rst_eng_n rst_half_n rst_qtr_n}]
 # The reset pins are asynchronous and clear the synchronizers' first two stages. The bound keeps
 # an assertion within one engine period of every stage, and hold has no meaning for them.
-set_max_delay -ignore_clock_latency -from $resets 943
+set_max_delay -ignore_clock_latency -from $resets $engine_period
 set_false_path -hold -from $resets

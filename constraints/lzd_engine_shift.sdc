@@ -4,6 +4,12 @@ if {![info exists ::clock_tree_built]} {
   set ::clock_tree_built 0
 }
 
+# engine period, which bounds the resets below
+set engine_period 943
+if {[info exists ::env(LZD_ENGINE_PERIOD)]} {
+  set engine_period $::env(LZD_ENGINE_PERIOD)
+}
+
 # scan clock
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 
@@ -53,5 +59,5 @@ set_output_delay {*}$tester -min 0 [all_outputs]
 # The reset pins are asynchronous, and in this mode they pass the synchronizers and reach the
 # reset pins of the flops directly. The bound keeps an assertion within one engine period of
 # every flop, and hold has no meaning for them.
-set_max_delay -ignore_clock_latency -from $resets 943
+set_max_delay -ignore_clock_latency -from $resets $engine_period
 set_false_path -hold -from $resets
