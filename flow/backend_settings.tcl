@@ -55,6 +55,11 @@ foreach vt {R L SL} {
   lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 
+# a speed grade's own settings of the stages after placement
+if {[info exists ::env(LZD_GRADE_BACKEND_SETTINGS)]} {
+  source $::env(LZD_GRADE_BACKEND_SETTINGS)
+}
+
 # Every stage reads the previous database with both corners, so that setup repair sees the
 # slow libraries and hold repair the fast ones. The macros have a typical view only, which
 # serves both corners under the wider derate of the constraints.

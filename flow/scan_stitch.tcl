@@ -28,6 +28,46 @@ if {[llength $flops] < $scan_chains} {
   error "scan_stitch: [llength $flops] scan flops for $scan_chains chains"
 }
 
+# Chain ends at the pins
+# With scan_heads_at_pins set, each chain starts at the free flop nearest to its scan_in pin,
+# and with scan_tails_at_pins it ends at the one nearest to its scan_out pin, because mode func
+# times those ports on clk_eng at the catch-all budget, which a wire from a slice at the east
+# or west edge did not meet at the speed grade's period. The slices below are then cut from the
+# other flops.
+set heads {}
+set tails {}
+if {$scan_heads_at_pins || $scan_tails_at_pins} {
+  proc pin_center {block name} {
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  proc take_nearest {flops_name x y} {
+    upvar 1 $flops_name flops
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach entry $flops {
+      set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set found [lindex $flops $best 0]
+    set flops [lreplace $flops $best $best]
+    return $found
+  }
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    if {$scan_heads_at_pins} {
+      lappend heads [take_nearest flops {*}[pin_center $block "scan_in\[$chain\]"]]
+    }
+    if {$scan_tails_at_pins} {
+      lappend tails [take_nearest flops {*}[pin_center $block "scan_out\[$chain\]"]]
+    }
+  }
+}
+
 # order by place
 # The flops are cut into vertical slices of equal count, one for each chain. A chain climbs
 # the west half of its slice and comes down the east half, so that it starts and ends near
@@ -42,13 +82,20 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set half [expr {[llength $slice] / 2}]
   set up [lsort -integer -index 2 [lrange $slice 0 [expr {$half - 1}]]]
   set down [lsort -integer -decreasing -index 2 [lrange $slice $half end]]
-  lappend chains [lmap entry [concat $up $down] {lindex $entry 0}]
+  set ordered [lmap entry [concat $up $down] {lindex $entry 0}]
+  set ordered [concat [lindex $heads $chain] $ordered [lindex $tails $chain]]
+  lappend chains $ordered
 }
 
 # scan enable
 set enable_net [port_net $block scan_en]
 foreach entry $flops {
   set pin [[lindex $entry 0] findITerm SE]
+  $pin disconnect
+  $pin connect $enable_net
+}
+foreach inst [concat $heads $tails] {
+  set pin [$inst findITerm SE]
   $pin disconnect
   $pin connect $enable_net
 }
@@ -96,4 +143,4 @@ if {[llength [$tie_net getITerms]] != 1} {
 }
 odb::dbInst_destroy [$block findInst scan_tie]
 odb::dbNet_destroy $tie_net
-puts "scan_stitch: $total flops in $scan_chains chains"
+puts "scan_stitch: [llength [concat {*}$chains]] flops in $scan_chains chains"

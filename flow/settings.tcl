@@ -121,9 +121,21 @@ set scan_flop_from DFFHQNx
 set scan_flop_to SDFHx
 set scan_chains 16
 set scan_skip {u_clock_reset/u_eng_sync/* u_clock_reset/u_half_sync/* u_clock_reset/u_quarter_sync/*}
+# chains start or end at the flops nearest to their pins (flow/scan_stitch.tcl)
+set scan_heads_at_pins 0
+set scan_tails_at_pins 0
 set scan_enable_port scan_en
 set scan_enable_leaf_buffer BUFx4_ASAP7_75t_R
 set scan_enable_buffer BUFx8_ASAP7_75t_R
 set scan_enable_fanout 24
 set scan_enable_branching 8
 set port_buffer BUFx4_ASAP7_75t_R
+
+# A speed grade's own settings are read last, so that they win over those above, and the layout
+# tool's settings of that grade after them.
+if {[info exists ::env(LZD_GRADE_SETTINGS)]} {
+  source $::env(LZD_GRADE_SETTINGS)
+}
+if {[info exists ::env(LZD_GRADE_TOOL_SETTINGS)]} {
+  source $::env(LZD_GRADE_TOOL_SETTINGS)
+}
