@@ -1,0 +1,6 @@
+# layout tool settings of the speed grade, read at the end of flow/settings.tcl
+
+# Repair at high effort, which the layout tool gives two to six times the time of normal effort,
+# because at 862 ps the latest paths of the copy engine missed by 30 to 40 ps after the tree at
+# normal effort.
+set_effort high
