@@ -17,6 +17,9 @@ include scripts/own_checks.mk
 include tools/eco_tools.mk
 include eco/eco.mk
 include eco/eco2.mk
+include flow/grade_timing.mk
+include tools/grade_tools.mk
+include grade/grade.mk
 
 # function checks of the sign-off on the RTL and the bench
 bench:
@@ -25,11 +28,19 @@ bench:
 mutants:
 	signoff run signoff/lzd_engine.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/mutants
 
-# the test command: function checks of the 1.1 design and of both ECOs' patched copies, with
-# mutants and coverage on the second ECO's, the one configuration whose bench passes whole; the
-# flow through global placement with its fault checks, equivalence of the placed netlist, the
-# early sign-off and the floorplan check
-check: bench place placed-check flow-early equiv eco-bench eco2-mutants
+# The test command, in two chains that make -j 2 runs side by side: the function checks of the
+# 1.1 design and of the first ECO's patched copies, with the 1.1 flow through global placement,
+# its fault checks, the floorplan check, the early sign-off and equivalence of the placed
+# netlist; and the function checks with mutants and coverage of the second ECO's copies, the
+# configuration whose bench passes whole, with the same flow checks of the speed grade.
+.PHONY: check-released check-grade
+check: check-released check-grade
+
+check-released:
+	$(MAKE) -j 1 bench place placed-check flow-early equiv eco-bench
+
+check-grade:
+	$(MAKE) -j 1 eco2-mutants grade-place grade-placed-check grade-early grade-equiv
 
 # The IR feed points follow the M9 straps of the floorplan, so the committed list must be the
 # one that the final DEF gives.
