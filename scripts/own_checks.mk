@@ -21,6 +21,8 @@ OWN_SDC_SHIFT ?= constraints/lzd_engine_shift.sdc
 # the final DEF unless OWN_SPEF names one.
 OWN_SPEF ?= $(OWN_DIR)/parasitics/final.spef
 OWN_POWER_SEED ?= 1
+# a settings file whose outline the layout must keep, for a layout that takes another's place
+OWN_OUTLINE ?=
 
 OWN_OPENROAD = openroad -no_init -no_splash -threads $(OWN_THREADS) -exit
 OWN_TIMING_ENV = LZD_NETLIST=$(OWN_FINAL_NETLIST) LZD_DEF=$(OWN_FINAL_DEF) LZD_SPEF=$(OWN_SPEF)
@@ -98,7 +100,7 @@ own-slvt-share:
 own-utilization:
 	mkdir -p $(OWN_DIR)
 	python3 scripts/utilization.py --synth $(OWN_SYNTH_NETLIST) --placed $(OWN_PLACED_DEF) --routed $(OWN_FINAL_DEF) \
-	  --report $(OWN_DIR)/utilization.txt
+	  $(if $(OWN_OUTLINE),--outline $(OWN_OUTLINE)) --report $(OWN_DIR)/utilization.txt
 
 own-four-state:
 	@failed=0; \

@@ -52,6 +52,10 @@ def read_def(path, sizes):
     right = max(int(row[1]) + int(row[3]) * int(row[5]) for row in rows)
     top = max(int(row[2]) for row in rows) + site_height
     core = (right - left) * (top - bottom) / scale / scale
+    die = re.search(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, flags=re.M)
+    if not die:
+        fail(f"{path}: no DIEAREA line")
+    die_size = ((int(die.group(3)) - int(die.group(1))) / scale, (int(die.group(4)) - int(die.group(2))) / scale)
 
     section = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END COMPONENTS", text, flags=re.S | re.M)
     if not section:
@@ -72,7 +76,7 @@ def read_def(path, sizes):
             area["macros"] += sizes[master]
         else:
             area["cells"] += sizes[master]
-    return core, area, unplaced, (right - left) / (top - bottom)
+    return core, area, unplaced, (right - left) / (top - bottom), die_size
 
 
 def netlist_area(path, sizes):
@@ -103,7 +107,15 @@ def main():
     parser.add_argument("--placed", required=True)
     parser.add_argument("--routed", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--outline", help="settings file whose die_width and die_height the layout must keep")
     args = parser.parse_args()
+
+    outline = None
+    if args.outline:
+        values = dict(re.findall(r"^set\s+(die_width|die_height)\s+([\d.]+)\s*$", read(args.outline), flags=re.M))
+        if len(values) != 2:
+            fail(f"{args.outline}: no die_width and die_height")
+        outline = (float(values["die_width"]), float(values["die_height"]))
 
     sizes = lef_sizes(os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef"))
     synth_cells, synth_macros = netlist_area(args.synth, sizes)
@@ -112,7 +124,7 @@ def main():
 
     stages = {}
     for stage, path in (("placed", args.placed), ("routed", args.routed)):
-        core, area, unplaced, aspect = read_def(path, sizes)
+        core, area, unplaced, aspect, die = read_def(path, sizes)
         used = area["cells"] + area["macros"]
         stages[stage] = (core, used)
         lines.append(f"{stage}: {path}, core {core:.1f} um2 (aspect {aspect:.3f}), cells and taps "
@@ -120,6 +132,12 @@ def main():
                      f"{area['left_out']:.1f} um2, utilization {100.0 * used / core:.2f}%")
         if unplaced:
             failures.append(f"{stage}: {unplaced} components not placed")
+        if outline:
+            if abs(die[0] - outline[0]) > 0.001 or abs(die[1] - outline[1]) > 0.001:
+                failures.append(f"{stage}: die {die[0]:.3f} x {die[1]:.3f} um, not the outline "
+                                f"{outline[0]:.3f} x {outline[1]:.3f} um of {args.outline}")
+            else:
+                lines.append(f"{stage}: die {die[0]:.3f} x {die[1]:.3f} um, the outline of {args.outline}")
 
     core = stages["placed"][0]
     starting = 100.0 * (synth_cells + synth_macros) / core
