@@ -91,8 +91,8 @@ set_output_delay {*}$engine -max 660 [get_ports {scan_out[*]}]
 set_output_delay {*}$engine -min 0 [get_ports {scan_out[*]}]
 
 # A speed grade whose period leaves the scan inputs no window between setup at SS and hold at FF
-# sets LZD_SCAN_IN_HOLD_ONLY.
-if {[info exists ::env(LZD_SCAN_IN_HOLD_ONLY)]} {
+# sets LZD_SCAN_IN_HOLD_ONLY to 1.
+if {[info exists ::env(LZD_SCAN_IN_HOLD_ONLY)] && $::env(LZD_SCAN_IN_HOLD_ONLY)} {
   # In this mode scan_en is 0, so every scan flop takes D and scan_in reaches no register, as the
   # equivalence proof with scan_en at 0 shows. The setup check from scan_in goes, and the port
   # keeps its hold check.

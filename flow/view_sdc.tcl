@@ -65,8 +65,31 @@ foreach part [list $guard $propagate $procedures] {
   }
 }
 set text [string map [list $guard "" $propagate "set_propagated_clock \[all_clocks\]\n" $procedures ""] $text]
+
+# A speed grade gives its period and its scan input exception in the environment, which a top
+# does not have, so the view writes them as this session read them.
+set period_block "set engine_period 943\nif {\[info exists ::env(LZD_ENGINE_PERIOD)\]} {\n  set engine_period \$::env(LZD_ENGINE_PERIOD)\n}\n"
+if {[string first $period_block $text] < 0} {
+  error "$sdc has changed its form: no engine period taken from the environment"
+}
+set text [string map [list $period_block "set engine_period $engine_period\n"] $text]
+set hold_only_start "# A speed grade whose period leaves the scan inputs no window"
+set first [string first $hold_only_start $text]
+if {$first >= 0} {
+  set last [string first "\n}\n" $text $first]
+  if {$last < 0} {
+    error "$sdc has changed its form: the scan input exception has no end"
+  }
+  set block [string range $text $first [expr {$last + 2}]]
+  set body ""
+  if {[info exists ::env(LZD_SCAN_IN_HOLD_ONLY)] && $::env(LZD_SCAN_IN_HOLD_ONLY)} {
+    set lines [lrange [split $block \n] 3 end-2]
+    set body "[join [lmap line $lines {string range $line 2 end}] \n]\n"
+  }
+  set text [string replace $text $first [expr {$last + 2}] $body]
+}
 regsub -all {\n{3,}} $text "\n\n" text
-foreach pattern {at_mean_arrival mean_clock_arrival clock_tree_built {(^|\n)\s*source\s}} {
+foreach pattern {at_mean_arrival mean_clock_arrival clock_tree_built {::env\(} {(^|\n)\s*source\s}} {
   if {[regexp $pattern $text]} {
     error "the view of $sdc still contains $pattern"
   }

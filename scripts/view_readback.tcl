@@ -21,6 +21,10 @@ read_verilog $views_dir/${design}.v
 link_design $design
 read_spef $views_dir/${design}_${corner}.spef
 if {$source eq "view"} {
+  # a speed grade's settings in the environment must not reach the view, which stands alone
+  foreach name {LZD_ENGINE_PERIOD LZD_SCAN_IN_HOLD_ONLY} {
+    unset -nocomplain ::env($name)
+  }
   read_sdc $views_dir/${design}_${mode}_${corner}.sdc
   if {[llength [info commands at_mean_arrival]] > 0} {
     error "view readback: the sign-off's SDC procedures were loaded, so the view was not read alone"
