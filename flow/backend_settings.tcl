@@ -48,6 +48,8 @@ set eco_setup_margin 12
 set eco_hold_margin 10
 # the hold buffer that a setup-critical path with hold to spare is given
 set hold_trim_buffer BUFx2_ASAP7_75t_R
+# timing left under the margins stops the stage, unless the layout's settings let it pass
+set eco_timing_faults 1
 
 # fill
 set filler_cells {}
@@ -160,6 +162,15 @@ proc stage_fault {name message} {
   if {!([info exists ::env(LAYOUT_KEEP_GOING)] && $::env(LAYOUT_KEEP_GOING))} {
     error $message
   }
+}
+
+# a fault that the stage's settings let pass is listed all the same
+proc record_fault {name message} {
+  global layout_dir
+  set file [open $layout_dir/reports/$name.faults a]
+  puts $file $message
+  close $file
+  puts "fault, let pass: $message"
 }
 
 proc clear_faults {name} {

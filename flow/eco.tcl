@@ -182,5 +182,10 @@ if {$round > 0} {
   }
 }
 if {[violations] > 0} {
-  stage_fault eco "timing is not met after $round rounds: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+  set message "timing is not met after $round rounds: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+  if {$eco_timing_faults} {
+    stage_fault eco $message
+  } else {
+    record_fault eco $message
+  }
 }
