@@ -298,3 +298,98 @@ The ERR_INJECT fix of release 1.4 was reviewed before its ECO stage was run for 
      - low
      - Fixed in the chapter: the injection section says that it counts clk_eng edges
      - the csr run's review cases (a use on an odd clk_eng edge)
+
+Review of the speed grade 1160
+------------------------------
+
+The plan of the speed grade lzd_engine_1160 was reviewed before its first layout against the requirements and the plan alone, by working its budgets at 862, 1,724 and 3,448 ps and its limits. Every finding was accepted, and the specification's section "Speed grade 1160" carries its fix. Checked without a fault were the static drop at 1.16 GHz (about 2.03 to 2.08% on VSS), the idle share, the bank read into its channel register, the literal-count path (about -55 ps at 862 ps, -3 ps with no branch skew) and the 0.36% margin of the rate goal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - SG-1
+     - The requirements run clk_qtr at the memory fabric's 265 MHz, and no divider of 1.16 GHz gives it: with the fabric at 3,772 ps the refetch edges slip 324 ps a cycle and the 1,510 ps budget has no reference. Stream and register partners left at 530 MHz fail the same way.
+     - high
+     - The grade serves a chip whose spine runs at 1.16 GHz and whose partners run on the block's divided clocks (580 and 290 MHz). The integration notes say so, and a top that keeps its fabric at 265 MHz puts an asynchronous bridge on the refetch port outside the block
+     - integration notes, section "Speed grade 1160"; the view read-back of both modes at the grade's periods
+   * - SG-2
+     - The port rows gave the period less the outside delay only. For m_out, 1,724 - 1,040 - 30 ps leaves 654 ps, but the launch clock reaches the packer about 1.05 x 350 ps late, so a 400 ps output path that met the row fails by about 134 ps.
+     - medium
+     - Every port row subtracts uncertainty and the launch clock's insertion or adds the capture clock's (outputs 287 to 1,541 ps, inputs 987 to 2,241 ps), and the packer's branch gets an insertion budget of its own
+     - the timing run of the 1.06 GHz layout at the grade's periods (run record "Speed grade timing of the second ECO's layout"); the port items of the grade's sign-off
+   * - SG-3
+     - The clk_eng row derated only the data path, and the crossing row gave the bare period. With 5% on about 620 ps of unshared clock path a same-clock path has about 763 ps and a crossing with 80 ps of skew about 687 ps, so a 760 ps clk_half to clk_eng path met both rows and fails by about 77 ps.
+     - medium
+     - The rows give 763 and 687 ps with their derivation
+     - the timing run at the grade's periods; the setup items of the grade's sign-off for each clock pair
+   * - SG-4
+     - A die kept from the 1.06 GHz part cannot also start at 53% once synthesis at 862 ps grows the cell area: 10% more cell area gives about 54.3%, which a check held to 53% rejects.
+     - low
+     - The grade's outline target is lzd_engine's die, and its starting utilization is reported as measured
+     - the project's utilization check on the grade's placed design
+
+The section was reviewed again, after its first draft and the timing run of the 1.06 GHz layout at the grade's periods, against the requirements, the section, the grade's constraints and limits and that run alone, by working cases at the grade's budgets and at mode changes. Checked without a fault were the sums of the budget rows, the generated clocks' edges at 1,724 and 3,448 ps, the agreement of constraints and limits on uncertainty, derates, periods and port delays, the rate goal (17,022 MB/s), the die area, the new exception (each scan_in reaches only its chain head's SI pin, every SE pin takes scan_en through buffers, and the exception removes exactly the 16 setup endpoints of the heads), the crossings at one engine period, the reset bound of 862 ps and hold at both corners. The review's own timing session on the routed layout was stopped on the loaded machine before it reported, so its port figures rest on the run's reports and on the constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - SG-5
+     - The port rows added the capture insertion to inputs and took the launch insertion from outputs, but a port delay counts from a reference register's clock pin. scan_in[14] launches at its reference's 347.5 ps (late) and is captured at 289.9 ps (early), so an input loses 57.6 ps: s_in has about 764 ps derated, not 1,177, and a 1,000 ps s_in path that met the row fails by 286 ps. Outputs err the other way, and SG-2's 400 ps m_out path meets by about 200 ps.
+     - high
+     - Fixed in the specification: every port row is the period less the outside delay, uncertainty and the OCV between the reference and the port's register (about 33 ps at the mean), about 590 to 1,786 ps. SG-2's failing case is withdrawn with its insertion terms
+     - the setup items of the grade's sign-off at every corner (run record "Speed grade 1160 layout")
+   * - SG-6
+     - clk_sync, a functional input at the catch-all budget, misses setup into sync_sample by 49.6 ps on the 1.06 GHz layout at 862 ps, and the section named no change for it.
+     - high
+     - Not closed. The grade's layout meets its setup (+21.7 ps) and misses hold at FF by 16.0 ps in the sign-off's timing; the path has no window for cells, and neither repair at high effort nor a buffer placed 60 um away to add wire delay mended it. Listed as open with its figure
+     - the hold items of the grade's sign-off, on the open list
+   * - SG-7
+     - The section's list of worst paths left out the reset_eng crossings into inject_request (-63.8 ps, 21 levels) and csr_rdata (-44.6 ps), the refetch write across clk_qtr and clk_eng into reuse_valid (-43.0 ps) and the bank write data pins.
+     - medium
+     - Fixed in the specification: the classes are listed with their figures. Synthesis at 862 ps and repair close every one of them in the grade's layout
+     - the setup items of the grade's sign-off
+   * - SG-8
+     - Mode shift was not timed at the grade's periods: the own timing script's shift sessions end with 10,276 register clock pins without a rising arrival, since the kit's clock gates pass no rising edge with SE at 1 in the timer, and the cited run record did not exist yet.
+     - medium
+     - Fixed: the run record says that its script leaves mode shift out and why, and the grade's sign-off times mode shift at every corner
+     - the shift items of the grade's sign-off
+   * - SG-9
+     - The grade's period and exception came only from the environment, and the view constraints copied the conditionals: a top reading the grade's view without the variables times clk_eng at 943 ps and the literal-count path at about +26 ps instead of -54.7 ps. A value of 0 still applied the exception.
+     - high
+     - Fixed: the view constraints carry the period and the exception as values, the read-back reads them with the grade's variables unset, and the exception takes the variable's value. A period file that a session reads sets the variable for the rest of that session, so one session reads one grade only, as the sign-off and the flow do
+     - make grade-views-readback
+   * - SG-10
+     - The integration notes had no section for the grade, still gave 530 and 265 MHz partners, and the interface chapter's clock table gave 943 ps only.
+     - medium
+     - Fixed: integration notes, section "Speed grade 1160", and the clock table of the interface chapter gives both grades
+     - a reading of the notes; the grade's view read-back
+   * - SG-11
+     - Nothing specified the return from mode shift to func: the phase counter holds shifted data, so the first clk_sync can give two clk_half edges 862 ps apart; the root mux passes a stray edge if scan_mode falls with clk_eng high; a reset released just before scan_mode falls reaches the logic for one or two edges only. This holds for both grades.
+     - medium
+     - Fixed in the interface chapter and the integration notes: scan_mode changes only with both clocks stopped low, and all three resets are then asserted together for at least 16 clk_eng edges with clk_sync running, as at power-on. No testbench case was added, since the bench is locked in this release
+     - not covered by a test; listed as a known weakness
+   * - SG-12
+     - The clk_eng row left out the tree's skew and said nothing of clock-to-output and setup: a 763 ps path on the literal-count pair misses by 23.8 ps.
+     - low
+     - Fixed in the specification: the row takes off the 40 ps skew bound (about 725 ps) and every figure covers clock-to-output, logic and setup
+     - the setup items of the grade's sign-off
+   * - SG-13
+     - No row covered the branch gates' enables, clocked about 93 ps from the root while their registers launch at about 347 ps: a 600 ps enable path meets the crossing row and fails by about 72 ps.
+     - low
+     - Fixed in the specification: a row of about 531 ps
+     - the gating items of the grade's sign-off
+   * - SG-14
+     - The scan_in window read 130 ps where the run leaves 92.5 ps, the grade was said to keep lzd_engine's chains while their ends move, and the heading of the section after the grade's had been lost.
+     - low
+     - Fixed in the specification
+     - a reading of the specification

@@ -185,6 +185,45 @@ Hand-over
      -
      -
 
+Speed grade 1160
+----------------
+
+lzd_engine_1160 is the speed grade of the release 1.4 function for a chip whose spine runs at 1.16 GHz. Its partners run on the block's divided clocks: the DMA engine on s_in, the crossbar on m_out and the AXI4-Lite master on csr at 580 MHz, and the memory fabric on m_rf at 290 MHz. clk_sync marks the rising edges common to the chip's 580 MHz and 290 MHz clocks, with the rules above. A top that keeps its memory fabric at 265 MHz puts an asynchronous bridge on the refetch port, outside the block, because no divider of 1.16 GHz gives 265 MHz and the 1,510 ps budget would then have no common edge to count from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - partner clock
+     - partner reset
+     - outside delay
+   * - s_in
+     - chip 580 MHz
+     - rst_half_n
+     - 850 ps
+   * - csr
+     - chip 580 MHz
+     - rst_half_n
+     - 660 ps
+   * - m_out
+     - chip 580 MHz
+     - rst_half_n
+     - 1,040 ps
+   * - m_rf
+     - chip 290 MHz
+     - rst_qtr_n
+     - 1,510 ps
+
+The grade takes lzd_engine's place at the top: the same die of 282.474 x 235.980 um, the same pins on the same edges in the same order, the same grid and supply straps, and the same macros in the same places. What differs:
+
+- Periods. clk_eng is 862 ps, clk_half 1,724 ps and clk_qtr 3,448 ps; scan_clk stays at 10 ns, and the reset pins' bound is one engine period, 862 ps.
+- Constraints. In mode func the scan inputs are timed for hold alone, since scan_en at 0 keeps them from every register. The view constraints of the grade carry the 862 ps period and that exception as values.
+- Scan. Each chain starts at the flop nearest to its scan_in pin and ends at the one nearest to its scan_out pin, so the order of the flops in each chain differs from lzd_engine's, and test patterns are made for each grade.
+- clk_sync. Its hold at FF is open by 16.0 ps in the grade's sign-off (specification, section "Speed grade 1160"): the top must give clk_sync at least that much more delay after its clock edge than the 0 ps minimum of the budget, at the fast corner.
+- Mode changes. scan_mode changes only with both clocks stopped low, and the three resets are asserted together for at least 16 clk_eng edges before traffic in mode func (chapter "lzd_engine interface", section "Mode pins"). This holds for both grades.
+
+``make grade-views`` builds the grade's views into build/grade/flow/views under the same file names as lzd_engine's, and ``make grade-handoff-records`` writes its clock and idle power records to runs/handoff_1160.
+
 Runs behind the hand-over
 -------------------------
 

@@ -10,25 +10,32 @@ Clocks and phase
    :header-rows: 1
 
    * - clock
-     - period
+     - period, lzd_engine
+     - period, lzd_engine_1160
      - made from
      - ports timed on it
    * - clk_eng
      - 943 ps
+     - 862 ps
      - input port
      - clk_sync
    * - clk_half
      - 1,886 ps
+     - 1,724 ps
      - clk_eng, every second rising edge
      - s_in, csr, m_out
    * - clk_qtr
      - 3,772 ps
+     - 3,448 ps
      - clk_eng, every fourth rising edge
      - m_rf
    * - scan_clk
      - 10 ns
+     - 10 ns
      - input port
      - every port in mode shift
+
+The speed grade lzd_engine_1160 has the function of release 1.4 at the shorter periods, and everything in this chapter holds for both grades, with the neighbours' clocks at 580 and 290 MHz for the speed grade.
 
 clk_half and clk_qtr are made inside the block. Their rising edges coincide with rising edges of clk_eng. The neighbouring blocks run on the chip's own 530 MHz and 265 MHz clocks, so the block aligns its divider to them through clk_sync. clk_sync is high for exactly one clk_eng cycle, the cycle that ends at a rising edge common to the chip's 265 MHz and 530 MHz clocks, and is repeated every four clk_eng cycles or less often. Counting from the clk_eng edge that samples clk_sync high, the second edge after it is a clk_half edge and the fourth is a clk_qtr edge, so both divided clocks line up with the chip's. A misaligned divider is corrected by the first clk_sync pulse, which can shorten one clk_half period to one clk_eng cycle and one clk_qtr period to three, so the first pulse must come before any reset is released. While clk_sync stays low the divider runs on from its last alignment. Once the divider is aligned, every pulse must agree with it, because a pulse that moves it during operation shortens a clk_half period to one clk_eng cycle, for which no path of the block is timed. The release of all three resets together restarts the divider (see below), so that release must fall in the clk_eng cycle that ends at a clk_qtr edge of the chip, or a clk_sync pulse must realign the divider before any traffic. While all three resets are asserted together, every branch clock passes every clk_eng edge, so each divided domain sees its reset, and the first clk_eng edge after a release is a clk_qtr edge.
 
@@ -65,6 +72,8 @@ Mode pins
 ---------
 
 scan_mode and scan_en are held at 0 in mode func, and scan_clk then has no effect, whether it runs or stands at either level. In mode shift both are 1, scan_clk clocks every register except the reset synchronizers, and the 16 chains run from scan_in[i] to scan_out[i]. The chains invert, because the scan flops have only an inverted output. In mode func scan_out is driven by the chains' last flops and has no meaning.
+
+A change of scan_mode is made only while clk_eng and scan_clk both stand low, because the root mux passes a rising edge when its selected input is high at the change. After mode shift every scan flop, the phase counter and the unit enables among them, holds shifted data, and the synchronizers may still hold a released reset. Before any traffic in mode func, all three resets are therefore asserted together for at least 16 clk_eng edges, with clk_sync running, as at power-on. Without that reset the first clk_sync pulse can give two clk_half edges one clk_eng cycle apart.
 
 With scan_mode at 1 and scan_en at 0, as in a scan capture cycle, scan_clk takes the place of clk_eng at the root, the reset pins pass the synchronizers through their bypass and the gates follow their enables. Every port then behaves as in mode func, with scan_clk in place of clk_eng, and clk_eng has no effect, whether it runs or stands at either level. Neither mode's constraints time this setting, which is used at the 10 ns of scan_clk.
 

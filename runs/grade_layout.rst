@@ -1,0 +1,89 @@
+Speed grade 1160 layout
+=======================
+
+The grade lzd_engine_1160 was laid out afresh from the RTL under both ECO patches, synthesized at 862 ps, in lzd_engine's outline, by ``make grade-layout`` with the grade's settings (specification, section "Speed grade 1160"). Every run below started from the same netlist of 57,681 cells (8.7% SLVT) and the same floorplan, at 54.6% starting utilization, and each took 4 to 8 minutes from synthesis to the ECO stage on 4 threads, in at most 2.6 GiB. Setup is at SS and hold at FF in the flow's two-corner session, with the margins of the flow's own stages.
+
+Run 1, lzd_engine's flow at 862 ps
+----------------------------------
+
+With lzd_engine's settings alone, placement ended at -63.1 ps with ideal clocks on clk_eng, at scan_out[14] from u_packer/buffer_data[1][1], and the tree at -72.1 ps (TNS -1,979 ps). Global routing had no overflow but stopped at its slack floor of -50 ps (-50.7 ps). Two classes made up the misses:
+
+- The scan ports of mode func. The chains of the east and west slices ended on the packer's and west column's flops, over 100 um from their scan_out pins in the middle of the south edge, and began as far from their scan_in pins. At 862 ps the catch-all budget of 660 ps leaves about 130 ps for clock-to-output, wire and port buffer::
+
+    u_packer/buffer_data[0][0]/QN (SDFHx1_ASAP7_75t_R)   91.8   443.3
+    rebuffer18743/Y, rebuffer22959/Y, rebuffer22960/Y     67.7   511.0
+    output14263/Y (BUFx6f_ASAP7_75t_SL)                   42.5   553.5
+    scan_out[15]   required 482.2   slack -72.1
+
+- The copy engine's output position (position, row_slot), 35 levels of SLVT logic from current_match_clipped and current_literals_clipped, -33.8 ps after the tree, ending on SDFHx1 flops of RVT that the release flow's repair may not size.
+
+Run 2, chain ends at the pins, sized scan flops, high effort
+------------------------------------------------------------
+
+Each chain now starts at the flop nearest to its scan_in pin and ends at the one nearest to its scan_out pin, repair may size the scan flops and change their threshold voltage, repair runs at the layout tool's high effort, and the tree may spend 30 ps of skew on late paths under a bound of 60 ps. Placement reached -39.6 ps, the tree +6.2 ps of setup, and detailed routing ended clean (0 violations, 0 antenna faults). The ECO stage reached +12.0 ps of setup but left hold at -10.9 ps (TNS -131 ps) on the chain heads, every one a path from scan_in through the port buffer and one hold buffer::
+
+    scan_in[0] (in)                             1.5   1004.5
+    hold45284/Y (BUFx4_ASAP7_75t_R)            40.7   1045.1     at FF: 16.5
+    input13725/Y (BUFx4_ASAP7_75t_R)           40.9   1086.0     at FF: 16.8
+    u_copy_engine/stage_c[73]/SI   setup slack +14.2 at SS, hold slack -8.7 at FF
+
+Hold repair declined to add more, because each buffer that mends 8.7 ps at FF takes about 21 ps at SS: the kit's buffers are 2.4 to 2.5 times slower at SS than at FF, so with +14.2 ps of setup the port has no window.
+
+Run 3a, balanced tree, and run 3b, chain heads in the slices
+------------------------------------------------------------
+
+Run 3a repeated run 2 with lzd_engine's tree, bounded to 40 ps of skew and no skew spent on purpose. The tree gave +6.3 ps, the same as run 2, and the ECO stage +12.7 ps with the same chain heads at -12.1 ps, so the skew on purpose gained nothing and is not used. The sign-off's timing checks on this layout (``signoff run signoff/lzd_engine_1160.toml --only slack,clocks,electrical,sdc,constrained,exceptions,corners,parasitics``) passed every setup item and failed hold at func SS, TT and FF (-3.1, -9.5 and -15.3 ps) and shift TT and FF (-5.9 and -10.4 ps), all at scan_in[9] to u_copy_engine/slot_second_copy[4]/SI, 16 to 17 endpoints each.
+
+Run 3b kept the tree of run 2 and moved the chain heads back into their slices, so that the wire from the pin would give the hold delay. The tree then ended at -32.1 ps of setup on the scan hop into u_copy_engine/beat_data[59]/SI and -17.2 ps of hold, and the run was stopped at global routing.
+
+Run 4, the scan inputs timed for hold alone in mode func
+--------------------------------------------------------
+
+In mode func scan_en is 0, every scan flop takes D, and scan_in reaches no register, which the equivalence proof with scan_en at 0 shows. The grade's constraints drop the setup check from scan_in in that mode and keep its hold check in both modes and its setup check in mode shift. With run 3a's settings the tree gave +14.0 ps of setup and -5.1 ps of hold, and routing and the ECO stage mended every chain head. The ECO stage ended at +12.8 ps of setup with one endpoint at -7.2 ps of hold, the divider's alignment input::
+
+    clk_sync (in)                               1.3   1000.5
+    input13334/Y (BUFx4_ASAP7_75t_R)           41.9   1042.4     at FF: 17.0
+    hold59715/Y (BUFx4_ASAP7_75t_R)            41.3   1083.7     at FF: 16.8
+    u_clock_reset/sync_sample/D   setup slack +21.7 at SS, hold slack -7.2 at FF
+
+clk_sync is a functional input at the catch-all budget, so it keeps both checks. sync_sample is clocked on the free-running root ahead of the branch gates, and its clock arrives 12 ps before the mean at SS and 9 ps after it at FF, which narrows the window further.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - placed WNS (ps)
+     - after the tree (ps, setup / hold)
+     - after routing (ps)
+     - after the ECO stage (ps)
+     - remaining misses
+   * - 1
+     - -63.1
+     - -72.1 / +1.2
+     - stopped at global routing, -50.7
+     - not run
+     - scan ports, copy engine position
+   * - 2
+     - -39.6
+     - +6.2 / -12.1
+     - +0.7 / -10.9, 0 violations
+     - +12.0 / -10.9
+     - 16 chain heads (hold)
+   * - 3a
+     - -39.6
+     - +6.3 / -13.0
+     - -8.5 / -12.1, 0 violations
+     - +12.7 / -12.1
+     - 16 chain heads (hold)
+   * - 3b
+     - -28.3
+     - -32.1 / -17.2
+     - stopped
+     - not run
+     - scan hops, chain heads
+   * - 4
+     - -42.0
+     - +14.0 / -5.1
+     - -6.2 / -7.2, 0 violations
+     - +12.8 / -7.2
+     - clk_sync (hold)
