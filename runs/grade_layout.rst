@@ -48,6 +48,20 @@ In mode func scan_en is 0, every scan flop takes D, and scan_in reaches no regis
 
 clk_sync is a functional input at the catch-all budget, so it keeps both checks. sync_sample is clocked on the free-running root ahead of the branch gates, and its clock arrives 12 ps before the mean at SS and 9 ps after it at FF, which narrows the window further.
 
+The sign-off's timing checks on run 4's layout (``--only slack,clocks,electrical,corners,parasitics``, with ``LAYOUT_KEEP_GOING=1`` so that the stages ran past the ECO stage's fault) passed every setup item, electrical 13 of 13, parasitics and corners, and failed hold only at clk_sync to u_clock_reset/sync_sample/D, one endpoint in each item: func SS -4.7, TT -11.2 and FF -16.0 ps, shift SS -1.0, TT -8.2 and FF -13.5 ps. The sign-off reads that hold 8.8 ps worse at FF than the flow's two-corner session.
+
+Run 5, hold at clk_sync by wire
+-------------------------------
+
+A trial stage after the ECO stage gave each input that still missed hold a BUFx2 of SLVT placed 60 um along its row from the flop, so that the two wires would give delay that is the same at both corners. clk_sync took it, and hold at FF rose from -7.2 to +12.9 ps, but setup at SS fell from +21.7 to -41.8 ps::
+
+    input13334/Y (BUFx4_ASAP7_75t_R)            41.9   1042.4
+    hold59715/Y (BUFx4_ASAP7_75t_R)             53.9   1096.3     load 8.0 fF
+    hold_detour_066051/Y (BUFx2_ASAP7_75t_SL)   41.8   1138.1     load 7.5 fF
+    u_clock_reset/sync_sample/D                  4.0   1142.0     setup slack -41.8
+
+The wires' own delay is a few ps; what they add is load on the buffers, whose delay is 2.4 times larger at SS, so the detour bought 20 ps of hold at FF for 63 ps of setup at SS. The stage was not kept. The flow's ECO stage of the grade now records the one hold miss and goes on, and the miss stays listed with run 4's figure. The three attempts at clk_sync were the repair at high effort (runs 2 to 4), a choice of port and hold buffers across the three threshold voltages (in the flow's session the best pair kept -7.2 ps, and a third buffer of SLVT gave +0.7 ps of setup and +1.8 ps of hold there, which the sign-off reads about 9 ps worse) and the wire detour of run 5.
+
 .. list-table::
    :header-rows: 1
 
@@ -87,3 +101,9 @@ clk_sync is a functional input at the catch-all budget, so it keeps both checks.
      - -6.2 / -7.2, 0 violations
      - +12.8 / -7.2
      - clk_sync (hold)
+   * - 5
+     - -42.0
+     - as run 4
+     - as run 4
+     - -41.8 / +12.9 after the trial stage
+     - clk_sync (setup), stage not kept
