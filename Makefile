@@ -49,25 +49,18 @@ power-sources: layout
 	@cmp -s $(BUILD)/power_sources.toml signoff/power_sources.toml \
 	  || { echo "signoff/power_sources.toml differs from $(BUILD)/power_sources.toml: copy it after checking the straps"; exit 1; }
 
-# every stage from the sources to GDS, both ECOs and the hand-off views of the second ECO's layout,
-# then the whole sign-off of the three configurations side by side, the hand-off's with THREADS
-# and the two earlier layouts' with SIGNOFF_SIDE_THREADS each, beside the project's own checks on
-# the second ECO's layout; SIGNOFF_FLAGS=--record writes runs/signoff.csv
+# Every stage from the sources to GDS, both ECOs, the speed grade and the hand-off views of the
+# second ECO's and the grade's layouts, then the four configurations' sign-off and the own checks
+# of those two layouts in two batches, each entry NAME:THREADS:PEAK_GIB:DISK_GB. The peaks are
+# those measured over each run's whole process tree in the development runs of release 1.5
+# (run record "Release run of 1.5"), rounded up, and a batch starts only when the free memory
+# covers their sum with 6 GiB to spare; SIGNOFF_FLAGS=--record writes runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-SIGNOFF_SIDE_THREADS ?= 4
-signoff: place placed-check layout power-sources eco-layout eco2-layout eco2-views
-	@status=0; \
-	$(MAKE) -s eco2-own-checks > $(BUILD)/own_checks.log 2>&1 & own=$$!; \
-	signoff run signoff/lzd_engine_eco2.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_lzd_engine_eco2.log 2>&1 & third=$$!; \
-	sleep 120; \
-	signoff run signoff/lzd_engine.toml -j $(SIGNOFF_SIDE_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_lzd_engine.log 2>&1 & first=$$!; \
-	sleep 120; \
-	signoff run signoff/lzd_engine_eco1.toml -j $(SIGNOFF_SIDE_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_lzd_engine_eco1.log 2>&1 & second=$$!; \
-	wait $$first || status=1; cat $(BUILD)/signoff_lzd_engine.log; \
-	wait $$second || status=1; cat $(BUILD)/signoff_lzd_engine_eco1.log; \
-	wait $$third || status=1; cat $(BUILD)/signoff_lzd_engine_eco2.log; \
-	wait $$own || status=1; cat $(BUILD)/own_checks.log; \
-	exit $$status
+SIGNOFF_BATCH_1 ?= lzd_engine_1160:6:24:12 lzd_engine:4:16:10 own-checks-eco2:2:4:2
+SIGNOFF_BATCH_2 ?= lzd_engine_eco2:6:24:12 lzd_engine_eco1:4:16:10 own-checks-1160:2:4:2
+signoff: place placed-check layout power-sources eco-layout eco2-layout eco2-views \
+  grade-placed-check grade-power-sources grade-views
+	BUILD=$(BUILD) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash scripts/signoff_schedule.sh "$(SIGNOFF_BATCH_1)" "$(SIGNOFF_BATCH_2)"
 
 clean:
 	rm -rf $(BUILD)/*
