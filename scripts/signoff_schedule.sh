@@ -46,10 +46,12 @@ for batch in "$@"; do
   for entry in $batch; do
     IFS=: read -r name threads peak disk <<< "$entry"
     log=$build/signoff_$name.log
+    # each run's peak memory over its whole process tree and its time go to signoff_peaks.txt
+    measure=(python3 scripts/peak_memory.py --out "$build/signoff_peaks.txt" --name "$name" --)
     case $name in
-      own-checks-eco2) make -s eco2-own-checks > "$log" 2>&1 & ;;
-      own-checks-1160) make -s grade-own-checks > "$log" 2>&1 & ;;
-      *) signoff run "signoff/$name.toml" -j "$threads" $flags > "$log" 2>&1 & ;;
+      own-checks-eco2) "${measure[@]}" make -s eco2-own-checks > "$log" 2>&1 & ;;
+      own-checks-1160) "${measure[@]}" make -s grade-own-checks > "$log" 2>&1 & ;;
+      *) "${measure[@]}" signoff run "signoff/$name.toml" -j "$threads" $flags > "$log" 2>&1 & ;;
     esac
     pids+=($!)
     logs+=("$log")
@@ -63,4 +65,5 @@ for batch in "$@"; do
     tail -n 40 "${logs[$index]}"
   done
 done
+cat "$build/signoff_peaks.txt"
 exit $status
