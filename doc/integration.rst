@@ -222,6 +222,32 @@ The grade takes lzd_engine's place at the top: the same die of 282.474 x 235.980
 - clk_sync. Its hold at FF is open by 16.0 ps in the grade's sign-off (specification, section "Speed grade 1160"): the top must give clk_sync at least that much more delay after its clock edge than the 0 ps minimum of the budget, at the fast corner.
 - Mode changes. scan_mode changes only with both clocks stopped low, and the three resets are asserted together for at least 16 clk_eng edges before traffic in mode func (chapter "lzd_engine interface", section "Mode pins"). This holds for both grades.
 
+The grade's clock insertion from the clk_eng pin, from ``make grade-own-checks`` on the development build of run 4 (run record "Speed grade 1160 layout"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clk_eng mean insertion (least to greatest)
+     - clk_half mean
+     - clk_qtr mean
+     - worst skew at a crossing pair
+   * - SS
+     - 309.8 ps (297.8 to 335.1)
+     - 310.0 ps
+     - 315.2 ps
+     - 23.4 ps
+   * - TT
+     - 231.8 ps (221.8 to 250.9)
+     - 232.3 ps
+     - 237.3 ps
+     - 16.3 ps
+   * - FF
+     - 190.7 ps (181.1 to 204.4)
+     - 191.5 ps
+     - 196.1 ps
+     - 16.2 ps
+
 ``make grade-views`` builds the grade's views into build/grade/flow/views under the same file names as lzd_engine's, and ``make grade-handoff-records`` writes its clock and idle power records to runs/handoff_1160.
 
 Runs behind the hand-over

@@ -102,8 +102,8 @@ grade-power-sources: grade-layout
 grade-equiv: grade-place
 	$(call ECO_EQUIV_RUN,$(ECO2_SRC),$(GRADE_FLOW),$(GRADE_FLOW)/placed.v,$(GRADE_DIR)/equiv)
 
-grade-final-equiv: grade-layout
-	$(call ECO_EQUIV_RUN,$(ECO2_SRC),$(GRADE_FLOW),$(GRADE_FLOW)/final.v,$(GRADE_DIR)/final_equiv)
+grade-final-equiv: eco2-sources
+	$(call ECO_EQUIV_RUN,$(ECO2_SRC),$(GRADE_FLOW),$(GRADE_FLOW)/final.v,$(GRADE_DIR)/final/equiv)
 
 # hand-off views, own checks, hand-off records and picture of the grade's layout
 GRADE_OWN = OWN_DIR=$(GRADE_DIR)/own OWN_FLOW=$(GRADE_FLOW) OWN_OUTLINE=flow/settings.tcl \
