@@ -51,13 +51,14 @@ power-sources: layout
 
 # Every stage from the sources to GDS, both ECOs, the speed grade and the hand-off views of the
 # second ECO's and the grade's layouts, then the four configurations' sign-off and the own checks
-# of those two layouts in two batches, each entry NAME:THREADS:PEAK_GIB:DISK_GB. The peaks are
-# those measured over each run's whole process tree in the development runs of release 1.5
-# (run record "Release run of 1.5"), rounded up, and a batch starts only when the free memory
-# covers their sum with 6 GiB to spare; SIGNOFF_FLAGS=--record writes runs/signoff.csv.
+# of those two layouts in two batches, each entry NAME:THREADS:PEAK_GIB:DISK_GB. The grade's
+# development sign-off peaked at 21.8 GiB over its whole process tree with 8 threads, in 56
+# minutes, of which about 8.5 GiB was the sign-off's own process; the figures below, at fewer
+# threads and for the other configurations, are estimates from it. A batch starts only when the
+# free memory covers their sum with 6 GiB to spare; SIGNOFF_FLAGS=--record writes runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-SIGNOFF_BATCH_1 ?= lzd_engine_1160:6:24:12 lzd_engine:4:16:10 own-checks-eco2:2:4:2
-SIGNOFF_BATCH_2 ?= lzd_engine_eco2:6:24:12 lzd_engine_eco1:4:16:10 own-checks-1160:2:4:2
+SIGNOFF_BATCH_1 ?= lzd_engine_1160:5:18:12 lzd_engine:3:15:10 own-checks-eco2:2:3:2
+SIGNOFF_BATCH_2 ?= lzd_engine_eco2:5:18:12 lzd_engine_eco1:3:15:10 own-checks-1160:2:3:2
 signoff: place placed-check layout power-sources eco-layout eco2-layout eco2-views \
   grade-placed-check grade-power-sources grade-views
 	BUILD=$(BUILD) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash scripts/signoff_schedule.sh "$(SIGNOFF_BATCH_1)" "$(SIGNOFF_BATCH_2)"
