@@ -76,7 +76,7 @@ set text [string map [list $period_block "set engine_period $engine_period\n"] $
 set hold_only_start "# A speed grade whose period leaves the scan inputs no window"
 set first [string first $hold_only_start $text]
 if {$first >= 0} {
-  set last [string first "\n}\n" $text $first]
+  set last [string first "\n\}\n" $text $first]
   if {$last < 0} {
     error "$sdc has changed its form: the scan input exception has no end"
   }
