@@ -348,3 +348,66 @@ One line per run that decided something. Setup is at SS with 5% derates and 30 p
      - 0 router markers, 0 DRC violations on the default draw, lvs passes
      - 56,600 synthesized / 280.3 x 233.8; 27 cells added, 0 moved
      - signoff.rst, signoff.csv, eco2_inject_order.rst
+   * - make grade-timing-eco2: the second ECO's routed layout of release 1.4 timed at 862, 1,724 and 3,448 ps, no new layout
+     - timing only; mode func at SS and FF, mode shift not timed by the own script
+     - -68.7 (func SS, 289 failing endpoints)
+     - -7,464
+     - +13.1 (FF)
+     - not routed again
+     - not run
+     - 56,600 / 280.3 x 233.8
+     - grade_timing_eco2.rst
+   * - make grade-layout run 1, speed grade with lzd_engine's settings
+     - global route, stopped at the slack floor
+     - -63.1 placed, -72.1 after the tree, -50.7 at global route
+     - -1,979 (after the tree)
+     - +1.2 (FF, after the tree)
+     - 0
+     - not routed
+     - 57,681 / 280.3 x 233.8
+     - grade_layout.rst
+   * - make grade-layout run 2, chain ends at the pins, sized scan flops, high effort, 30 ps of skew on purpose
+     - ECO stage (fault: hold)
+     - -39.6 placed, +6.2 after the tree, +12.0 after the ECO stage
+     - 0
+     - -10.9 (FF, chain heads)
+     - 0
+     - 0 router markers
+     - 57,681 / 280.3 x 233.8
+     - grade_layout.rst
+   * - make grade-layout run 3a, as run 2 with lzd_engine's tree; sign-off timing checks on it
+     - GDS with LAYOUT_KEEP_GOING
+     - +6.3 after the tree, +12.7 after the ECO stage; every setup item passes in the sign-off
+     - 0
+     - -15.3 (sign-off, func FF, chain heads)
+     - 0
+     - 0 router markers
+     - 57,681 / 280.3 x 233.8
+     - grade_layout.rst
+   * - make grade-layout run 3b, chain heads back in their slices
+     - stopped at global routing
+     - -32.1 after the tree
+     - not recorded
+     - -17.2 (after the tree)
+     - not routed
+     - not routed
+     - 57,681 / 280.3 x 233.8
+     - grade_layout.rst
+   * - make grade-layout run 4, scan inputs timed for hold alone in mode func; development sign-off of lzd_engine_1160 on it
+     - GDS; sign-off 26 checks pass, slack (clk_sync hold), goals (bench_bytes_per_kcycle) and record fail
+     - +14.0 after the tree, +12.8 after the ECO stage, +27.5 (sign-off)
+     - 0
+     - -16.0 (sign-off, func FF, clk_sync)
+     - 0
+     - 0 router markers, drc 3 of 3 on the default draw, lvs 7 of 7
+     - 57,681 / 280.3 x 233.8; 19.8% SLVT
+     - grade_layout.rst, release.rst
+   * - make grade-layout run 5, a buffer 60 um away for wire delay at clk_sync (not kept)
+     - trial stage after the ECO stage
+     - -41.8 at clk_sync after the stage
+     - not recorded
+     - +12.9 (FF, clk_sync)
+     - 0
+     - not recorded
+     - 57,682 / 280.3 x 233.8
+     - grade_layout.rst

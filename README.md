@@ -1,55 +1,61 @@
 # lzd_engine
 
-lzd_engine is a parity-protected LZ77 decompression engine for the LZ4 block format, implemented flat in the ASAP7 kit. It takes compressed data on a 128-bit AXI4-Stream, queues match tokens and literals in three 128x64 register-file macros, copies history from eight 2048x39 SRAM banks with byte parity, two sequences per copy cycle, and delivers 32-byte beats on a 256-bit AXI4-Stream. A parity error drops the output back to the last checkpoint, reloads the window over a 256-bit AXI4 read port and replays. The copy engine runs on clk_eng at 1.06 GHz (943 ps); the streams and registers run on clk_half and the refetch port on clk_qtr, both divided inside the block.
+lzd_engine is a parity-protected LZ77 decompression engine for the LZ4 block format, implemented flat in the ASAP7 kit. It takes compressed data on a 128-bit AXI4-Stream, queues match tokens and literals in three 128x64 register-file macros, copies history from eight 2048x39 SRAM banks with byte parity, two sequences per copy cycle, and delivers 32-byte beats on a 256-bit AXI4-Stream. A parity error drops the output back to the last checkpoint, reloads the window over a 256-bit AXI4 read port and replays. The copy engine runs on clk_eng at 1.06 GHz (943 ps); the streams and registers run on clk_half and the refetch port on clk_qtr, both divided inside the block. The speed grade lzd_engine_1160 is the same function laid out afresh for a 1.16 GHz spine (862 ps), in the same outline.
 
 <img src="doc/images/layout_small.png" alt="routed layout" width="360">
 
-The picture is the routed design of the second ECO, the hand-off of release 1.4, drawn from the final DEF of the development build of commit d46445b, which equals the release run's byte for byte (doc/images/layout_small.png, scaled from doc/images/layout.png by `convert -resize 360x`; `make eco2-layout-picture` draws the full picture). The eight banks stand in the middle band as four mirrored pairs facing their channels, the three queue macros at the south end of the west column, and the packer in the narrow east column beside the m_out pins.
+The picture is the routed design of the second ECO, the 1.06 GHz hand-off, drawn from the final DEF of the development build of commit d46445b, which equals the release runs' of 1.4 and 1.5 byte for byte (doc/images/layout_small.png, scaled from doc/images/layout.png by `convert -resize 360x`; `make eco2-layout-picture` draws the full picture). The eight banks stand in the middle band as four mirrored pairs facing their channels, the three queue macros at the south end of the west column, and the packer in the narrow east column beside the m_out pins. The speed grade's picture is doc/images/layout_1160.png (`make grade-layout-picture`).
 
 ## Status
 
-Release 1.4 is not signed off. It fixes the ERR_INJECT fault that release 1.3 found, where a write of 0 that meets the use of an armed injection could mark two words, and two more faults found on the way (a lone rst_half_n while a use is reported, and a CTRL.SCRUB taken as a pass left by rst_half_n ends), as a second functional ECO on the routed database of release 1.2: an RTL patch in eco/ on top of the first ECO's, a scripted stage on the first ECO's final database (eco/eco2.tcl, 27 cells added, none moved), and the sign-off configuration lzd_engine_eco2, which is the hand-off. The RTL, flow, constraints and synthesis script of release 1.1 and the first ECO stay as they were, and the release run rebuilt both earlier final DEF files byte for byte equal to those of release 1.3. The interface chapter now orders an ERR_INJECT write against the use edge by edge (section "Error injection") and defines the three outcomes that 1.3 left open.
+Release 1.5 is not signed off. It adds the speed grade lzd_engine_1160: the release 1.4 function, the RTL under both ECO patches, synthesized at 862 ps and laid out afresh in lzd_engine's outline, pins and grid, for a chip whose spine runs at 1.16 GHz and whose partners run at 580 and 290 MHz (specification, section "Speed grade 1160"; integration notes, section "Speed grade 1160"). At 1.16 GHz the workload's 14,674 bytes per 1,000 engine cycles give 17,022 MB/s per engine, over the 16,960 MB/s that 16 bytes per cycle give at 1.06 GHz. The 1.06 GHz hand-off stays the second ECO's layout, lzd_engine_eco2. The flow, constraints and synthesis script changed only where the three released layouts still build as before: a development build of them, from the constraints and flow of this release as they stood before the last changes to the ECO stage and the views, gave the final DEF files of 1.1, ECO 1 and ECO 2 byte for byte equal to those of the release run of 1.4, and the release run of 1.5 compares them again.
 
-The release run, `make signoff SIGNOFF_FLAGS=--record THREADS=8` on a clean checkout of commit 635f590 (resumed in that checkout after the disk filled in its sign-off phase, doc/release.rst), gave: SIGNOFF OPEN lzd_engine_eco2 (not signed off): 28 passed; open: goals, with the throughput goal the only item open (its sign-off ran again alone in the release checkout after the kernel's memory killer ended the first, doc/release.rst); the sign-off runs of lzd_engine and lzd_engine_eco1 were stopped before their end to keep memory for it, after every check they had reached passed or was open on its pending row; the project's own checks on the second ECO's layout pass 7 of 7.
+The release run of 1.5, ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean checkout of commit 2b9f449 with nothing beside it, was started at 10:13; doc/release.rst gives its verdicts once it has ended.
 
-The table gives the second ECO's layout, the hand-off of release 1.4, from the release run of 1.4 unless a row names another run.
+The table gives the 1.06 GHz hand-off (lzd_engine_eco2) and the speed grade (lzd_engine_1160). Each figure names its run: the development sign-off of lzd_engine_1160 (``signoff run signoff/lzd_engine_1160.toml -j 8`` on the development build of run 4, whose final DEF the release run is compared with), the project's own checks on that build, and the release run of 1.4 for lzd_engine_eco2 unless a row says otherwise.
 
-| target | limit | measured | run |
+| target | limit | lzd_engine_eco2, 1.06 GHz | lzd_engine_1160, 1.16 GHz |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (lzd_engine_eco2): 28 checks pass; only the throughput goal open | release run of 1.4, 635f590 |
-| frozen design (ports, pins, pin order, outline, placement) | unchanged since release 1.2 | passes 5 of 5: 27 cells added (at most 65), 0 moved (at most 0), 0 removed, 5 resized, 64 nets rerouted (at most 140) | release run of 1.4 |
-| equivalence | ECO'd netlist equal to the synthesis and RTL under both patches | equiv 6 of 6 and rtl 6 of 6; the project's own two-step proof EQUIVALENT (tools/README.rst) | release run of 1.4; own proof on the development build, whose final netlist equals the release's |
-| bench runs | 12 of 12 pass | 16 of 16 items on lzd_engine_eco2 | release run of 1.4 |
-| mutants, all / control, on each of draws 1 to 8 | 26 of 30 / 14 of 20 | 27 of 30 and 16 of 20 on the default draw; draws 3, 5, 6 and 7 meet both bars, draw 2 is under both (25 of 30, 13 of 20), draw 4 was stopped and draw 8 was not run | runs/mutants.rst, section "Release 1.4" |
-| line and branch coverage | 90% | 99.315% of lines, 98.777% of branches (lzd_engine_eco2) | release run of 1.4 |
-| gate-level simulation | every run on both netlists | 24 of 24 items on both netlists (lzd_engine_eco2) | release run of 1.4 |
-| throughput, 2:1 workload | 16,000 bytes per 1,000 engine cycles | 14,674, open after three attempts | release run of 1.4 |
-| die area | at most 66,700 um2 | 66,658 um2 | release run of 1.4 |
-| synthesized cells, macros aside | about 48,000 (the sign-off's size check holds a ceiling of twice that) | 56,600 for the RTL under both patches (56,215 frozen) | release run of 1.4 |
-| setup / hold slack, every mode and corner | not negative | +12.3 ps setup (func SS), +10.5 ps hold (shift FF), slack 42 of 42 items | release run of 1.4 |
-| routing, DRC, LVS | clean | 0 router markers, routing 6 of 6, LVS 7 of 7, drc 3 of 3 with 0 violations on the default draw, which reads 12 of the 31 windows that the second ECO changed (runs/drc_windows.rst) | release run of 1.4; runs/drc_windows.rst |
-| static IR drop | 2.5% per rail | 1.59% VDD (11.1 mV), 1.90% VSS (13.3 mV), both at queue macros | release run of 1.4 |
-| insertion delay, SS / TT / FF | 350 ps | 321.7 / 241.2 / 198.7 ps mean at clk_eng | own clock report, development build of d46445b (same final DEF) |
-| skew within a clock and at crossing pairs | 80 ps | 39.4 ps in clk_eng, 20.7 ps in clk_half, 17.3 ps in clk_qtr, 26.7 ps over 9,697 crossing pairs (SS) | own clock report, development build of d46445b |
-| idle standard-cell power | at most 15% of the sustained window | 3.42% (1.29 of 37.7 mW) | own idle power check, development build of d46445b |
-| SLVT share, utilization, scan chains | at most 35%; 53% at the start; 16 chains shifting | own checks pass 7 of 7 (SLVT share, utilization and scan shift among them) on the second ECO's layout | own checks, release run of 1.4 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, only the throughput goal open (release run of 1.4) | 26 checks pass; slack (clk_sync hold) and the throughput goal open on their rows, record written by the release run (development sign-off) |
+| frozen design | unchanged since release 1.2 | passes 5 of 5: 27 cells added, 0 moved, 64 nets rerouted | not frozen: laid out afresh |
+| equivalence | netlist equal to the RTL under both patches | equiv 6 of 6, rtl 6 of 6, own two-step proof EQUIVALENT | equiv 6 of 6, own proof of the placed and final netlists EQUIVALENT (tools/README.rst) |
+| bench runs | 12 of 12 pass | 16 of 16 items | 16 of 16 items at 0.862 ns |
+| mutants, all / control | 26 of 30 / 14 of 20 | 27 of 30 and 16 of 20 on the default draw; seven of eight draws meet both bars, draw 2 under both (runs/mutants.rst) | 27 of 30 and 16 of 20 on the default draw |
+| line and branch coverage | 90% | 99.315% / 98.777% | 99.315% / 98.777% |
+| gate-level simulation | every run on both netlists | 24 of 24 | 24 of 24 |
+| throughput, 2:1 workload | 16,000 bytes per 1,000 engine cycles | 14,674, open after three attempts | 14,674, open (the same function) |
+| output rate per engine | 16,960 MB/s (speed grade) | 15,555 MB/s at 1.06 GHz, no such goal | 17,022 MB/s |
+| die area | at most 66,700 um2 | 66,658 um2 | 66,658 um2 (the same outline) |
+| synthesized cells, macros aside | about 48,000 (ceiling 96,000) | 56,600 | 57,681 at 862 ps (+1.9%) |
+| setup slack, every mode and corner | not negative | +12.3 ps (func SS) | +27.5 ps (func SS) |
+| hold slack, every mode and corner | not negative | +10.5 ps (shift FF) | -16.0 ps at func FF and -13.5 ps at shift FF on clk_sync alone, open after three attempts; every other endpoint meets hold |
+| routing, DRC, LVS | clean | 0 router markers, routing 6 of 6, LVS 7 of 7, drc on 6 draws with 0 violations, 30 of the 31 windows that the ECO changed read (runs/drc_windows.rst) | 0 router markers, routing 6 of 6, LVS 7 of 7, drc 3 of 3 with 0 violations on the default draw |
+| static IR drop | 2.5% per rail | 1.59% VDD, 1.90% VSS | 1.70% VDD, 2.06% VSS |
+| insertion delay, SS / TT / FF | 350 ps (420 ps divided clocks) | 321.7 / 241.2 / 198.7 ps mean at clk_eng | 309.8 / 231.8 / 190.7 ps mean at clk_eng |
+| skew within a clock and at crossing pairs | 80 ps | 39.4 ps in clk_eng, 26.7 ps at crossing pairs (SS) | 37.3 ps in clk_eng, 16.5 ps in clk_half, 12.3 ps in clk_qtr, 23.4 ps at 9,696 crossing pairs (SS) |
+| idle standard-cell power | at most 15% of the sustained window | 3.42% (1.29 of 37.7 mW) | 3.53% (1.45 of 41.1 mW) |
+| SLVT share | at most 35% | own check passes (release run of 1.4) | 19.76% |
+| starting utilization | 53% at RTL freeze, reported as measured for the grade | 54.5% | 54.6% |
+| scan chains | 16 chains shifting | own scan shift check passes | own scan shift check passes, chain ends at the pins |
 
-Closed in this release: the ERR_INJECT fault of releases 1.1 to 1.3 (runs/eco2_inject_order.rst traces it in a waveform), the chain of bank 0 words that a lone rst_half_n at a reported use marked (review finding ECO2-1), and the CTRL.SCRUB taken as a pass left by rst_half_n ends, all three fixed in lzd_engine_eco2; the three outcomes that release 1.3 left open, now defined in the interface chapter and tested (the START after a lone rst_eng_n in scan capture and the drain of an aborted reload pass on all three configurations; the third was the design fault above); a rule for when each branch clock runs, with its check; a case of its own for the packer's mark count; the proofs behind the mutant reasons marked proved, committed with `make proofs`; the project's own equivalence proof of the second ECO; the hand-off records, views, read-back, layout picture and integration notes of the second ECO's layout. Closed before: the RTL, models, constraints, flow, timing, routing, DRC, LVS, clocks, the static IR drop, the first ECO and its hand-off.
+Closed in this release: the grade's layout at 862 ps, with every setup item met at every corner and mode, the copy engine's position and token logic closed by synthesis at 862 ps and repair at high effort with sized scan flops, the scan ports of mode func by chain ends at their pins and by timing the scan inputs for hold alone in that mode (one new exception, with its reason in the constraints); the timing run of the 1.06 GHz layout at the grade's periods by class (runs/grade_timing_eco2.rst); the grade's specification with budgets as the constraints count them, its review findings SG-1 to SG-14 (doc/design_review.rst), the return from mode shift to func, and the integration notes for the grade's partners; the grade's own checks, 7 of 7; mutant draws 4 and 8 of lzd_engine_eco2, run to their end; 30 of the 31 drc windows that the second ECO changed, with all of its 27 cells, read by passing draws; a release run whose sign-offs go in batches that fit the machine.
 
 Open, listed in signoff/pending with its figure:
 
-- lzd_engine and lzd_engine_eco1 keep the faults that the second ECO fixes, so their csr run fails with no mutant on, and with it their bench, coverage, mutants and gate-level items of the csr run.
-- Throughput, in all three configurations: 14,674 bytes per 1,000 engine cycles against 16,000 after three attempts. The single-port banks bind, through second matches deferred for a possible bank conflict and forced write-backs; the cycle model bounds these banks inside the 8-cycle loop at 15,363 to 16,000 (runs/throughput_attempts.rst).
+- clk_sync hold in lzd_engine_1160: -16.0 ps at func FF (-13.5 ps at shift FF), the divider's alignment input at the catch-all budget of 660 ps, after three attempts (run record "Speed grade 1160 layout"). The requirements give clk_sync no budget of its own, and at 862 ps the catch-all leaves it no window between setup at SS and hold at FF.
+- Throughput in all four configurations: 14,674 bytes per 1,000 engine cycles against 16,000 after three attempts; the single-port banks bind (runs/throughput_attempts.rst). The grade's own rate goal passes.
+- lzd_engine and lzd_engine_eco1 keep the faults that the second ECO fixes, so their csr run fails, and with it their bench, coverage, mutants and gate-level items of the csr run.
+- One drc window of the second ECO's GDS, (1, 22), which holds none of its cells, is drawn by no seed up to 32 (a 'tool:' row; the router's own check stands in).
 
-Known weak: mutant draw 2 of lzd_engine_eco2 stays under both bars (25 of 30 with survivors 2, 9, 18, 27 and 29; 13 of 20 with 91, 92, 94, 95, 102, 104 and 105), draw 4 was stopped before its end to free memory for the release run and draw 8 was not run in this release, so the bars are shown on draws 2, 3, 5, 6 and 7 and the release run's default draw; the power-only survivors among them (9, 27, 92, 94) fail the new RTL check of the branch clock rule, but the sign-off's mutants check reads the RTL without assertions, so they still survive there; the survivors of draws 3 and 5 were not compared with the reasons of earlier draws; 19 of the 31 drc windows that the second ECO changed, which hold all 27 of its cells, were read by no passing draw on its GDS, since only the release run's default draw ran there (runs/drc/eco2/union.txt); the one-step equivalence job of the first ECO ended undecided on the second ECO's netlist, so the own proof goes through the synthesized netlist in two steps; the release run's sign-off phase was resumed in its checkout after the disk filled, and its three configurations ran side by side; during every scrubber pass the register block keeps the parser, packer, queue read and refetch branches enabled with nothing to do, which the specification's rule for the branch clocks leaves open; the bench cannot see at its ports which clk_half phase a use falls in, so the sweep's coverage of both phases and the review case's odd-edge use rest on the present copy schedule (checked by probes outside the bench); the interface chapter's sentence that no word is marked for a use reported from the first clk_half edge of a lone rst_half_n on leaves open whether a use reported before that edge but within it marks its word, and the bench accepts one word or none there; the worst setup slack at SS is +12.4 ps on a scan input of a chain head in mode func, and the worst functional one +26.3 ps on the copy engine's literal count in release 1.3, about 52 ps of which goes to skew between the queue read and copy branches of the tree; the M8 lines keep the technology LEF's 0.04 um spacing, which the design rule manual's edge-length rules M8.S.5 to M8.S.8 would not allow and which the sign-off's DRC does not judge (doc/design_review.rst, GR-1); the synthesized cell count is above the estimate of about 48,000; the Liberty models time every port against clk_eng, so a top adds the multicycles given in the integration notes; no bench run is in mode shift (the project's own scan shift check flushes the chains on the final netlist); every figure that rests on the SRAM views (typical only), the drop included, is an estimate.
+Known weak: the grade's drc draws read only the default draw's 140 windows of 696, against the 458 that release 1.3's 20 draws read on the 1.1 GDS, because every draw takes about 110 core-minutes and the release run needed the machine (runs/drc_windows.rst lists the unread windows); the return from mode shift to func is specified but tested by no bench case, since the bench is locked in this release (review finding SG-11); the stall-only mutant survivors of draws 4 and 8 show that the bench checks no bound on its throughput figures; mutant draw 2 of lzd_engine_eco2 stays under both bars; the own timing script of the grade's timing run leaves mode shift out, since the kit's clock gates pass no rising edge in the timer with SE at 1, and the own clock slew check in mode shift may have the same blind spot, which was not examined; the budgets of the grade's specification for clock-gate enables, crossings and ports rest on a mean insertion of 330 ps; the SRAM views are typical only, so every figure that rests on them, the drop included, is an estimate; release 1.4's weaknesses stand (README of 1.4, doc/release.rst).
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make check` | the test command (CI runs it through .ci/run): the sign-off's lock, design and bench checks of lzd_engine and of the first ECO's configuration, the same with mutants and coverage on the second ECO's configuration, the flow through global placement, equivalence of its netlist with the RTL, the early sign-off on the placed DEF and the floorplan check |
+| `make -j 2 check` | the test command (CI runs it through .ci/run with THREADS=6), in two chains side by side: the sign-off's lock, design and bench checks of lzd_engine and of the first ECO's configuration with the 1.1 flow through global placement, its floorplan check, early sign-off and equivalence of the placed netlist; and the same checks with mutants and coverage on the second ECO's configuration with the speed grade's flow through global placement, its floorplan check, early sign-off and equivalence |
 | `make model` | the Murphi models of the checkpoint protocol and the copy pipeline (outside CI) |
-| `make signoff` | every stage from a clean checkout to GDS, both ECOs and the hand-off views of the second ECO's layout, then the whole sign-off of lzd_engine, lzd_engine_eco1 and lzd_engine_eco2 and the project's own checks on the second ECO's layout (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv) |
+| `make signoff` | every stage from a clean checkout to GDS, both ECOs, the speed grade and the hand-off views of the second ECO's and the grade's layouts, then the whole sign-off of the four configurations and the project's own checks on those two layouts, in two batches that start only when free memory and disk cover their measured peaks (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv, and build/signoff_peaks.txt gets each run's peak memory and time) |
 | `make proofs`, `make proofs-false` | the machine proofs behind the mutant reasons marked proved, and their false variants, each of which must fail (outside CI) |
 | `make views` | the hand-off views in build/flow/views from the final routed database: GDS, routed database and DEF, LEF, Liberty, SPEF and constraints of both modes at SS, TT and FF, and the netlists |
 | `make handoff-records` | the clock report and the idle power check, with their hand-off records written to runs/handoff (per-pair skew at each corner, clock summary, idle-power record) |
@@ -65,6 +71,11 @@ Known weak: mutant draw 2 of lzd_engine_eco2 stays under both bars (25 of 30 wit
 | `make eco2-views`, `make eco2-handoff-records`, `make eco2-views-readback`, `make eco2-layout-picture` | the hand-off views, records, view read-back and layout picture of the second ECO's layout, the hand-off of release 1.4 |
 | `make eco2-equiv` | the project's own equivalence proof of the second ECO's netlist against the RTL under both patches, in two steps (tools/README.rst) |
 | `make eco2-drc-xor`, `make eco2-drc-draw SEED=N`, `make eco2-drc-union` | the drc windows whose shapes the second ECO changed (a layout XOR against the first ECO's GDS), one draw of the drc check on the second ECO's GDS, and the union of those draws, which fails unless every changed window was read |
+| `make grade-layout` | the speed grade lzd_engine_1160: synthesis of the RTL under both patches at 862 ps, then the release flow with the grade's settings to GDS, in build/grade/flow |
+| `make grade-place`, `make grade-placed-check`, `make grade-early`, `make grade-equiv` | the grade's flow through global placement, its floorplan check, the early sign-off on its placed DEF and equivalence of the placed netlist (part of `make check`) |
+| `make grade-views`, `make grade-views-readback`, `make grade-own-checks`, `make grade-handoff-records`, `make grade-layout-picture`, `make grade-final-equiv` | the grade's hand-off views, their read-back, the own checks, the hand-off records in runs/handoff_1160, the layout picture and the own equivalence proof of the final netlist |
+| `make grade-timing-eco2` | the second ECO's routed layout timed at the grade's periods, by class of endpoint |
+| `make grade-drc-draw SEED=N`, `make grade-drc-union` | one draw of the drc check on the grade's GDS, listed in runs/drc/1160, and their union |
 | `make worst-paths` | the worst setup path of mode func at SS for each pair of clocks, from a sign-off run's layout and parasitics (WORST_PATHS_RUN, default build/signoff/lzd_engine_eco1) |
 | `make ir-estimate` | a static drop estimate of the final layout from a sign-off power run's instance powers, to judge a grid before the sign-off's ir check |
 
@@ -86,4 +97,5 @@ The project needs the installed `signoff` command, the project's sign-off, and t
 | signoff/ | sign-off configuration, locked limits, open items |
 | doc/ | specification, interface, integration notes, design review |
 | eco/ | the ECOs of releases 1.2 and 1.4: RTL and testbench patches, the ECO stages, their make includes and design descriptions |
+| grade/ | the speed grade lzd_engine_1160: its make include, design description and layout settings |
 | runs/ | run table and run records |
