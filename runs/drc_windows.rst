@@ -181,3 +181,85 @@ ECO against release 1.1 it lists 106 windows, among them every window that holds
 resized or filler-changed cell of the first ECO.
 
 No seeded draw ran to its end on the new GDS in this release. Draws with --seed 2 and 10 were started twice on it and stopped each time, once when the disk filled and once to free the cores and memory for the release run. The release run's own drc check, the default draw, passed 3 of 3 items with 0 violations on the new GDS (runs/drc/eco2/draw_default.txt, generated). ``make eco2-drc-union`` on that draw fails, as it must: the default draw read 12 of the 31 windows that the XOR lists, and 19 stay unread on the new GDS, holding all 27 of the ECO's cells (runs/drc/eco2/union.txt, generated, lists them). Every other window carries the 20 draws of release 1.3 on the first ECO's GDS.
+
+Release 1.5: the second ECO's GDS
+---------------------------------
+
+The draws are fixed by their seed and the grid, not by the GDS: the default draw reads the same
+140 windows on the 1.1 GDS and on the second ECO's. So the seeds of release 1.3's draws on the
+1.1 GDS show which windows each seed reads, and draws 14, 10, 6, 13 and 3 were chosen to cover
+the 19 unread windows (``make eco2-drc-draw SEED=N``, 2 or 4 threads, in the project's checkout
+on the release GDS of 1.4, whose DEF equals that of 1.4's release run). Each passed 3 of 3 items
+with 0 violations. Together with the default draw they read 335 windows, 30 of the 31 that the
+second ECO changed, and all 27 of its cells (runs/drc/eco2/union.txt, generated).
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - result
+     - windows placed
+     - unidentified
+     - new
+     - union
+     - time, peak memory
+   * - default (release run of 1.4)
+     - pass
+     - 140
+     - 0
+     - 140
+     - 140
+     - part of the sign-off
+   * - 3
+     - pass, 3 of 3 items
+     - 140
+     - 0
+     - 72
+     - 212
+     - 1,630 s with 4 threads, 4.8 GiB
+   * - 6
+     - pass, 3 of 3 items
+     - 139
+     - 1
+     - 47
+     - 259
+     - about 3,000 s with 2 threads
+   * - 10
+     - pass, 3 of 3 items
+     - 139
+     - 1
+     - 27
+     - 286
+     - 3,322 s with 2 threads, 4.3 GiB
+   * - 13
+     - pass, 3 of 3 items
+     - 140
+     - 0
+     - 33
+     - 319
+     - 3,067 s with 2 threads, 4.1 GiB
+   * - 14
+     - pass, 3 of 3 items
+     - 139
+     - 1
+     - 16
+     - 335
+     - 3,137 s with 2 threads, 4.2 GiB
+
+No draw of release 1.3 read window (1, 22), over the north end of the west column, and none of
+seeds 21 to 32 takes it either: each was started, its 140 window files were placed by the same
+method as scripts/drc_windows.py when the check had cut them, and it was stopped there. The draws
+are strongly weighted: of the 696 windows, 238 were read by none of release 1.3's 20 draws and
+some by 18 of them. ``make eco2-drc-union`` therefore still fails on that one window, which holds
+none of the ECO's cells, only wires that the ECO's incremental routing moved. It stays open on a
+'tool:' row in signoff/pending, and the router's own check, 0 markers over the whole routed
+database after the ECO stage, stands in for it, for routing rules only.
+
+Release 1.5: the speed grade's GDS
+----------------------------------
+
+The grade's GDS was read by the default draw of its sign-off only, 140 of 696 windows with 0
+violations (development sign-off on run 4's layout). A draw takes about 110 core-minutes, and the
+twenty that release 1.3 ran on the 1.1 GDS to read 458 windows did not fit beside the grade's
+closure and the release run, so the union of 458 windows is not reached, and the windows still
+unread are those that runs/drc/1160/union.txt lists.

@@ -233,3 +233,28 @@ quarter_edge_next stay low and the clk_half and clk_qtr branch gates never open 
 reset. Their registers see the reset only once the phase runs, which is after the reset has
 been released, so from power-on they stay unknown. The RTL run passes because the clock gate's
 model passes unknown edges in the first cycles, which reset those registers by chance.
+
+Release 1.5
+-----------
+
+Three checks and scripts were added or extended in release 1.5 and were run once on a bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - exit
+     - what the report names
+   * - utilization.py with --outline (the grade's outline)
+     - lzd_engine's placed and final DEF against a copy of flow/settings.tcl whose die_width reads 282.5 um
+     - 1
+     - "placed: die 282.474 x 235.980 um, not the outline 282.500 x 235.980 um", and the same for the routed DEF
+   * - signoff_schedule.sh (make signoff)
+     - a batch whose peak needs 999 GiB, one whose disk needs 99,999 GB, and an entry with three fields
+     - 1, 1 and 2
+     - "stopped before batch ...: 27 GiB of memory free, 1005 GiB needed", "stopped before batch ...: 72 GB of disk free, 99999 GB needed", "entry 'lzd_engine:1:1' is not NAME:THREADS:PEAK_GIB:DISK_GB"; no run was started
+   * - grade_timing.tcl (make grade-timing-eco2)
+     - a copy of the SS parasitics with three loaded nets taken out, a missing database, and a report line the reader did not know
+     - 1
+     - the loaded drivers without parasitics, the missing file, and the unread line
