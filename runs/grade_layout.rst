@@ -62,6 +62,13 @@ A trial stage after the ECO stage gave each input that still missed hold a BUFx2
 
 The wires' own delay is a few ps; what they add is load on the buffers, whose delay is 2.4 times larger at SS, so the detour bought 20 ps of hold at FF for 63 ps of setup at SS. The stage was not kept. The flow's ECO stage of the grade now records the one hold miss and goes on, and the miss stays listed with run 4's figure. The three attempts at clk_sync were the repair at high effort (runs 2 to 4), a choice of port and hold buffers across the three threshold voltages (in the flow's session the best pair kept -7.2 ps, and a third buffer of SLVT gave +0.7 ps of setup and +1.8 ps of hold there, which the sign-off reads about 9 ps worse) and the wire detour of run 5.
 
+Development sign-off
+--------------------
+
+``signoff run signoff/lzd_engine_1160.toml -j 8`` on run 4's layout (the development build, final DEF sha256 e1f8714a...) took 3,371 s and peaked at 21.8 GiB over its whole process tree (scripts/peak_memory.py), of which the sign-off's own process held about 8.5 GiB; the single-threaded constraint audit of mode func at SS set its length. 26 checks passed: lock, size, structure, design, crossings, equiv 6 of 6, coverage (99.315% of lines, 98.777% of branches), bench 16 of 16 at 0.862 ns, placement, lvs 7 of 7, grid 7 of 7, electrical 13 of 13, parasitics, corners, power (110.7 mW at TT on the workload), macros, gatesim 24 of 24, ir (1.70% on VDD, 2.06% on VSS), drc 3 of 3 with 0 violations on the default draw, mutants 27 of 30 and 16 of 20, routing 6 of 6, exceptions, clocks 16 of 16, constrained 19 of 19 and sdc 21 of 21. Setup slack was +27.5 ps. It failed slack on the clk_sync hold items above, the goal bench_bytes_per_kcycle (14,674 against 16,000, while throughput_mbytes_per_s passed at 17,022) and record, since runs/signoff.csv had no row of the grade yet; the pending rows for the first two were written after this run, and the release run's --record writes the third.
+
+The project's own checks on the same build (``make grade-own-checks``, 1,184 s, 1.8 GiB) passed 7 of 7: insertion 309.8, 231.8 and 190.7 ps mean at clk_eng at SS, TT and FF, with 37.3 ps of skew in clk_eng at SS and 23.4 ps at the worst of 9,696 crossing pairs; clock-path slew within the limit in both modes at every corner; idle power 3.53% (1.45 of 41.1 mW); SLVT 19.76% of 67,710 instances; starting utilization 54.59% in lzd_engine's outline; the four-state runs; every chain shifting with its length and polarity. ``make grade-equiv`` and ``make grade-final-equiv`` proved the placed and final netlists equal to the RTL under both patches (EQUIVALENT, 111 and 26 s).
+
 .. list-table::
    :header-rows: 1
 
