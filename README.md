@@ -47,7 +47,7 @@ Open, listed in signoff/pending with its figure:
 - lzd_engine and lzd_engine_eco1 keep the faults that the second ECO fixes, so their csr run fails, and with it their bench, coverage, mutants and gate-level items of the csr run.
 - One drc window of the second ECO's GDS, (1, 22), which holds none of its cells, is drawn by no seed up to 32 (a 'tool:' row; the router's own check stands in).
 
-Known weak: the grade's drc draws read only the default draw's 140 windows of 696, against the 458 that release 1.3's 20 draws read on the 1.1 GDS, because every draw takes about 110 core-minutes and the release run needed the machine (runs/drc_windows.rst lists the unread windows); the return from mode shift to func is specified but tested by no bench case, since the bench is locked in this release (review finding SG-11); the stall-only mutant survivors of draws 4 and 8 show that the bench checks no bound on its throughput figures; mutant draw 2 of lzd_engine_eco2 stays under both bars; the own timing script of the grade's timing run leaves mode shift out, since the kit's clock gates pass no rising edge in the timer with SE at 1, and the own clock slew check in mode shift may have the same blind spot, which was not examined; the budgets of the grade's specification for clock-gate enables, crossings and ports rest on a mean insertion of 330 ps; the SRAM views are typical only, so every figure that rests on them, the drop included, is an estimate; release 1.4's weaknesses stand (README of 1.4, doc/release.rst).
+Known weak: the grade's drc draws read only the default draw's 140 windows of 696, against the 458 that release 1.3's 20 draws read on the 1.1 GDS, because every draw takes about 110 core-minutes and the release run needed the machine (runs/drc_windows.rst lists the unread windows); the return from mode shift to func is specified but tested by no bench case, since the bench is locked in this release (review finding SG-11); the stall-only mutant survivors of draws 4 and 8 show that the bench checks no bound on its throughput figures; mutant draw 2 of lzd_engine_eco2 stays under both bars; the own timing script of the grade's timing run leaves mode shift out, since the kit's clock gates pass no rising edge in the timer with SE at 1 (the sign-off times mode shift); the own clock-path slew check measures nothing, because the constraints set no clock-path slew limit, so the clock slew stands on the sign-off's clock-pin limit of 60 ps at TT, which passes; the budgets of the grade's specification for clock-gate enables, crossings and ports rest on a mean insertion of 330 ps; the SRAM views are typical only, so every figure that rests on them, the drop included, is an estimate; release 1.4's weaknesses stand (README of 1.4, doc/release.rst).
 
 ## Use
 
