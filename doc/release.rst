@@ -1,3 +1,58 @@
+Release 1.5
+===========
+
+Release 1.5 of lzd_engine is commit 2b9f449. It adds the speed grade lzd_engine_1160, the release 1.4 function laid out afresh at 862 ps in lzd_engine's outline, with its own sign-off configuration and limits (specification, section "Speed grade 1160"), and it closes open checks of release 1.4: mutant draws 4 and 8, the drc windows of the second ECO's GDS, and a release run that gives every configuration its verdict. The 1.06 GHz hand-off stays the second ECO's layout. The RTL, the testbench and the patches are those of release 1.4. The constraints, flow and synthesis script changed only where the three released layouts build as before. It rests on one ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean checkout of commit 2b9f449, with an empty HOME and nothing beside it (the release run of 1.5, section "Release run"). Later commits change documents and run records only.
+
+The release run was started at 10:13 on commit 2b9f449; its verdicts follow here once it has ended.
+
+Development runs
+----------------
+
+Each run's peak memory is the sum of the resident sizes of its whole process tree, sampled every 2 s by scripts/peak_memory.py, so it is an upper bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - threads
+     - time
+     - peak memory
+   * - sign-off of lzd_engine_1160, every check (run 4's layout)
+     - 8
+     - 3,371 s
+     - 21.8 GiB, about 8.5 GiB of it the sign-off's own process
+   * - mutants, coverage and bench of lzd_engine_eco2, draws 4 and 8
+     - 4
+     - 992 and 933 s
+     - 8.6 and 8.3 GiB
+   * - drc draws on the second ECO's GDS (seeds 3, 6, 10, 13, 14)
+     - 4 (seed 3), 2 (the others)
+     - 1,630 s; 3,067 to 3,322 s
+     - 4.1 to 4.8 GiB
+   * - the grade's flow from synthesis to GDS
+     - 4
+     - 386 to 631 s
+     - 2.5 to 2.6 GiB
+   * - the three released layouts from a clean build (``make place layout eco-layout eco2-layout``)
+     - 4
+     - 1,033 s
+     - 2.5 GiB
+   * - the grade's early sign-off, own checks, equivalence of the placed netlist
+     - 4, 2, 4
+     - 357, 1,184, 111 s
+     - 3.4, 1.8, 1.8 GiB
+
+No development sign-off of lzd_engine, lzd_engine_eco1 or lzd_engine_eco2 ran in this release, so make signoff's figures for them are estimates from the grade's, at fewer threads; the release run measures all four (section "Release run").
+
+What changed from 1.4
+---------------------
+
+- Speed grade lzd_engine_1160 (grade/, signoff/lzd_engine_1160.toml, constraints/lzd_engine_1160.sdc, tools/grade_tools.mk, tools/grade_layout.tcl): synthesis at 862 ps, scan chains that start and end at their pins, repair at high effort that may size the scan flops, the scan inputs timed for hold alone in mode func, and the ECO stage recording the one hold miss at clk_sync and going on (run record "Speed grade 1160 layout").
+- Constraints: the engine period from LZD_ENGINE_PERIOD (943 ps unless a grade sets it), with the divided clocks and the reset bound following it; the views write the grade's settings as values.
+- Specification: section "Speed grade 1160" with budgets at 862 ps counted from the reference register; the interface chapter's clocks for both grades and the return from mode shift to func; the integration notes' section for the grade's partners at 580 and 290 MHz; review rows SG-1 to SG-14.
+- Run records: "Speed grade timing of the second ECO's layout", "Speed grade 1160 layout", the mutant table's draws 4 and 8, the drc windows of release 1.5, the new own checks on bad inputs.
+- make signoff: the four sign-offs and the own checks of the second ECO's and the grade's layouts in two batches, each started only when free memory and disk cover its peaks, with each run's peak memory and time recorded; make check in two chains side by side, with the grade's flow through placement, floorplan check, early sign-off and equivalence.
+
 Release 1.4
 ===========
 
