@@ -8,11 +8,11 @@ The picture is the routed design of the second ECO, the 1.06 GHz hand-off, drawn
 
 ## Status
 
-Release 1.5 is not signed off. It adds the speed grade lzd_engine_1160: the release 1.4 function, the RTL under both ECO patches, synthesized at 862 ps and laid out afresh in lzd_engine's outline, pins and grid, for a chip whose spine runs at 1.16 GHz and whose partners run at 580 and 290 MHz (specification, section "Speed grade 1160"; integration notes, section "Speed grade 1160"). At 1.16 GHz the workload's 14,674 bytes per 1,000 engine cycles give 17,022 MB/s per engine, over the 16,960 MB/s that 16 bytes per cycle give at 1.06 GHz. The 1.06 GHz hand-off stays the second ECO's layout, lzd_engine_eco2. The flow, constraints and synthesis script changed only where the three released layouts still build as before: a development build of them, from the constraints and flow of this release as they stood before the last changes to the ECO stage and the views, gave the final DEF files of 1.1, ECO 1 and ECO 2 byte for byte equal to those of the release run of 1.4, and the release run of 1.5 compares them again.
+Release 1.5 is not signed off. It adds the speed grade lzd_engine_1160: the release 1.4 function, the RTL under both ECO patches, synthesized at 862 ps and laid out afresh in lzd_engine's outline, pins and grid, for a chip whose spine runs at 1.16 GHz and whose partners run at 580 and 290 MHz (specification, section "Speed grade 1160"; integration notes, section "Speed grade 1160"). At 1.16 GHz the workload's 14,674 bytes per 1,000 engine cycles give 17,022 MB/s per engine, over the 16,960 MB/s that 16 bytes per cycle give at 1.06 GHz. The 1.06 GHz hand-off stays the second ECO's layout, lzd_engine_eco2. The flow, constraints and synthesis script changed only where the three released layouts still build as before: the release run of 1.5 gave the final DEF files of 1.1, ECO 1 and ECO 2 byte for byte equal to those of the release run of 1.4 (sha256 79b3f5d4..., 9b0eab0b... and 46aa9920...), and the grade's final DEF equal to that of the development build whose figures the table gives (e1f8714a...).
 
 The release run of 1.5, ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean checkout of commit 2b9f449 with nothing beside it, was started at 10:13; doc/release.rst gives its verdicts once it has ended.
 
-The table gives the 1.06 GHz hand-off (lzd_engine_eco2) and the speed grade (lzd_engine_1160). Each figure names its run: the development sign-off of lzd_engine_1160 (``signoff run signoff/lzd_engine_1160.toml -j 8`` on the development build of run 4, whose final DEF the release run is compared with), the project's own checks on that build, and the release run of 1.4 for lzd_engine_eco2 unless a row says otherwise.
+The table gives the 1.06 GHz hand-off (lzd_engine_eco2) and the speed grade (lzd_engine_1160). Each figure names its run: the development sign-off of lzd_engine_1160 (``signoff run signoff/lzd_engine_1160.toml -j 8`` on the development build of run 4, whose final DEF the release run gave again byte for byte), the project's own checks on that build, and the release run of 1.4 for lzd_engine_eco2 unless a row says otherwise.
 
 | target | limit | lzd_engine_eco2, 1.06 GHz | lzd_engine_1160, 1.16 GHz |
 |---|---|---|---|
