@@ -3,7 +3,38 @@ Release 1.5
 
 Release 1.5 of lzd_engine is commit 2b9f449. It adds the speed grade lzd_engine_1160, the release 1.4 function laid out afresh at 862 ps in lzd_engine's outline, with its own sign-off configuration and limits (specification, section "Speed grade 1160"), and it closes open checks of release 1.4: mutant draws 4 and 8, the drc windows of the second ECO's GDS, and a release run that gives every configuration its verdict. The 1.06 GHz hand-off stays the second ECO's layout. The RTL, the testbench and the patches are those of release 1.4. The constraints, flow and synthesis script changed only where the three released layouts build as before. It rests on one ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean checkout of commit 2b9f449, with an empty HOME and nothing beside it (the release run of 1.5, section "Release run"). Later commits change documents and run records only.
 
-The release run was started at 10:13 on commit 2b9f449; its verdicts follow here once it has ended.
+Release 1.5 is not signed off. lzd_engine_1160 ends SIGNOFF OPEN with 26 checks passing, its rate goal of 16,960 MB/s met at 17,022 MB/s, and two items open on their rows: the goal of 16,000 bytes per 1,000 engine cycles (14,674, the same function as the 1.06 GHz part) and the hold of one input, clk_sync, -16.0 ps at func FF after three attempts. lzd_engine_eco2, the 1.06 GHz hand-off, ends SIGNOFF OPEN with 28 checks passing and only the throughput goal open, as in release 1.4: frozen 5 of 5, equiv 6 of 6, bench 16 of 16, gatesim 24 of 24, coverage 99.315% and 98.777%, mutants 27 of 30 and 16 of 20, setup +12.3 ps, hold +10.5 ps, drc 3 of 3, lvs 7 of 7, drop 1.59% and 1.90%. lzd_engine and lzd_engine_eco1 end OPEN on their rows, the design faults of releases 1.1 to 1.3 and the throughput goal.
+
+Verdict
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result in the release run of 1.5
+   * - sign-off of lzd_engine_1160 (the speed grade)
+     - SIGNOFF OPEN: 26 checks pass; open: slack (hold at clk_sync, six items, -16.0 ps at func FF) and goals (bench_bytes_per_kcycle 14,674 against 16,000; throughput_mbytes_per_s 17,022 passes). equiv 6 of 6, bench 16 of 16 at 0.862 ns, gatesim 24 of 24, coverage 99.315% and 98.777%, mutants 27 of 30 and 16 of 20, setup +27.5 ps, drc 3 of 3 with 0 violations, lvs 7 of 7, routing 6 of 6, drop 1.70% and 2.06%, power 110.7 mW; 4,107 s with 5 threads, peak 19.3 GiB
+   * - sign-off of lzd_engine_eco2 (the 1.06 GHz hand-off)
+     - SIGNOFF OPEN: 28 checks pass; only goals open (throughput), as in release 1.4: frozen 5 of 5, equiv 6 of 6, bench 16 of 16, gatesim 24 of 24, coverage 99.315% and 98.777%, mutants 27 of 30 and 16 of 20, setup +12.3 ps, hold +10.5 ps, drc 3 of 3, lvs 7 of 7, drop 1.59% and 1.90%; 4,102 s with 5 threads, peak 22.2 GiB
+   * - sign-off of lzd_engine (the release 1.1 layout, rebuilt)
+     - SIGNOFF OPEN: 23 checks pass; open: bench (15 of 16, the csr run), coverage, mutants, gatesim (22 of 24, the csr runs) and goals, every one on its row; setup and hold 42 of 42 items; 6,164 s with 3 threads, peak 18.2 GiB
+   * - sign-off of lzd_engine_eco1 (the first ECO's layout)
+     - SIGNOFF OPEN: 24 checks pass; open: bench (15 of 16, the csr run), coverage, mutants, gatesim (22 of 24, the csr runs) and goals, every one on its row; frozen 5 of 5, setup and hold 42 of 42 items; 5,622 s with 3 threads, peak 21.7 GiB
+   * - final DEF files of 1.1, ECO 1 and ECO 2 against release 1.4's
+     - all three equal byte for byte (sha256 79b3f5d4..., 9b0eab0b..., 46aa9920..., recorded from the release build of 1.4 before its folder was cleared)
+   * - final DEF of the speed grade against its development build
+     - equal byte for byte (e1f8714a...)
+   * - project's own checks on the second ECO's layout
+     - 7 of 7 pass; 1,211 s, peak 1.8 GiB
+   * - project's own checks on the speed grade's layout
+     - 7 of 7 pass; 1,242 s, peak 1.8 GiB
+
+Release run
+-----------
+
+The release run started at 10:13 from a clean clone of commit 2b9f449 with an empty HOME, with nothing else running on the machine, and ended at 14:13 (14402 s). make built every level, the three released layouts, both ECOs, the speed grade and the views of the second ECO's and the grade's layouts, in 44 minutes, and then ran the sign-offs in two batches. Each batch started after its memory check: the first asked for 42 GiB and found 46 GiB free, the second the same. The first batch held lzd_engine_1160 (5 threads), lzd_engine (3) and the own checks of the second ECO (2), and the second lzd_engine_eco2 (5), lzd_engine_eco1 (3) and the grade's own checks (2). Every run's peak memory over its process tree and its time are in the table above, recorded by make signoff in build/signoff_peaks.txt; the free memory, read every minute during the second batch, never fell below 6 GiB of the machine's 47 GiB. lzd_engine and lzd_engine_eco1 with 3 threads took the longest, because their single-threaded constraint audit started later behind the other checks. make signoff's figures were estimates under the measured peaks of lzd_engine_eco2 (22.2 against 18 GiB) and lzd_engine_eco1 (21.7 against 15 GiB), which left 6 GiB free at the least; the next release's batches take the measured peaks, which no longer let two sign-offs share a batch with 6 GiB to spare.
+
 
 Development runs
 ----------------

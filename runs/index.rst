@@ -411,3 +411,12 @@ One line per run that decided something. Setup is at SS with 5% derates and 30 p
      - not recorded
      - 57,682 / 280.3 x 233.8
      - grade_layout.rst
+   * - make signoff SIGNOFF_FLAGS=--record THREADS=8 on a clean checkout of commit 2b9f449 (release run of 1.5), nothing beside it
+     - every level to GDS and views; lzd_engine_1160 SIGNOFF OPEN (26 pass; slack at clk_sync, goals), lzd_engine_eco2 OPEN (28 pass; goals), lzd_engine OPEN (23 pass) and lzd_engine_eco1 OPEN (24 pass) on their rows; own checks 7 of 7 on both hand-off layouts
+     - +27.5 (grade, func SS); +12.3 (lzd_engine_eco2)
+     - 0
+     - -16.0 (grade, func FF, clk_sync, listed); +10.5 (lzd_engine_eco2, shift FF)
+     - 0
+     - 0 router markers and 0 DRC violations on the default draw in all four, lvs passes
+     - 57,681 (grade) and 56,600 synthesized / 280.3 x 233.8
+     - release.rst, signoff.csv, grade_layout.rst

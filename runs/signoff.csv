@@ -17,6 +17,25 @@ lzd_engine,setup_slack_ns,0.012362
 lzd_engine,synth_cells,56215
 lzd_engine,timed_endpoints,43301
 lzd_engine,wire_length_um,667232
+lzd_engine_1160,bench_bytes_per_kcycle,14674
+lzd_engine_1160,bench_idle_end_ns,22826.7
+lzd_engine_1160,bench_idle_start_ns,19378.7
+lzd_engine_1160,bench_sustained_end_ns,15682.3
+lzd_engine_1160,bench_sustained_start_ns,283.538
+lzd_engine_1160,cell_area_um2,9609.12
+lzd_engine_1160,core_area_um2,65543
+lzd_engine_1160,die_area_um2,66658.2
+lzd_engine_1160,excepted_endpoints,58
+lzd_engine_1160,exceptions,9
+lzd_engine_1160,hold_slack_ns,-0.015962
+lzd_engine_1160,max_delays_ns,0.862
+lzd_engine_1160,period_ns,0.862
+lzd_engine_1160,power_mw,110.715
+lzd_engine_1160,setup_slack_ns,0.027468
+lzd_engine_1160,synth_cells,57681
+lzd_engine_1160,throughput_mbytes_per_s,17021.8
+lzd_engine_1160,timed_endpoints,43489
+lzd_engine_1160,wire_length_um,648778
 lzd_engine_eco1,bench_bytes_per_kcycle,14674
 lzd_engine_eco1,bench_idle_end_ns,24971.7
 lzd_engine_eco1,bench_idle_start_ns,21199.7

@@ -10,13 +10,13 @@ The picture is the routed design of the second ECO, the 1.06 GHz hand-off, drawn
 
 Release 1.5 is not signed off. It adds the speed grade lzd_engine_1160: the release 1.4 function, the RTL under both ECO patches, synthesized at 862 ps and laid out afresh in lzd_engine's outline, pins and grid, for a chip whose spine runs at 1.16 GHz and whose partners run at 580 and 290 MHz (specification, section "Speed grade 1160"; integration notes, section "Speed grade 1160"). At 1.16 GHz the workload's 14,674 bytes per 1,000 engine cycles give 17,022 MB/s per engine, over the 16,960 MB/s that 16 bytes per cycle give at 1.06 GHz. The 1.06 GHz hand-off stays the second ECO's layout, lzd_engine_eco2. The flow, constraints and synthesis script changed only where the three released layouts still build as before: the release run of 1.5 gave the final DEF files of 1.1, ECO 1 and ECO 2 byte for byte equal to those of the release run of 1.4 (sha256 79b3f5d4..., 9b0eab0b... and 46aa9920...), and the grade's final DEF equal to that of the development build whose figures the table gives (e1f8714a...).
 
-The release run of 1.5, ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean checkout of commit 2b9f449 with nothing beside it, was started at 10:13; doc/release.rst gives its verdicts once it has ended.
+The release run of 1.5, ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean checkout of commit 2b9f449 with nothing beside it (10:13 to 14:13, doc/release.rst), gave: SIGNOFF OPEN lzd_engine_1160 (not signed off): 26 passed; open: slack, goals, where slack is the hold of clk_sync alone and goals the 16,000 bytes per 1,000 cycles, with the grade's rate goal of 16,960 MB/s met at 17,022 MB/s; SIGNOFF OPEN lzd_engine_eco2 (not signed off): 28 passed; open: goals (throughput); SIGNOFF OPEN lzd_engine: 23 passed and SIGNOFF OPEN lzd_engine_eco1: 24 passed, open on their rows (the csr run's faults and throughput); the project's own checks pass 7 of 7 on the second ECO's layout and 7 of 7 on the grade's.
 
-The table gives the 1.06 GHz hand-off (lzd_engine_eco2) and the speed grade (lzd_engine_1160). Each figure names its run: the development sign-off of lzd_engine_1160 (``signoff run signoff/lzd_engine_1160.toml -j 8`` on the development build of run 4, whose final DEF the release run gave again byte for byte), the project's own checks on that build, and the release run of 1.4 for lzd_engine_eco2 unless a row says otherwise.
+The table gives the 1.06 GHz hand-off (lzd_engine_eco2) and the speed grade (lzd_engine_1160). Every figure comes from the release run of 1.5 unless a row says otherwise; the insertion, skew, idle power and SLVT figures come from the project's own checks in that run (runs/handoff_1160 for the grade, runs/handoff for the second ECO's layout, whose final DEF is that of release 1.4).
 
 | target | limit | lzd_engine_eco2, 1.06 GHz | lzd_engine_1160, 1.16 GHz |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, only the throughput goal open (release run of 1.4) | 26 checks pass; slack (clk_sync hold) and the throughput goal open on their rows, record written by the release run (development sign-off) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, only the throughput goal open | SIGNOFF OPEN, 26 checks pass, slack (clk_sync hold) and the throughput goal open on their rows |
 | frozen design | unchanged since release 1.2 | passes 5 of 5: 27 cells added, 0 moved, 64 nets rerouted | not frozen: laid out afresh |
 | equivalence | netlist equal to the RTL under both patches | equiv 6 of 6, rtl 6 of 6, own two-step proof EQUIVALENT | equiv 6 of 6, own proof of the placed and final netlists EQUIVALENT (tools/README.rst) |
 | bench runs | 12 of 12 pass | 16 of 16 items | 16 of 16 items at 0.862 ns |
@@ -29,12 +29,12 @@ The table gives the 1.06 GHz hand-off (lzd_engine_eco2) and the speed grade (lzd
 | synthesized cells, macros aside | about 48,000 (ceiling 96,000) | 56,600 | 57,681 at 862 ps (+1.9%) |
 | setup slack, every mode and corner | not negative | +12.3 ps (func SS) | +27.5 ps (func SS) |
 | hold slack, every mode and corner | not negative | +10.5 ps (shift FF) | -16.0 ps at func FF and -13.5 ps at shift FF on clk_sync alone, open after three attempts; every other endpoint meets hold |
-| routing, DRC, LVS | clean | 0 router markers, routing 6 of 6, LVS 7 of 7, drc on 6 draws with 0 violations, 30 of the 31 windows that the ECO changed read (runs/drc_windows.rst) | 0 router markers, routing 6 of 6, LVS 7 of 7, drc 3 of 3 with 0 violations on the default draw |
+| routing, DRC, LVS | clean | 0 router markers, routing 6 of 6, LVS 7 of 7, drc on 6 draws with 0 violations (5 of them development draws on the same GDS), 30 of the 31 windows that the ECO changed read (runs/drc_windows.rst) | 0 router markers, routing 6 of 6, LVS 7 of 7, drc 3 of 3 with 0 violations on the default draw, 140 of 696 windows (runs/drc/1160/union.txt) |
 | static IR drop | 2.5% per rail | 1.59% VDD, 1.90% VSS | 1.70% VDD, 2.06% VSS |
-| insertion delay, SS / TT / FF | 350 ps (420 ps divided clocks) | 321.7 / 241.2 / 198.7 ps mean at clk_eng | 309.8 / 231.8 / 190.7 ps mean at clk_eng |
+| insertion delay, SS / TT / FF | 350 ps (420 ps divided clocks) | 321.7 / 241.2 / 198.7 ps mean at clk_eng (own clock report, development build of d46445b, same final DEF) | 309.8 / 231.8 / 190.7 ps mean at clk_eng |
 | skew within a clock and at crossing pairs | 80 ps | 39.4 ps in clk_eng, 26.7 ps at crossing pairs (SS) | 37.3 ps in clk_eng, 16.5 ps in clk_half, 12.3 ps in clk_qtr, 23.4 ps at 9,696 crossing pairs (SS) |
-| idle standard-cell power | at most 15% of the sustained window | 3.42% (1.29 of 37.7 mW) | 3.53% (1.45 of 41.1 mW) |
-| SLVT share | at most 35% | own check passes (release run of 1.4) | 19.76% |
+| idle standard-cell power | at most 15% of the sustained window | 3.42% (1.29 of 37.7 mW, development build of d46445b) | 3.53% (1.45 of 41.1 mW) |
+| SLVT share | at most 35% | own check passes | 19.76% |
 | starting utilization | 53% at RTL freeze, reported as measured for the grade | 54.5% | 54.6% |
 | scan chains | 16 chains shifting | own scan shift check passes | own scan shift check passes, chain ends at the pins |
 
@@ -47,7 +47,7 @@ Open, listed in signoff/pending with its figure:
 - lzd_engine and lzd_engine_eco1 keep the faults that the second ECO fixes, so their csr run fails, and with it their bench, coverage, mutants and gate-level items of the csr run.
 - One drc window of the second ECO's GDS, (1, 22), which holds none of its cells, is drawn by no seed up to 32 (a 'tool:' row; the router's own check stands in).
 
-Known weak: the grade's drc draws read only the default draw's 140 windows of 696, against the 458 that release 1.3's 20 draws read on the 1.1 GDS, because every draw takes about 110 core-minutes and the release run needed the machine (runs/drc_windows.rst lists the unread windows); the return from mode shift to func is specified but tested by no bench case, since the bench is locked in this release (review finding SG-11); the stall-only mutant survivors of draws 4 and 8 show that the bench checks no bound on its throughput figures; mutant draw 2 of lzd_engine_eco2 stays under both bars; the own timing script of the grade's timing run leaves mode shift out, since the kit's clock gates pass no rising edge in the timer with SE at 1 (the sign-off times mode shift); the own clock-path slew check measures nothing, because the constraints set no clock-path slew limit, so the clock slew stands on the sign-off's clock-pin limit of 60 ps at TT, which passes; the budgets of the grade's specification for clock-gate enables, crossings and ports rest on a mean insertion of 330 ps; the SRAM views are typical only, so every figure that rests on them, the drop included, is an estimate; release 1.4's weaknesses stand (README of 1.4, doc/release.rst).
+Known weak: make signoff's batch figures were under the measured peaks of lzd_engine_eco2 and lzd_engine_eco1 (22.2 and 21.7 GiB), and the second batch left 6 GiB free at the least, so the next release's schedule must take the measured peaks; the grade's drc draws read only the default draw's 140 windows of 696, against the 458 that release 1.3's 20 draws read on the 1.1 GDS, because every draw takes about 110 core-minutes and the release run needed the machine (runs/drc_windows.rst lists the unread windows); the return from mode shift to func is specified but tested by no bench case, since the bench is locked in this release (review finding SG-11); the stall-only mutant survivors of draws 4 and 8 show that the bench checks no bound on its throughput figures; mutant draw 2 of lzd_engine_eco2 stays under both bars; the own timing script of the grade's timing run leaves mode shift out, since the kit's clock gates pass no rising edge in the timer with SE at 1 (the sign-off times mode shift); the own clock-path slew check measures nothing, because the constraints set no clock-path slew limit, so the clock slew stands on the sign-off's clock-pin limit of 60 ps at TT, which passes; the budgets of the grade's specification for clock-gate enables, crossings and ports rest on a mean insertion of 330 ps; the SRAM views are typical only, so every figure that rests on them, the drop included, is an estimate; release 1.4's weaknesses stand (README of 1.4, doc/release.rst).
 
 ## Use
 
