@@ -17,6 +17,7 @@ include scripts/own_checks.mk
 include tools/eco_tools.mk
 include eco/eco.mk
 include eco/eco2.mk
+include eco/eco3.mk
 include flow/grade_timing.mk
 include tools/grade_tools.mk
 include grade/grade.mk
