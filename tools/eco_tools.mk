@@ -41,3 +41,18 @@ eco2-equiv: eco2-synth
 	sed 's|@LIB_DIR@|$(EQUIV_LIB_DIR)|' tools/equiv_paired.yaml > $(ECO2_PAIRED_DIR)/job.yaml
 	cd "$$(realpath $(ECO2_PAIRED_DIR))/.." && eqcheck --config equiv/job.yaml > equiv/run.out 2>&1 || { tail -5 equiv/run.out; exit 1; }
 	tail -3 $(ECO2_PAIRED_DIR)/run.out
+
+# The third ECO's netlist is proved in the same two steps as the second's.
+ECO3_EQUIV_DIR = $(BUILD)/eco3/equiv
+ECO3_PAIRED_DIR = $(BUILD)/eco3/equiv_paired/equiv
+.PHONY: eco3-equiv
+eco3-equiv: eco3-synth
+	$(call ECO_EQUIV_RUN,$(BUILD)/eco3/src,$(BUILD)/eco3/synth,$(BUILD)/eco3/synth/synth.v,$(ECO3_EQUIV_DIR))
+	@test -s $(BUILD)/eco3/flow/final.v || { echo "no ECO'd netlist; run make eco3-layout"; exit 1; }
+	rm -rf $(ECO3_PAIRED_DIR)
+	mkdir -p $(ECO3_PAIRED_DIR)
+	python3 tools/drop_port.py scan_out $(BUILD)/eco3/synth/synth.v $(ECO3_PAIRED_DIR)/synth.v
+	python3 tools/drop_port.py scan_out $(BUILD)/eco3/flow/final.v $(ECO3_PAIRED_DIR)/placed.v
+	sed 's|@LIB_DIR@|$(EQUIV_LIB_DIR)|' tools/equiv_paired.yaml > $(ECO3_PAIRED_DIR)/job.yaml
+	cd "$$(realpath $(ECO3_PAIRED_DIR))/.." && eqcheck --config equiv/job.yaml > equiv/run.out 2>&1 || { tail -5 equiv/run.out; exit 1; }
+	tail -3 $(ECO3_PAIRED_DIR)/run.out

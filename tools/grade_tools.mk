@@ -1,7 +1,7 @@
 # tool commands of the speed grade lzd_engine_1160
 
-# synthesis at the grade's period, in the second ECO's copy of the sources as the ECO synthesis
-GRADE_SYNTH_RUN = cd $(ECO2_SRC) && LZD_ENGINE_PERIOD=$(GRADE_PERIOD) \
+# synthesis at the grade's period, in the third ECO's copy of the sources as the ECO synthesis
+GRADE_SYNTH_RUN = cd $(ECO3_SRC) && LZD_ENGINE_PERIOD=$(GRADE_PERIOD) \
   gatesyn $(CURDIR)/tools/synth.tcl $(abspath $(GRADE_FLOW)) $(FLOW_THREADS)
 
 # floorplan and placement scripts of the release flow, with the grade's environment set by the caller
