@@ -1,22 +1,22 @@
 {
   "top": "lzd_engine",
   "files": [
-    "build/eco2/src/rtl/lzd_pkg.sv",
-    "build/eco2/src/rtl/lzd_clock_gate.sv",
-    "build/eco2/src/rtl/lzd_clock_mux.sv",
-    "build/eco2/src/rtl/lzd_reset_sync.sv",
-    "build/eco2/src/rtl/lzd_queue_ram.sv",
-    "build/eco2/src/rtl/lzd_history_ram.sv",
-    "build/eco2/src/rtl/lzd_clock_reset.sv",
-    "build/eco2/src/rtl/lzd_csr.sv",
-    "build/eco2/src/rtl/lzd_parser.sv",
-    "build/eco2/src/rtl/lzd_token_queue.sv",
-    "build/eco2/src/rtl/lzd_bank_port.sv",
-    "build/eco2/src/rtl/lzd_copy_engine.sv",
-    "build/eco2/src/rtl/lzd_packer.sv",
-    "build/eco2/src/rtl/lzd_refetch.sv",
-    "build/eco2/src/rtl/lzd_scrubber.sv",
-    "build/eco2/src/rtl/lzd_engine.sv"
+    "build/eco3/src/rtl/lzd_pkg.sv",
+    "build/eco3/src/rtl/lzd_clock_gate.sv",
+    "build/eco3/src/rtl/lzd_clock_mux.sv",
+    "build/eco3/src/rtl/lzd_reset_sync.sv",
+    "build/eco3/src/rtl/lzd_queue_ram.sv",
+    "build/eco3/src/rtl/lzd_history_ram.sv",
+    "build/eco3/src/rtl/lzd_clock_reset.sv",
+    "build/eco3/src/rtl/lzd_csr.sv",
+    "build/eco3/src/rtl/lzd_parser.sv",
+    "build/eco3/src/rtl/lzd_token_queue.sv",
+    "build/eco3/src/rtl/lzd_bank_port.sv",
+    "build/eco3/src/rtl/lzd_copy_engine.sv",
+    "build/eco3/src/rtl/lzd_packer.sv",
+    "build/eco3/src/rtl/lzd_refetch.sv",
+    "build/eco3/src/rtl/lzd_scrubber.sv",
+    "build/eco3/src/rtl/lzd_engine.sv"
   ],
   "inc": [],
   "clocks": [
@@ -51,11 +51,11 @@
   "bench": {
     "top": "lzd_tb",
     "files": [
-      "build/eco2/src/tb/lzd_tb_pkg.sv",
-      "build/eco2/src/tb/lzd_tb.sv"
+      "build/eco3/src/tb/lzd_tb_pkg.sv",
+      "build/eco3/src/tb/lzd_tb.sv"
     ],
     "inc": [
-      "build/eco2/src/tb"
+      "build/eco3/src/tb"
     ],
     "data": [
       "tests/cases"

@@ -1,4 +1,4 @@
-# release 1.5: the 1.16 GHz speed grade lzd_engine_1160, the RTL under both ECO patches laid out
+# the 1.16 GHz speed grade lzd_engine_1160, the RTL under the three ECO patches laid out
 # afresh in the outline of lzd_engine
 
 GRADE_DIR := $(BUILD)/grade
@@ -33,11 +33,11 @@ grade-period:
 	@test -n "$(GRADE_PERIOD)" || { echo "no engine period in $(GRADE_SDC)"; exit 1; }
 	@echo "grade: engine period $(GRADE_PERIOD) ps"
 
-# synthesis of the RTL under both patches at the grade's period, in the second ECO's copy
-grade-synth: grade-period eco2-sources
+# synthesis of the RTL under the three patches at the grade's period, in the third ECO's copy
+grade-synth: grade-period eco3-sources
 	@mkdir -p $(GRADE_REPORTS)
 	@stamp=$(GRADE_FLOW)/synth.inputs; \
-	{ cd $(ECO2_SRC) && find rtl constraints -type f | sort | xargs sha256sum; cd $(CURDIR); \
+	{ cd $(ECO3_SRC) && find rtl constraints -type f | sort | xargs sha256sum; cd $(CURDIR); \
 	  sha256sum tools/synth.tcl tools/grade_tools.mk $(GRADE_SDC); } > $$stamp.new || exit 1; \
 	if [ -f $(GRADE_FLOW)/synth.v ] && cmp -s $$stamp.new $$stamp; then \
 	  rm $$stamp.new; echo "grade synthesis: inputs unchanged"; \
@@ -97,18 +97,18 @@ grade-power-sources: grade-layout
 	@cmp -s $(GRADE_DIR)/power_sources.toml signoff/power_sources.toml \
 	  || { echo "signoff/power_sources.toml differs from $(GRADE_DIR)/power_sources.toml"; exit 1; }
 
-# equivalence of the RTL under both patches with the grade's placed and final netlists
+# equivalence of the RTL under the three patches with the grade's placed and final netlists
 .PHONY: grade-equiv grade-final-equiv
 grade-equiv: grade-place
-	$(call ECO_EQUIV_RUN,$(ECO2_SRC),$(GRADE_FLOW),$(GRADE_FLOW)/placed.v,$(GRADE_DIR)/equiv)
+	$(call ECO_EQUIV_RUN,$(ECO3_SRC),$(GRADE_FLOW),$(GRADE_FLOW)/placed.v,$(GRADE_DIR)/equiv)
 
-grade-final-equiv: eco2-sources
-	$(call ECO_EQUIV_RUN,$(ECO2_SRC),$(GRADE_FLOW),$(GRADE_FLOW)/final.v,$(GRADE_DIR)/final/equiv)
+grade-final-equiv: eco3-sources
+	$(call ECO_EQUIV_RUN,$(ECO3_SRC),$(GRADE_FLOW),$(GRADE_FLOW)/final.v,$(GRADE_DIR)/final/equiv)
 
 # hand-off views, own checks, hand-off records and picture of the grade's layout
 GRADE_OWN = OWN_DIR=$(GRADE_DIR)/own OWN_FLOW=$(GRADE_FLOW) OWN_OUTLINE=flow/settings.tcl \
   OWN_SIM_PLUSARGS=+period_ns=$(shell python3 -c "print($(GRADE_PERIOD) / 1000)") \
-  OWN_RTL_FILES="$(call ECO2_DESIGN_FILES,['files'])" OWN_BENCH_FILES="$(call ECO2_DESIGN_FILES,['bench']['files'])" \
+  OWN_RTL_FILES="$(call ECO3_DESIGN_FILES,['files'])" OWN_BENCH_FILES="$(call ECO3_DESIGN_FILES,['bench']['files'])" \
   LZD_ENGINE_PERIOD=$(GRADE_PERIOD) $(if $(GRADE_HOLD_ONLY),LZD_SCAN_IN_HOLD_ONLY=$(GRADE_HOLD_ONLY)) RECORD_DIR=runs/handoff_1160
 
 .PHONY: grade-views grade-views-readback grade-own-checks grade-handoff-records grade-layout-picture
@@ -118,18 +118,18 @@ grade-views: grade-layout
 grade-views-readback:
 	$(MAKE) -s views-readback BACKEND_DIR=$(GRADE_FLOW)
 
-grade-own-checks: eco2-sources
+grade-own-checks: eco3-sources
 	$(MAKE) -s own-checks $(GRADE_OWN)
 
-grade-handoff-records: eco2-sources
+grade-handoff-records: eco3-sources
 	$(MAKE) -s handoff-records $(GRADE_OWN)
 
 grade-layout-picture:
 	$(MAKE) -s -o finish layout-picture BACKEND_DIR=$(GRADE_FLOW) LAYOUT_PICTURE=doc/images/layout_1160.png
 
-# function checks of the grade on the second ECO's copies, at the grade's period
+# function checks of the grade on the third ECO's copies, at the grade's period
 .PHONY: grade-bench
-grade-bench: eco2-sources
+grade-bench: eco3-sources
 	signoff run signoff/lzd_engine_1160.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/grade_bench
 
 # Draws of the drc check on the grade's GDS (SEED=N, or none for the default draw), each listed
