@@ -56,8 +56,11 @@ set_output_delay {*}$tester -max 3000 [all_outputs]
 set_output_delay {*}$tester -min 0 [all_outputs]
 
 # resets
-# The reset pins are asynchronous, and in this mode they pass the synchronizers and reach the
-# reset pins of the flops directly. The bound keeps an assertion within one engine period of
-# every flop, and hold has no meaning for them.
+# In this mode a reset pin reaches two kinds of endpoint: the D input of the first retiming
+# stage on the root clock, through its synchronizer's bypass, and the asynchronous clears of the
+# synchronizer's two flops. Neither takes the pin during shift. scan_en holds the retiming
+# flops on their scan inputs, and the bypass keeps the synchronizer flops' outputs from every
+# other register. Hold is therefore not checked from the reset pins, and the bound of one
+# engine period leaves no path from them unconstrained.
 set_max_delay -ignore_clock_latency -from $resets $engine_period
 set_false_path -hold -from $resets
