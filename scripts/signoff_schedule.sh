@@ -1,6 +1,6 @@
 #!/bin/bash
 # Each argument is one batch of NAME:THREADS:PEAK_GIB:DISK_GB entries, where NAME is a sign-off
-# configuration or own-checks-eco2 or own-checks-1160. A batch that the free memory or disk
+# configuration or own-checks-eco3 or own-checks-1160. A batch that the free memory or disk
 # cannot hold stops the schedule before any of its runs starts, so that no run is lost halfway.
 set -u
 
@@ -49,7 +49,7 @@ for batch in "$@"; do
     # each run's peak memory over its whole process tree and its time go to signoff_peaks.txt
     measure=(python3 scripts/peak_memory.py --out "$build/signoff_peaks.txt" --name "$name" --)
     case $name in
-      own-checks-eco2) "${measure[@]}" make -s eco2-own-checks > "$log" 2>&1 & ;;
+      own-checks-eco3) "${measure[@]}" make -s eco3-own-checks > "$log" 2>&1 & ;;
       own-checks-1160) "${measure[@]}" make -s grade-own-checks > "$log" 2>&1 & ;;
       *) "${measure[@]}" signoff run "signoff/$name.toml" -j "$threads" $flags > "$log" 2>&1 & ;;
     esac
