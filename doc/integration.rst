@@ -105,7 +105,7 @@ AXI4 partners
 
 The source of s_in sends one LZ4 block per job, with kept bytes contiguous from byte 0 and s_in_tlast on the last beat. The block accepts beats only while a job runs. After a format error it goes on accepting and discarding beats up to s_in_tlast, so the source is never left holding part of a block.
 
-The master of csr issues one write and one read at a time. An access takes at least three clk_half edges from its valid to its response, the first one after a reset included. VERSION reads 0x4C5A0102 from release 1.4 on and read 0x4C5A0101 in releases 1.2 and 1.3, which add SCRUB_FIRST at 0x030, the first row and banks with bad parity that the scrubber found since SCRUB_ERRORS was last cleared. Release 1.1 read 0x4C5A0100 and returned zero at 0x030, so software can tell the two apart by VERSION alone. A row that SCRUB_FIRST names again after each clear and pass points to a hard fault at that row of the named banks, while scattered rows point to soft errors. In releases 1.1 to 1.3 (VERSION 0x4C5A0100 and 0x4C5A0101) software must not write ERR_INJECT while an armed injection can still be used, that is between arming it and the scrubber pass that finds the marked word: there a write of 0 that meets the use of the injection can arm a second one and mark two words, and a lone rst_half_n while a use is reported marks words of bank 0 (run record "Second functional ECO"). Writes made before the job starts, as the bench's parity runs make them, were not seen to fail. From release 1.4 (VERSION 0x4C5A0102) the warning is lifted: a write of ERR_INJECT is ordered against the use edge by edge, as the chapter "lzd_engine interface", section "Error injection", gives it, and software may write it at any time.
+The master of csr issues one write and one read at a time. An access takes at least three clk_half edges from its valid to its response, the first one after a reset included. VERSION reads 0x4C5A0103 from release 1.6 on, 0x4C5A0102 in releases 1.4 and 1.5 and 0x4C5A0101 in releases 1.2 and 1.3, which add SCRUB_FIRST at 0x030, the first row and banks with bad parity that the scrubber found since SCRUB_ERRORS was last cleared. Release 1.1 read 0x4C5A0100 and returned zero at 0x030, so software can tell the two apart by VERSION alone. A row that SCRUB_FIRST names again after each clear and pass points to a hard fault at that row of the named banks, while scattered rows point to soft errors. In releases 1.1 to 1.3 (VERSION 0x4C5A0100 and 0x4C5A0101) software must not write ERR_INJECT while an armed injection can still be used, that is between arming it and the scrubber pass that finds the marked word: there a write of 0 that meets the use of the injection can arm a second one and mark two words, and a lone rst_half_n while a use is reported marks words of bank 0 (run record "Second functional ECO"). Writes made before the job starts, as the bench's parity runs make them, were not seen to fail. From release 1.4 (VERSION 0x4C5A0102) the warning is lifted: a write of ERR_INJECT is ordered against the use edge by edge, as the chapter "lzd_engine interface", section "Error injection", gives it, and software may write it at any time.
 
 The consumer of m_out writes the decompressed bytes to the job's output buffer at OUT_BASE and keeps the checkpoint and drop marks:
 

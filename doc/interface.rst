@@ -35,7 +35,7 @@ Clocks and phase
      - input port
      - every port in mode shift
 
-The speed grade lzd_engine_1160 has the function of release 1.4 at the shorter periods, and everything in this chapter holds for both grades, with the neighbours' clocks at 580 and 290 MHz for the speed grade.
+The speed grade lzd_engine_1160 has the same function at the shorter periods, and everything in this chapter holds for both grades, with the neighbours' clocks at 580 and 290 MHz for the speed grade. In release 1.5 the speed grade had the function of release 1.4 (VERSION 0x4C5A0102).
 
 clk_half and clk_qtr are made inside the block. Their rising edges coincide with rising edges of clk_eng. The neighbouring blocks run on the chip's own 530 MHz and 265 MHz clocks, so the block aligns its divider to them through clk_sync. clk_sync is high for exactly one clk_eng cycle, the cycle that ends at a rising edge common to the chip's 265 MHz and 530 MHz clocks, and is repeated every four clk_eng cycles or less often. Counting from the clk_eng edge that samples clk_sync high, the second edge after it is a clk_half edge and the fourth is a clk_qtr edge, so both divided clocks line up with the chip's. A misaligned divider is corrected by the first clk_sync pulse, which can shorten one clk_half period to one clk_eng cycle and one clk_qtr period to three, so the first pulse must come before any reset is released. While clk_sync stays low the divider runs on from its last alignment. Once the divider is aligned, every pulse must agree with it, because a pulse that moves it during operation shortens a clk_half period to one clk_eng cycle, for which no path of the block is timed. The release of all three resets together restarts the divider (see below), so that release must fall in the clk_eng cycle that ends at a clk_qtr edge of the chip, or a clk_sync pulse must realign the divider before any traffic. While all three resets are asserted together, every branch clock passes every clk_eng edge, so each divided domain sees its reset, and the first clk_eng edge after a release is a clk_qtr edge.
 
@@ -62,11 +62,13 @@ Resets
 
 Each reset is active low and may be asserted and released at any time, with no relation to the clocks. Its assertion reaches the logic after at most 4 clk_eng cycles (two synchronizer stages and two retiming stages on clk_eng). Its release reaches the logic at the fourth clk_eng edge after the pin rises, when the pin meets the synchronizer's setup and hold times. A release of all three resets in the clk_eng cycle that ends at a clk_qtr edge of the chip therefore leaves the divider aligned with no clk_sync pulse. The resets of the clk_half and clk_qtr domains then change only on an edge of their own clock, one more clk_half or clk_qtr period at most, so the readies and valids that they gate change only just after those edges. While a domain is in reset, none of its ports accepts or offers a transfer: s_in_tready, csr_awready, csr_wready, csr_arready, csr_bvalid, csr_rvalid, m_out_tvalid and m_rf_arvalid, m_rf_rready are low, and csr_irq is low. An output valid that was high is withdrawn only while the reset of its own interface is asserted.
 
-A reset of one domain alone aborts a running job in all three domains. The domains that are not in reset finish the transfer that is in progress on their own ports (a presented m_out beat stays until it is accepted, an issued m_rf burst is drained), return to idle and report error code RESET_ABORT in STATUS. A reset that is still asserted when the aborted job has ended holds its own domain until its release, and the next job after the release runs normally. The register settings survive unless rst_half_n was asserted, except ERR_INJECT.ARM, which rst_eng_n clears. After rst_half_n every register holds its reset value and STATUS reports idle with no error.
+A reset of one domain alone aborts a running job in all three domains. The domains that are not in reset finish the transfer that is in progress on their own ports (a presented m_out beat stays until it is accepted, an issued m_rf burst is drained), return to idle and report error code RESET_ABORT in STATUS. A reset that is still asserted when the aborted job has ended holds its own domain until its release. After a lone reset of any domain, a job started after the release runs as it would without that reset. This holds also while the refetch port still drains a burst of the aborted job, which is possible after a lone rst_half_n, because the register block can take a START while the refetch unit drains. A reload that the new job needs is issued after that drain has ended. The drain sets neither BUSY nor REPLAYING of the new job, and the new job's end does not wait for it. The register settings survive unless rst_half_n was asserted, except ERR_INJECT.ARM, which rst_eng_n clears. After rst_half_n every register holds its reset value and STATUS reports idle with no error.
 
-The minimum length of 4 clk_qtr cycles (16 clk_eng cycles) covers the 4-cycle delay to the logic and the alignment to the domain's edges, one full clk_qtr cycle in which every clk_qtr register sees the reset, and the clock gates, which are held open while any reset is asserted and for 4 clk_qtr cycles after the last one is released. A reset that is shorter than its minimum length has no defined effect. The first transfer after a release is accepted at the first clk_half (or clk_qtr) edge after the release has passed the synchronizer; the testbench may present one at any time.
+The minimum length of 4 clk_qtr cycles (16 clk_eng cycles) covers the 4-cycle delay to the logic and the alignment to the domain's edges, one full clk_qtr cycle in which every clk_qtr register sees the reset, and the clock gates, which are held open while any reset is asserted and for 4 clk_qtr cycles after the last one is released. A reset that is shorter than its minimum length has no defined effect. A valid that is presented while its domain is in reset is served as if it were presented just before the first clk_half (or clk_qtr) edge at which the domain is out of reset, and a csr access then takes its three edges from there.
 
 A job counts a lone rst_eng_n as asserted during the job if the engine domain is still in reset in the clk_eng cycle that ends at the first clk_half edge after the one that takes the CTRL.START write. A START taken on clk_half edge S after a lone rst_eng_n therefore runs normally if the release reaches the logic on clk_eng edge S + 1 or earlier, and is aborted with RESET_ABORT if the release reaches it later. In mode func, a START taken on the third clk_eng edge after the pin rises, or on any later edge, runs normally.
+
+In releases with VERSION 0x4C5A0100 to 0x4C5A0102 (releases 1.1 to 1.5), a job started while the refetch port drains a burst of a job aborted by a lone rst_half_n hangs if its own drop beat is accepted during the drain, and that job reads REPLAYING and BUSY while the drain runs.
 
 Mode pins
 ---------
@@ -82,7 +84,7 @@ The bypass leaves only the two retiming stages, so in this setting a reset relea
 Registers
 ---------
 
-The csr port is AXI4-Lite with 32-bit data and 12-bit byte addresses. Every register is 32 bits wide at a 4-byte aligned address, and csr_wstrb enables bytes. A read of an unlisted address returns zero with OKAY, and a write there is ignored with OKAY. csr_bresp and csr_rresp are always OKAY. The port accepts one write and one read at a time. A write is accepted when both its address and data are presented, csr_awready and csr_wready rise together for one cycle, and csr_bvalid follows on the next edge. A read is answered by csr_rvalid on the edge after csr_arready. Reads have no side effects. Address bits 1:0 are ignored. An access takes at least three clk_half edges from its valid to its response, also the first one after a reset. A read on the edge of a write to the same register returns the old value.
+The csr port is AXI4-Lite with 32-bit data and 12-bit byte addresses. Every register is 32 bits wide at a 4-byte aligned address, and csr_wstrb enables bytes. A read of an unlisted address returns zero with OKAY, and a write there is ignored with OKAY. csr_bresp and csr_rresp are always OKAY. The port accepts one write and one read at a time. A write is accepted when both its address and data are presented, csr_awready and csr_wready rise together for one cycle, and csr_bvalid follows on the next edge. A read is answered by csr_rvalid on the edge after csr_arready. Reads have no side effects. Address bits 1:0 are ignored. An access takes at least three clk_half edges from its valid to its response, also the first one after a reset. A read on the edge of a write to the same register returns the old value. Bits that no field names read as 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +103,7 @@ The csr port is AXI4-Lite with 32-bit data and 12-bit byte addresses. Every regi
      - STATUS
      - read, write 1 to clear bits 1 and 2
      - 0
-     - bit 0 BUSY (a job runs), bit 1 DONE (sticky), bit 2 ERROR (sticky), bits 7:4 CODE (last job's error code), bit 8 SCRUBBING (a scrubber pass runs), bit 9 REPLAYING (a replay waits for its window reload, or the reload runs); CODE is written at the end of each job and kept by START
+     - bit 0 BUSY (a job runs), bit 1 DONE (sticky), bit 2 ERROR (sticky), bits 7:4 CODE (last job's error code), bit 8 SCRUBBING (a scrubber pass runs), bit 9 REPLAYING (a replay of the running job waits for its window reload, or that reload runs); CODE is written at the end of each job and kept by START
    * - 0x008
      - IRQ_ENABLE
      - read and write
@@ -136,7 +138,7 @@ The csr port is AXI4-Lite with 32-bit data and 12-bit byte addresses. Every regi
      - REPLAYS
      - read
      - 0
-     - parity errors that caused a replay in the running or last job
+     - parity errors that started a replay in the running or last job, including one that the job's error end overtook before its drop beat
    * - 0x024
      - SCRUB_ERRORS
      - read, write any value to clear
@@ -150,8 +152,8 @@ The csr port is AXI4-Lite with 32-bit data and 12-bit byte addresses. Every regi
    * - 0x02C
      - VERSION
      - read
-     - 0x4C5A0102
-     - constant; the low byte is the revision: 0x00 in release 1.1, 0x01 from the register SCRUB_FIRST on (release 1.2), 0x02 from the ordered ERR_INJECT write on (release 1.4)
+     - 0x4C5A0103
+     - constant; the low byte is the revision: 0x00 in release 1.1, 0x01 from the register SCRUB_FIRST on (release 1.2), 0x02 from the ordered ERR_INJECT write on (release 1.4), 0x03 from the reset drain fix on (release 1.6)
    * - 0x030
      - SCRUB_FIRST
      - read
@@ -162,12 +164,12 @@ csr_irq is high while any bit of IRQ_STATUS & IRQ_ENABLE is set.
 
 The history window is held in eight banks of 2,048 words, and each word holds four bytes of the output. Byte p of a job's output is byte p mod 4 of the word at row (p / 32) mod 2,048 of bank (p / 4) mod 8. Every output byte is written to its word. A word inside which the output of a job ends is written before STATUS.BUSY falls, with undefined bytes after the last one and with parity that matches them.
 
-A scrubber pass begins at a clk_half edge P, which is the second edge after the one that takes the CTRL.SCRUB write, or the edge after the one at which STATUS.BUSY falls at the end of a job. Row r of all eight banks is read in the clk_eng cycle that starts at edge P + r. The scrubber registers the row's result at edge P + r + 2, SCRUB_FIRST takes the row at P + r + 3 if a word was bad and VALID is clear, and SCRUB_ERRORS adds the row's bad words at P + r + 4. The pass ends at edge P + 2,050, where SCRUBBING falls and SCRUB_DONE is set. A clear acts on both registers alike: a row that SCRUB_FIRST takes on the edge of the clear or later stays in SCRUB_FIRST and is counted in SCRUB_ERRORS, and a row taken before that edge is dropped from both. Once a pass has ended, VALID is therefore set exactly when SCRUB_ERRORS is not zero. Only the scrubber's reads set SCRUB_FIRST. A bad word that a copy read finds during a job touches neither register. SCRUB_FIRST and SCRUB_ERRORS are registers of the clk_half domain, so rst_half_n clears them and rst_eng_n and rst_qtr_n leave them as they are.
+A scrubber pass begins at a clk_half edge P, which is the second edge after the one that takes the CTRL.SCRUB write, or the edge after the one at which STATUS.BUSY falls at the end of a job. Row r of all eight banks is read in the clk_eng cycle that starts at edge P + r. The scrubber registers the row's result at edge P + r + 2, SCRUB_FIRST takes the row at P + r + 3 if a word was bad and VALID is clear, and SCRUB_ERRORS adds the row's bad words at P + r + 4. The pass ends at edge P + 2,050, where SCRUBBING falls and SCRUB_DONE is set. A clear acts on both registers alike: a row that SCRUB_FIRST takes on the edge of the clear or later stays in SCRUB_FIRST and is counted in SCRUB_ERRORS, and a row taken before that edge is dropped from both. From edge P + 2,051 on, one edge after the pass ends, VALID is therefore set exactly when SCRUB_ERRORS is not zero. Only the scrubber's reads set SCRUB_FIRST. A bad word that a copy read finds during a job touches neither register. SCRUB_FIRST and SCRUB_ERRORS are registers of the clk_half domain, so rst_half_n clears them and rst_eng_n and rst_qtr_n leave them as they are.
 
 Error injection
 ---------------
 
-An injection is armed by a write of ERR_INJECT with ARM set and used by the first word written to bank BANK after that, by a copy write-back, a refetch row or a scrubber write alike. The used word gets the parity bit of byte BYTE inverted, and exactly one word is marked for each injection that is used. Edges in this section are clk_eng edges. A word is written on the edge at which its bank macro takes it. For a use of a word written on edge W, the copy engine reports the use at edge W + 2, and from then on ARM is 0. No word is marked on the three edges after a use, so the next marked word, of any bank, is written on W + 4 or later. A read returns ARM as it is in the clk_eng cycle that ends at the edge at which csr_rvalid rises, so a read whose csr_rvalid rises at edge W + 3 or later returns 0, and an earlier one returns 1.
+An injection is armed by a write of ERR_INJECT with ARM set and used by the first word written to bank BANK after that, by a copy write-back, a refetch row or a scrubber write alike. The used word gets the parity bit of byte BYTE inverted, and exactly one word is marked for each injection that is used. A copy read checks all four bytes of the word, so a read of any byte of a marked word causes a replay, or ends the job with PARITY if it is the fourth parity error between two checkpoints. Edges in this section are clk_eng edges. A word is written on the edge at which its bank macro takes it. For a use of a word written on edge W, the copy engine reports the use at edge W + 2, and from then on ARM is 0. No word is marked on the three edges after a use, so the next marked word, of any bank, is written on W + 4 or later. A read returns ARM as it is in the clk_eng cycle that ends at the edge at which csr_rvalid rises, so a read whose csr_rvalid rises at edge W + 3 or later returns 0, and an earlier one returns 1.
 
 A write of ERR_INJECT takes effect at the clk_half edge E at which csr_bvalid rises for it. The bank ports act on the written value from edge E + 2 on. A word written on edge E + 1 or earlier takes the injection as it was armed before the write, and a word written on edge E + 2 or later takes the written value, but for the three edges after a use. Whatever a use before E + 2 does, the written value stands from E on:
 
@@ -191,7 +193,7 @@ A write of ERR_INJECT takes effect at the clk_half edge E at which csr_bvalid ri
 
 An armed injection stays armed until a word of its bank is written, with no limit while the engine is idle. A job, a refetch or a scrubber pass can write that word, and the scrubber pass that follows every job and every CTRL.SCRUB writes every word, so an injection armed before a job is used by the end of that job's pass at the latest, at the row that the pass writes next. rst_eng_n clears ARM, because it drops the record of a use in progress: ARM reads 0 while the engine domain is in reset, a write during that reset sets BANK and BYTE and leaves ARM at 0, and a word marked before the reset stays marked. rst_half_n gives ERR_INJECT its reset value: ARM reads 0 while the register block is in reset, and no word is marked for a use reported from the first clk_half edge of that reset on. rst_qtr_n leaves ERR_INJECT as it is.
 
-Releases 1.1 to 1.3 (VERSION 0x4C5A0100 and 0x4C5A0101) do not order a write against a use in this way: a write that lands while the copy engine reports a use can arm the injection again, so that one armed injection marks two words, and a lone rst_half_n that begins while a use is reported arms the reset BANK, bank 0, for a cycle on every use, so that words of bank 0 are marked while the reset lasts.
+Releases 1.1 to 1.3 (VERSION 0x4C5A0100 and 0x4C5A0101) do not order a write against a use in this way: a write that lands while the copy engine reports a use can arm the injection again, so that one armed injection marks two words, and a lone rst_half_n that begins while a use is reported arms the reset BANK, bank 0, for a cycle on every use, so that words of bank 0 are marked while the reset lasts. In those releases rst_eng_n also leaves ARM as it is.
 
 Requests that meet on one register are resolved as follows.
 
@@ -208,10 +210,10 @@ Requests that meet on one register are resolved as follows.
      - the row stands: SCRUB_FIRST holds it with VALID set, and SCRUB_ERRORS counts its bad words at the next edge (it reads 1 for one bad word)
    * - ERR_INJECT write, and the hardware uses the armed injection and clears ARM
      - the written value stands, so a write that sets ARM arms a new injection (section "Error injection" gives the edges)
-   * - CTRL.START while a job runs
+   * - CTRL.START while a job runs, up to the edge at which BUSY falls
      - ignored
-   * - CTRL.START while a scrubber pass runs
-     - the pass ends at once and the job starts; SCRUB_DONE is not set
+   * - CTRL.START on the edge at which a pass ends
+     - the job starts, and SCRUB_DONE is not set
    * - CTRL.SCRUB while a job or a pass runs
      - ignored
    * - CTRL.SCRUB on the edge at which a pass ends and sets SCRUB_DONE
@@ -227,7 +229,7 @@ Requests that meet on one register are resolved as follows.
    * - SCRUB_FIRST read, and the scrubber's capture on the edge at which csr_arready is high
      - the read returns the value before the capture
    * - CTRL.START while a scrubber pass runs
-     - SCRUBBING falls at once, and the pass stops at the second edge after the one that takes the START write (S); the rows read after edges S and S + 1 are still checked, taken into SCRUB_FIRST by S + 4 and counted by S + 5, and no later row is read
+     - the job starts and SCRUB_DONE is not set. SCRUBBING falls at once, and the pass stops at the second edge after the one that takes the START write (S); the rows read after edges S and S + 1 are still checked, taken into SCRUB_FIRST by S + 4 and counted by S + 5, and no later row is read
    * - rst_eng_n alone during a scrubber pass
      - the pass ends; a row not yet reported to the register block is neither captured nor counted, and SCRUB_FIRST and SCRUB_ERRORS keep their values
    * - rst_half_n alone during a scrubber pass
@@ -272,7 +274,7 @@ Error codes
 Compressed input
 ----------------
 
-s_in carries one LZ4 block per job, as defined in the LZ4 Block Format Description, section "Compressed block format". Bytes are little-endian within a beat: byte k of the beat is s_in_tdata[8k+7:8k], and a beat holds the bytes whose s_in_tkeep bits are set. Kept bytes must be contiguous from byte 0; only the last beat of a block may be partial. s_in_tlast marks the last beat of the block. A block with no sequence (one beat with s_in_tkeep zero and s_in_tlast set) is a valid empty block. The engine accepts s_in beats only while a job runs, and s_in_tready is low before START. The block's end conditions of the format (the last five bytes are literals, the last match starts at least 12 bytes before the end) are not checked. A match longer than the output buffer, or any length, is accepted; lengths are not limited.
+s_in carries one LZ4 block per job, as defined in the LZ4 Block Format Description, section "Compressed block format". Bytes are little-endian within a beat: byte k of the beat is s_in_tdata[8k+7:8k], and a beat holds the bytes whose s_in_tkeep bits are set. Kept bytes must be contiguous from byte 0. Only the last beat of a block may be partial, and it may hold no byte (s_in_tkeep zero). s_in_tlast marks the last beat of the block. A block with no sequence (one beat with s_in_tkeep zero and s_in_tlast set) is a valid empty block. The engine accepts s_in beats only while a job runs, and s_in_tready is low before START. The block's end conditions of the format (the last five bytes are literals, the last match starts at least 12 bytes before the end) are not checked. A match longer than the output buffer, or any length, is accepted; lengths are not limited.
 
 After an error the parser goes on accepting and discarding beats until s_in_tlast, so the source is never left holding a partial block, and the job ends only after that beat.
 
@@ -281,7 +283,7 @@ Decompressed output
 
 m_out carries the decompressed bytes in order, 32 bytes to a beat. Byte k of the beat is m_out_tdata[8k+7:8k]. Every beat starts at an output position that is a multiple of 32, and every beat but the last of a job is full (m_out_tkeep all ones). The last beat of a normal job has m_out_tlast set and holds the remaining 1 to 32 bytes from byte 0. A job with no output ends with an end beat: m_out_tlast set, m_out_tkeep zero and m_out_tuser zero. A full beat that could be the job's last is held until the next token shows whether more output follows, so while the input pauses, the output can stop up to 32 bytes short of the bytes decoded.
 
-m_out_tuser[0] marks a checkpoint: it is set on the beat that ends at the checkpoint position. A checkpoint position is a multiple of 32. One is taken at the first multiple of 32 at or after 1,024 bytes past the previous one (or the job start), or sooner, at the first multiple of 32 after the match queue or the literal queue holds 96 entries since the previous one. A beat with m_out_tlast never carries a checkpoint mark.
+m_out_tuser[0] marks a checkpoint: it is set on the beat that ends at the checkpoint position. A checkpoint position is a multiple of 32. One is taken at the first multiple of 32 at or after 1,024 bytes past the previous one (or the job start), or sooner, at the first multiple of 32 after the copy engine has read 96 entries of the match queue or of the literal queue since the previous one. A beat with m_out_tlast never carries a checkpoint mark.
 
 m_out_tuser[1] marks a drop beat, which has m_out_tkeep zero and carries no data. It tells the consumer to discard every byte after its last checkpoint mark (or all bytes of the job, if no mark has been seen). After a drop beat the stream goes on from that checkpoint. A drop beat with m_out_tlast set ends a job in error: the consumer discards every byte after its last checkpoint mark, and STATUS gives the error code.
 
@@ -290,16 +292,16 @@ The consumer must make every byte up to and including the last checkpoint mark r
 Refetch port
 ------------
 
-m_rf reads the output buffer after a parity error. With R the checkpoint that replay starts from, it reads the bytes from max(0, R - 65,536) up to R, from address OUT_BASE plus that byte offset, in incrementing bursts of 32-byte beats (m_rf_arsize 5, m_rf_arburst INCR) that do not cross a 4 KiB boundary and have at most 128 beats (m_rf_arlen at most 127). m_rf_arid is always 0, and the port expects data in order. Up to two bursts are outstanding. m_rf_rresp other than OKAY on any beat ends the job with REFETCH, after every beat of every issued burst has arrived; m_rf_rready stays high until then. m_rf_arvalid is never withdrawn before m_rf_arready, except under rst_qtr_n.
+m_rf reads the output buffer after a parity error. With R the checkpoint that replay starts from, it reads the bytes from max(0, R - 65,536) up to R, from address OUT_BASE plus that byte offset, in incrementing bursts of 32-byte beats (m_rf_arsize 5, m_rf_arburst INCR) that do not cross a 4 KiB boundary and have at most 128 beats (m_rf_arlen at most 127). m_rf_arid is always 0, and the port expects data in order. Up to two bursts are outstanding. m_rf_rresp other than OKAY on any beat ends the job with REFETCH, after every beat of every issued burst has arrived, and m_rf_rready stays high until then. No burst is issued after a beat with an error response. An address that is already presented then stays until it is taken, as m_rf_arvalid is never withdrawn before m_rf_arready except under rst_qtr_n, and its burst is drained with the others.
 
-A job that is aborted while its window reload runs, by a lone rst_eng_n or rst_half_n or by an error that the parser finds, issues no further burst and drains the bursts already issued. The beats of the drain are discarded. No bank word is written for them, so the banks keep the words that they held and an armed injection stays armed. After such a reset, every beat accepted on a clk_qtr edge 4 clk_qtr cycles or more after the pin falls belongs to the drain. Rows written before the abort stay written.
+A job that is aborted while its window reload runs, by a lone rst_eng_n or rst_half_n or by an error that the parser finds, issues no further burst and drains the bursts already issued. The parser finds an error only when it decodes the faulty sequence, which waits while the queues are full, so the reload can still run to its end before the error is found. The beats of the drain are discarded. No bank word is written for them, so the banks keep the words that they held and an armed injection stays armed. After such a reset, every beat accepted on a clk_qtr edge 4 clk_qtr cycles or more after the pin falls, up to the end of the drain, belongs to the drain. Rows written before the abort stay written.
 
 Normal operation of a job
 -------------------------
 
 1. Software writes OUT_BASE and sets CTRL.START. STATUS.BUSY rises, DONE and ERROR stay as they were, and OUT_BYTES, IN_BYTES and REPLAYS clear.
 2. The engine accepts the block on s_in until s_in_tlast and delivers the output on m_out.
-3. After the beat with m_out_tlast is accepted, STATUS.BUSY falls and DONE (or ERROR with CODE) is set, and IRQ_STATUS follows.
-4. The scrubber then runs one pass over the history window (4,098 clk_eng cycles), during which STATUS.SCRUBBING is set. A new START ends the pass at once.
+3. STATUS.BUSY falls, DONE (or ERROR with CODE) and IRQ_STATUS are set, and SCRUBBING rises for the pass that follows, all on the second clk_half edge after the beat with m_out_tlast is accepted, once the beat with s_in_tlast has been taken and no refetch burst of the job is owed.
+4. The scrubber then runs one pass over the history window (2,050 clk_half cycles, from edge P to P + 2,050), during which STATUS.SCRUBBING is set. A new START ends the pass at once.
 
 Between jobs only the divider, the register block and the clock gates' enables are clocked.

@@ -53,7 +53,7 @@ All rising edges of clk_half and clk_qtr are also clk_eng edges, and the timing 
 Job control
 -----------
 
-lzd_csr holds the job state. CTRL.START raises the unit enables, and one clk_half cycle later job_start is high for one clk_half cycle. Every unit clears its job state on job_start: positions, pointers, counters, the copy engine's token slots and literal buffer, the bypass, the reuse words and buffered words. job_abort is high from an error or a lone reset until the job ends. The job ends when end_accepted has been seen and input_done is high, and then the scrubber is started (scrub_start, one clk_half cycle) unless reset_eng is high. The enables fall one clk_half cycle after the job and the pass have ended, and stay on while refetch_busy or scrub_busy is high. The job also waits for refetch_busy to fall. A clk_qtr unit can miss the one-cycle job_start, so the refetch unit also resynchronizes its copy of drop_toggle while idle and whenever job_abort is high. job_abort is held high while reset_half is asserted, so a lone rst_half_n stops the clk_eng and clk_qtr units too. drop_toggle flips only for drop beats without m_out_tlast. refetch_error stays high from the end of the drain until job_abort is seen.
+lzd_csr holds the job state. CTRL.START raises the unit enables, and one clk_half cycle later job_start is high for one clk_half cycle. Every unit clears its job state on job_start: positions, pointers, counters, the copy engine's token slots and literal buffer, the bypass, the reuse words and buffered words. job_abort is high from an error or a lone reset until the job ends. The job ends when end_accepted has been seen and input_done is high, and then the scrubber is started (scrub_start, one clk_half cycle) unless reset_eng is high. The enables fall one clk_half cycle after the job and the pass have ended, and stay on while refetch_busy or scrub_busy is high. The job also waits for refetch_busy to fall, except for a drain that a lone rst_half_n left running: drain_left is set under the register block's reset and clears once refetch_busy is low, and refetch_own (refetch_busy with drain_left clear) holds the job's end and sets REPLAYING. A clk_qtr unit can miss the one-cycle job_start, so the refetch unit also resynchronizes its copy of drop_toggle while idle and whenever job_abort is high. In a drain of an aborted reload it keeps that copy once job_abort has fallen, so that the drop beat of a job started during the drain stays pending until the drain ends. job_abort is held high while reset_half is asserted, so a lone rst_half_n stops the clk_eng and clk_qtr units too. drop_toggle flips only for drop beats without m_out_tlast. refetch_error stays high from the end of the drain until job_abort is seen.
 
 .. list-table::
    :header-rows: 1
