@@ -110,7 +110,7 @@ A later review of the specification worked the following cases.
      - Fixed: the first refetch read follows the acceptance of the drop beat, and the consumer accepts a drop beat only when the bytes up to its last mark are readable (integration notes). The checkpoint model reproduces the case when either rule is dropped
    * - 6
      - No stage has headroom above 16 bytes per cycle, so bank conflicts and long sequences that need two tokens cost throughput that the 16-byte target cannot spare.
-     - Still open and listed: with two sequences per copy cycle and the bank ports' busy rule the workload run gives 14,674 bytes per 1,000 engine cycles against 16,000, from 13,381 with one match per cycle on the same testbench (run records "Two sequences per copy cycle", "Bank busy for due words" and "Throughput by stage"). The cycle model puts the bound of these single-port banks inside the 8-cycle loop between 15,363 and 16,000. The tests are the workload run (bytes_per_kcycle) and the banks run
+     - Still open and listed: with two sequences per copy cycle and the bank ports' busy rule the workload run gives 14,674 bytes per 1,000 engine cycles against 16,000 on its draw of seed 1 (mean 14,643 over thirty draws, specification, section "Speed grade 1160"), from 13,381 with one match per cycle on the same testbench (run records "Two sequences per copy cycle", "Bank busy for due words" and "Throughput by stage"). The cycle model puts the bound of these single-port banks inside the 8-cycle loop between 15,363 and 16,000. The tests are the workload run (bytes_per_kcycle) and the banks run
 
 Review of the two-sequence copy cycle
 -------------------------------------

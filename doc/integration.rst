@@ -3,7 +3,7 @@ Integration notes
 
 lzd_engine is one flat hard block of 282.474 x 235.980 um with its pins on all four edges: s_in and csr on the west edge next to the DMA engine, m_out on the east edge towards the crossbar, m_rf on the north edge towards the memory fabric, and the clock, reset and test pins at the middle of the south edge, where clk_eng arrives from the spine. The ports and registers are specified in the chapter "lzd_engine interface". This chapter states what the chip around the block must provide and what the block hands over.
 
-The block handed over is the layout of the second ECO, release 1.4 (configuration lzd_engine_eco2), which changes the register block and the copy engine of release 1.2's layout in 27 cells and leaves every other cell where it was. Figures in this chapter come from ``make eco2-handoff-records`` and ``make eco2-views-readback`` on the development build of commit d46445b, whose final DEF of the second ECO equals that of the release run, and from the release run of 1.4 where a line says so (run record "Whole sign-off runs"). Lines that name release 1.2 give figures of its layout, which the second ECO changes only in those cells.
+The block handed over is the layout of the third ECO, release 1.6 (configuration lzd_engine_eco3), which changes the register block and the refetch unit of release 1.4's layout in 23 cells and leaves every other cell where it was. Figures in this chapter come from ``make eco3-handoff-records`` and ``make eco3-views-readback`` on the development build of release 1.6, whose final DEF of the third ECO equals that of the release run of 1.6, and from the release runs where a line says so (run record "Whole sign-off runs"). Lines that name release 1.2 or 1.4 give figures of those layouts, which the later ECOs change only in their cells.
 
 Pins and layers
 ---------------
@@ -139,7 +139,7 @@ A top that times the block flat reads lzd_engine.v with the SPEF and the SDC of 
 Hand-over
 ---------
 
-``make eco2-views`` builds every view from the final routed database of the second ECO's layout into build/eco2/flow/views, which is never committed (``make eco-views`` and ``make views`` give the same views of the release 1.2 and 1.1 layouts). ``make eco2-handoff-records`` runs the clock report and the idle power check on the second ECO's layout and writes the records in runs/handoff, which are committed.
+``make eco3-views`` builds every view from the final routed database of the third ECO's layout into build/eco3/flow/views, which is never committed (``make eco2-views``, ``make eco-views`` and ``make views`` give the same views of the release 1.4, 1.2 and 1.1 layouts). ``make eco3-handoff-records`` runs the clock report and the idle power check on the third ECO's layout and writes the records in runs/handoff, which are committed. DRC_COUNT_SENTENCE
 
 .. list-table::
    :header-rows: 1
@@ -188,7 +188,7 @@ Hand-over
 Speed grade 1160
 ----------------
 
-lzd_engine_1160 is the speed grade of the release 1.4 function for a chip whose spine runs at 1.16 GHz. Its partners run on the block's divided clocks: the DMA engine on s_in, the crossbar on m_out and the AXI4-Lite master on csr at 580 MHz, and the memory fabric on m_rf at 290 MHz. clk_sync marks the rising edges common to the chip's 580 MHz and 290 MHz clocks, with the rules above. A top that keeps its memory fabric at 265 MHz puts an asynchronous bridge on the refetch port, outside the block, because no divider of 1.16 GHz gives 265 MHz and the 1,510 ps budget would then have no common edge to count from.
+lzd_engine_1160 is the speed grade of the release 1.6 function for a chip whose spine runs at 1.16 GHz. Its partners run on the block's divided clocks: the DMA engine on s_in, the crossbar on m_out and the AXI4-Lite master on csr at 580 MHz, and the memory fabric on m_rf at 290 MHz. clk_sync marks the rising edges common to the chip's 580 MHz and 290 MHz clocks, with the rules above. A top that keeps its memory fabric at 265 MHz puts an asynchronous bridge on the refetch port, outside the block, because no divider of 1.16 GHz gives 265 MHz and the 1,510 ps budget would then have no common edge to count from.
 
 .. list-table::
    :header-rows: 1
@@ -219,10 +219,10 @@ The grade takes lzd_engine's place at the top: the same die of 282.474 x 235.980
 - Periods. clk_eng is 862 ps, clk_half 1,724 ps and clk_qtr 3,448 ps; scan_clk stays at 10 ns, and the reset pins' bound is one engine period, 862 ps.
 - Constraints. In mode func the scan inputs are timed for hold alone, since scan_en at 0 keeps them from every register. The view constraints of the grade carry the 862 ps period and that exception as values.
 - Scan. Each chain starts at the flop nearest to its scan_in pin and ends at the one nearest to its scan_out pin, so the order of the flops in each chain differs from lzd_engine's, and test patterns are made for each grade.
-- clk_sync. Its hold at FF is open by 16.0 ps in the grade's sign-off (specification, section "Speed grade 1160"): the top must give clk_sync at least that much more delay after its clock edge than the 0 ps minimum of the budget, at the fast corner.
+- clk_sync. It is timed at the catch-all budget of 660 ps like the other south-edge inputs, and in the grade's layout it meets setup at SS by 13.3 ps and hold at FF by 6.6 ps (run record "Speed grade 1160 layout", run 6), so the top must keep clk_sync within that budget at both corners, with no hold margin to spare beyond those 6.6 ps.
 - Mode changes. scan_mode changes only with both clocks stopped low, and the three resets are asserted together for at least 16 clk_eng edges before traffic in mode func (chapter "lzd_engine interface", section "Mode pins"). This holds for both grades.
 
-The grade's clock insertion from the clk_eng pin, from ``make grade-own-checks`` on the development build of run 4 (run record "Speed grade 1160 layout"):
+The grade's clock insertion from the clk_eng pin, from ``make grade-own-checks`` on the development build of run 6 (run record "Speed grade 1160 layout"), whose final DEF equals that of the release run of 1.6:
 
 .. list-table::
    :header-rows: 1
@@ -233,20 +233,20 @@ The grade's clock insertion from the clk_eng pin, from ``make grade-own-checks``
      - clk_qtr mean
      - worst skew at a crossing pair
    * - SS
-     - 309.8 ps (297.8 to 335.1)
-     - 310.0 ps
-     - 315.2 ps
-     - 23.4 ps
+     - 308.0 ps (301.0 to 333.6)
+     - 308.7 ps
+     - 318.9 ps
+     - 35.9 ps
    * - TT
-     - 231.8 ps (221.8 to 250.9)
-     - 232.3 ps
-     - 237.3 ps
-     - 16.3 ps
+     - 230.3 ps (223.7 to 253.3)
+     - 231.8 ps
+     - 240.9 ps
+     - 30.5 ps
    * - FF
-     - 190.7 ps (181.1 to 204.4)
-     - 191.5 ps
-     - 196.1 ps
-     - 16.2 ps
+     - 189.6 ps (182.8 to 209.6)
+     - 191.1 ps
+     - 199.4 ps
+     - 26.3 ps
 
 ``make grade-views-readback`` on the views of the release run of 1.5 read each mode at SS, TT and FF from the view constraints alone, with the grade's variables unset, and gave the same clocks, worst setup and hold slack and unconstrained endpoints as the mode's own constraints in each of the six cases: func at 862, 1,724 and 3,448 ps (setup +22.9, +73.3 and +96.6 ps; hold +0.8, -7.1 and -12.2 ps, the last two at clk_sync, which is listed as open) and shift at 10 ns. The 16,486 unconstrained endpoints of mode shift are the registers behind the kit's clock gates, which openroad's timer leaves without a rising edge while SE is 1, in both readings alike; the sign-off times mode shift with its own view of the gates.
 
@@ -260,13 +260,13 @@ Runs behind the hand-over
 
    * - step
      - result
-   * - ``make eco2-layout`` (development build of commit d46445b, and the release run of 1.4)
-     - the second ECO's 27 cells placed with every frozen cell locked and routed with 0 router markers, 46 nets touched (19 of them frozen nets with wires), the flow's own ECO stage at +16.5 ps setup at SS and +13.2 ps hold at FF
-   * - ``make eco2-views``
+   * - ``make eco3-layout`` (development build of release 1.6, and its release run)
+     - the third ECO's 23 cells placed with every frozen cell locked and routed with 0 router markers, 42 nets touched (19 of them frozen nets with wires), the flow's own ECO stage at +16.5 ps setup at SS and +13.2 ps hold at FF, adding no cell
+   * - ``make eco3-views``
      - every view above, the LEF passing scripts/check_lef.py (every port on its edge and layer, the supply pins and the obstructions)
-   * - ``make eco2-handoff-records``
+   * - ``make eco3-handoff-records``
      - clock report passing at SS, TT and FF (9,697 crossing pairs at each corner, 26.7 ps at worst at SS), idle power 1.29 mW at TT, 3.42% of the 37.7 mW of the sustained window against 15%
-   * - ``make eco2-views-readback``
+   * - ``make eco3-views-readback``
      - each view SDC, read by a top-level session on lzd_engine.v and the SPEF of its corner, gave the clocks, worst slacks and unconstrained endpoints of the mode's own SDC read in the same way
 
 .. list-table::
@@ -276,7 +276,7 @@ Runs behind the hand-over
      - setup slack SS / TT / FF
      - hold slack SS / TT / FF
    * - func
-     - +14.4 / +94.1 / +134.2 ps
+     - +18.2 / +94.0 / +134.3 ps
      - +29.9 / +20.8 / +13.2 ps
    * - shift
      - +762.3 / +822.6 / +853.3 ps

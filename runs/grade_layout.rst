@@ -62,6 +62,29 @@ A trial stage after the ECO stage gave each input that still missed hold a BUFx2
 
 The wires' own delay is a few ps; what they add is load on the buffers, whose delay is 2.4 times larger at SS, so the detour bought 20 ps of hold at FF for 63 ps of setup at SS. The stage was not kept. The flow's ECO stage of the grade now records the one hold miss and goes on, and the miss stays listed with run 4's figure. The three attempts at clk_sync were the repair at high effort (runs 2 to 4), a choice of port and hold buffers across the three threshold voltages (in the flow's session the best pair kept -7.2 ps, and a third buffer of SLVT gave +0.7 ps of setup and +1.8 ps of hold there, which the sign-off reads about 9 ps worse) and the wire detour of run 5.
 
+Run 6, release 1.6: the RTL under the three patches
+---------------------------------------------------
+
+Release 1.6 lays the grade out again from the RTL under the three ECO patches, with run 4's
+settings unchanged (``make grade-layout``, 4 threads). Synthesis at 862 ps gave 57,125 cells
+(57,681 in run 4), and the flow's ECO stage ended at +12.4 ps of setup at SS and +5.5 ps of hold
+at FF, which it records as short of its margins and goes on. The sign-off's timing checks on
+this layout (``signoff run signoff/lzd_engine_1160.toml -j 4 --only slack,electrical``, 771 s)
+passed every setup and hold item, clk_sync included::
+
+    setup/func/SS pass 0.013287 ns (at least 0), clk_sync to u_clock_reset/sync_sample$_DFF_P_/D
+    hold/func/FF pass 0.006576 ns (at least 0), clk_sync to u_clock_reset/sync_sample$_DFF_P_/D
+    hold/shift/FF pass 0.009994 ns (at least 0), clk_sync to u_clock_reset/sync_sample$_DFF_P_/D
+    fail pending/hold/*: nothing fails under the pending row lzd_engine_1160:slack:hold/*: remove the row
+
+The catch-all budget still binds clk_sync, which keeps only 13.3 ps of setup at SS and 6.6 ps of
+hold at FF. Why this layout opens the window that run 4 did not was not traced (synthesis of the
+patched RTL gave 556 fewer cells, so the placement differs throughout), so a later layout
+can lose it again. The row was removed. ``make grade-own-checks`` passed 7
+of 7 (idle power 3.32%, 1.35 of 40.7 mW; SLVT 11.57% of 67,116 instances; utilization 57.27%
+placed and 57.55% routed in lzd_engine's outline, starting at 54.53%), and ``make
+grade-final-equiv`` proved the final netlist equal to the RTL under the three patches.
+
 Development sign-off
 --------------------
 

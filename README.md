@@ -1,10 +1,10 @@
 # lzd_engine
 
-lzd_engine is a parity-protected LZ77 decompression engine for the LZ4 block format, implemented flat in the ASAP7 kit. It takes compressed data on a 128-bit AXI4-Stream, queues match tokens and literals in three 128x64 register-file macros, copies history from eight 2048x39 SRAM banks with byte parity, two sequences per copy cycle, and delivers 32-byte beats on a 256-bit AXI4-Stream. A parity error drops the output back to the last checkpoint, reloads the window over a 256-bit AXI4 read port and replays. The copy engine runs on clk_eng at 1.06 GHz (943 ps); the streams and registers run on clk_half and the refetch port on clk_qtr, both divided inside the block. The speed grade lzd_engine_1160 is the same function laid out afresh for a 1.16 GHz spine (862 ps), in the same outline.
+lzd_engine is a parity-protected LZ77 decompression engine for the LZ4 block format, implemented flat in the ASAP7 kit. It takes compressed data on a 128-bit AXI4-Stream, queues match tokens and literals in three 128x64 register-file macros, copies history from eight 2048x39 SRAM banks with byte parity, two sequences per copy cycle, and delivers 32-byte beats on a 256-bit AXI4-Stream. A parity error drops the output back to the last checkpoint, reloads the window over a 256-bit AXI4 read port and replays. The copy engine runs on clk_eng at 1.06 GHz (943 ps); the streams and registers run on clk_half and the refetch port on clk_qtr, both divided inside the block. The speed grade lzd_engine_1160 is the same function laid out afresh for a 1.16 GHz spine (862 ps), in the same outline. The 1.06 GHz hand-off is the layout of the third functional ECO, lzd_engine_eco3.
 
 <img src="doc/images/layout_small.png" alt="routed layout" width="360">
 
-The picture is the routed design of the second ECO, the 1.06 GHz hand-off, drawn from the final DEF of the development build of commit d46445b, which equals the release runs' of 1.4 and 1.5 byte for byte (doc/images/layout_small.png, scaled from doc/images/layout.png by `convert -resize 360x`; `make eco2-layout-picture` draws the full picture). The eight banks stand in the middle band as four mirrored pairs facing their channels, the three queue macros at the south end of the west column, and the packer in the narrow east column beside the m_out pins. The speed grade's picture is doc/images/layout_1160.png (`make grade-layout-picture`).
+The picture is the routed design of the third ECO, the 1.06 GHz hand-off, drawn from the final DEF of the development build of release 1.6, which equals the release run's byte for byte (doc/images/layout_small.png, scaled from doc/images/layout.png by `convert -resize 360x`; `make eco3-layout-picture` draws the full picture). The eight banks stand in the middle band as four mirrored pairs facing their channels, the three queue macros at the south end of the west column, and the packer in the narrow east column beside the m_out pins. The speed grade's picture is doc/images/layout_1160.png (`make grade-layout-picture`).
 
 ## Status
 
@@ -53,9 +53,10 @@ Known weak: make signoff's batch figures were under the measured peaks of lzd_en
 
 | command | what it does |
 |---|---|
-| `make -j 2 check` | the test command (CI runs it through .ci/run with THREADS=6), in two chains side by side: the sign-off's lock, design and bench checks of lzd_engine and of the first ECO's configuration with the 1.1 flow through global placement, its floorplan check, early sign-off and equivalence of the placed netlist; and the same checks with mutants and coverage on the second ECO's configuration with the speed grade's flow through global placement, its floorplan check, early sign-off and equivalence |
+| `make -j 2 check` | the test command (CI runs it through .ci/run with THREADS=6), in two chains side by side: the sign-off's lock, design and bench checks of lzd_engine and of the first ECO's configuration with the 1.1 flow through global placement, its floorplan check, early sign-off and equivalence of the placed netlist; and the same checks with mutants and coverage on the third ECO's configuration with the speed grade's flow through global placement, its floorplan check, early sign-off and equivalence (about 20 minutes) |
 | `make model` | the Murphi models of the checkpoint protocol and the copy pipeline (outside CI) |
-| `make signoff` | every stage from a clean checkout to GDS, both ECOs, the speed grade and the hand-off views of the second ECO's and the grade's layouts, then the whole sign-off of the four configurations and the project's own checks on those two layouts, in two batches that start only when free memory and disk cover their measured peaks (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv, and build/signoff_peaks.txt gets each run's peak memory and time) |
+| `make signoff` | every stage from a clean checkout to GDS, the three ECOs, the speed grade and the hand-off views of the third ECO's and the grade's layouts, then the whole sign-off of the two configurations that release 1.6 changes (lzd_engine_eco3 and lzd_engine_1160) and the project's own checks on their layouts, in two batches that start only when free memory and disk cover their measured peaks (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv, and build/signoff_peaks.txt gets each run's peak memory and time) |
+| `make signoff-released` | the same builds, then the sign-off of the three released configurations lzd_engine, lzd_engine_eco1 and lzd_engine_eco2 |
 | `make proofs`, `make proofs-false` | the machine proofs behind the mutant reasons marked proved, and their false variants, each of which must fail (outside CI) |
 | `make views` | the hand-off views in build/flow/views from the final routed database: GDS, routed database and DEF, LEF, Liberty, SPEF and constraints of both modes at SS, TT and FF, and the netlists |
 | `make handoff-records` | the clock report and the idle power check, with their hand-off records written to runs/handoff (per-pair skew at each corner, clock summary, idle-power record) |
@@ -67,11 +68,16 @@ Known weak: make signoff's batch figures were under the measured peaks of lzd_en
 | `make eco-drc-windows` | the drc check's windows that hold the ECO's cells, from a sign-off run of lzd_engine_eco1 |
 | `make eco-drc-draw SEED=N`, `make eco-drc-union` | one draw of the drc check on the ECO'd GDS with the list of its windows in runs/drc, and the union of the listed draws with the windows still unread (runs/drc/union.txt) |
 | `make eco2-layout` | the release 1.4 ECO: copies of the RTL and testbench under both ECOs' patches in build/eco2/src, their synthesis, the ECO stage on the first ECO's final database, the release flow's ECO and finishing stages and the GDS, in build/eco2/flow |
-| `make eco2-mutants [SEED=N]` | the sign-off's lock, design, bench, mutants and coverage checks of the second ECO's configuration, on the default draw or on draw N (part of `make check` on the default draw) |
+| `make eco2-mutants [SEED=N]` | the sign-off's lock, design, bench, mutants and coverage checks of the second ECO's configuration, on the default draw or on draw N |
 | `make eco2-views`, `make eco2-handoff-records`, `make eco2-views-readback`, `make eco2-layout-picture` | the hand-off views, records, view read-back and layout picture of the second ECO's layout, the hand-off of release 1.4 |
 | `make eco2-equiv` | the project's own equivalence proof of the second ECO's netlist against the RTL under both patches, in two steps (tools/README.rst) |
 | `make eco2-drc-xor`, `make eco2-drc-draw SEED=N`, `make eco2-drc-union` | the drc windows whose shapes the second ECO changed (a layout XOR against the first ECO's GDS), one draw of the drc check on the second ECO's GDS, and the union of those draws, which fails unless every changed window was read |
-| `make grade-layout` | the speed grade lzd_engine_1160: synthesis of the RTL under both patches at 862 ps, then the release flow with the grade's settings to GDS, in build/grade/flow |
+| `make eco3-layout` | the release 1.6 ECO: copies of the RTL and testbench under the three ECOs' patches in build/eco3/src, their synthesis, the ECO stage on the second ECO's final database, the release flow's ECO and finishing stages and the GDS, in build/eco3/flow |
+| `make eco3-bench`, `make eco3-mutants [SEED=N]` | the sign-off's function checks of the third ECO's configuration, with mutants and coverage in the second (part of `make check` on the default draw) |
+| `make eco3-views`, `make eco3-handoff-records`, `make eco3-views-readback`, `make eco3-layout-picture`, `make eco3-own-checks` | the hand-off views, records, view read-back, layout picture and own checks of the third ECO's layout, the hand-off of release 1.6 |
+| `make eco3-equiv` | the project's own equivalence proof of the third ECO's netlist against the RTL under the three patches, in two steps |
+| `make eco3-drc-xor`, `make eco3-drc-draw SEED=N`, `make eco3-drc-union` | the drc windows whose shapes the third ECO changed (a layout XOR against the second ECO's GDS), one draw of the drc check on the third ECO's GDS listed in runs/drc/eco3, and the union of those draws, which fails unless every changed window was read |
+| `make grade-layout` | the speed grade lzd_engine_1160: synthesis of the RTL under the three patches at 862 ps, then the release flow with the grade's settings to GDS, in build/grade/flow |
 | `make grade-place`, `make grade-placed-check`, `make grade-early`, `make grade-equiv` | the grade's flow through global placement, its floorplan check, the early sign-off on its placed DEF and equivalence of the placed netlist (part of `make check`) |
 | `make grade-views`, `make grade-views-readback`, `make grade-own-checks`, `make grade-handoff-records`, `make grade-layout-picture`, `make grade-final-equiv` | the grade's hand-off views, their read-back, the own checks, the hand-off records in runs/handoff_1160, the layout picture and the own equivalence proof of the final netlist |
 | `make grade-timing-eco2` | the second ECO's routed layout timed at the grade's periods, by class of endpoint |
@@ -96,6 +102,6 @@ The project needs the installed `signoff` command, the project's sign-off, and t
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configuration, locked limits, open items |
 | doc/ | specification, interface, integration notes, design review |
-| eco/ | the ECOs of releases 1.2 and 1.4: RTL and testbench patches, the ECO stages, their make includes and design descriptions |
+| eco/ | the ECOs of releases 1.2, 1.4 and 1.6: RTL and testbench patches, the ECO stages with their shared netlist procedures, their make includes and design descriptions |
 | grade/ | the speed grade lzd_engine_1160: its make include, design description and layout settings |
 | runs/ | run table and run records |
