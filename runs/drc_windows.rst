@@ -263,3 +263,23 @@ violations (development sign-off on run 4's layout). A draw takes about 110 core
 twenty that release 1.3 ran on the 1.1 GDS to read 458 windows did not fit beside the grade's
 closure and the release run, so the union of 458 windows is not reached, and the windows still
 unread are those that runs/drc/1160/union.txt lists.
+
+Release 1.6: window (1, 22) of the second ECO's GDS, and the third ECO's GDS
+---------------------------------------------------------------------------
+
+The draws were probed further by the method above, each started with ``--only drc --seed N``,
+stopped once its 140 window files were cut, and its windows placed by scripts/drc_windows.py's
+own placement. Of seeds 33 to 39, seed 36 takes window (1, 22). ``make eco2-drc-draw SEED=36``
+then ran to its end on the second ECO's GDS (3 threads) and passed with 0 violations, 138
+windows placed and 2 unidentified, and ``make eco2-drc-union`` passes: all 31 windows that the
+second ECO changed are read by passing draws (runs/drc/eco2/union.txt). The 'tool:' row is
+removed.
+
+The third ECO's GDS differs from the second's in 40 windows (``make eco3-drc-xor``,
+runs/drc/eco3/xor.txt). 15 of them lie in columns 10 to 12 over the bank band, where the two
+long new nets of the branch enables run from the register block to the clock entry; none of the
+20 draws of release 1.3 takes any of these 15, and the probes of seeds 34 to 45 took between two
+and five of the 25 windows that draws 11 and 14 left unread. Draws 11, 14 and 43 ran to their end
+on the new GDS (3 threads each) and passed with 0 violations. ``make eco3-drc-union`` fails with
+20 of the 40 windows unread (runs/drc/eco3/union.txt lists them), which stays listed in
+signoff/pending.
