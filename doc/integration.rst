@@ -248,7 +248,7 @@ The grade's clock insertion from the clk_eng pin, from ``make grade-own-checks``
      - 199.4 ps
      - 26.3 ps
 
-``make grade-views-readback`` on the views of the release run of 1.5 read each mode at SS, TT and FF from the view constraints alone, with the grade's variables unset, and gave the same clocks, worst setup and hold slack and unconstrained endpoints as the mode's own constraints in each of the six cases: func at 862, 1,724 and 3,448 ps (setup +22.9, +73.3 and +96.6 ps; hold +0.8, -7.1 and -12.2 ps, the last two at clk_sync, which is listed as open) and shift at 10 ns. The 16,486 unconstrained endpoints of mode shift are the registers behind the kit's clock gates, which openroad's timer leaves without a rising edge while SE is 1, in both readings alike; the sign-off times mode shift with its own view of the gates.
+``make grade-views-readback`` on the views of the development build of run 6, whose final DEF equals the release run's, read each mode at SS, TT and FF from the view constraints alone, with the grade's variables unset, and gave the same clocks, worst setup and hold slack and unconstrained endpoints as the mode's own constraints in each of the six cases: func (setup +15.9, +60.6 and +81.6 ps; hold +16.1, +10.5 and +4.5 ps at SS, TT and FF) and shift at 10 ns (setup +714.2, +764.3 and +790.2 ps; hold +42.2, +26.6 and +13.7 ps). The 16,488 unconstrained endpoints of mode shift are the registers behind the kit's clock gates, which openroad's timer leaves without a rising edge while SE is 1, in both readings alike; the sign-off times mode shift with its own view of the gates.
 
 ``make grade-views`` builds the grade's views into build/grade/flow/views under the same file names as lzd_engine's, and ``make grade-handoff-records`` writes its clock and idle power records to runs/handoff_1160.
 
