@@ -420,3 +420,22 @@ One line per run that decided something. Setup is at SS with 5% derates and 30 p
      - 0 router markers and 0 DRC violations on the default draw in all four, lvs passes
      - 57,681 (grade) and 56,600 synthesized / 280.3 x 233.8
      - release.rst, signoff.csv, grade_layout.rst
+   * - make eco3-layout, the third ECO on release 1.4's routed database (development build of release 1.6)
+     - GDS; frozen 5 of 5 (23 cells added, 0 moved, 46 nets rerouted), eco3-equiv EQUIVALENT in both steps, own checks 7 of 7
+     - +16.5 (flow), +12.5 (sign-off --only slack)
+     - 0
+     - +13.2 (flow, FF), +10.5 (sign-off)
+     - 0
+     - 0 router markers; drc draws 11, 14, 43 pass with 0 violations, 20 of the 40 changed windows unread
+     - 23 cells on 56,600 synthesized / 280.3 x 233.8
+     - eco3_reset_drain.rst, drc_windows.rst
+   * - make grade-layout run 6, the RTL under the three patches (development build of release 1.6)
+     - GDS; sign-off --only slack,electrical: every timing item met, clk_sync included
+     - +12.4 (flow), +13.3 (sign-off, func SS, clk_sync)
+     - 0
+     - +5.5 (flow, FF), +6.6 (sign-off, func FF, clk_sync)
+     - 0
+     - 0 router markers
+     - 57,125 / 280.3 x 233.8; 11.6% SLVT
+     - grade_layout.rst
+
