@@ -139,7 +139,7 @@ A top that times the block flat reads lzd_engine.v with the SPEF and the SDC of 
 Hand-over
 ---------
 
-``make eco3-views`` builds every view from the final routed database of the third ECO's layout into build/eco3/flow/views, which is never committed (``make eco2-views``, ``make eco-views`` and ``make views`` give the same views of the release 1.4, 1.2 and 1.1 layouts). ``make eco3-handoff-records`` runs the clock report and the idle power check on the third ECO's layout and writes the records in runs/handoff, which are committed. DRC_COUNT_SENTENCE
+``make eco3-views`` builds every view from the final routed database of the third ECO's layout into build/eco3/flow/views, which is never committed (``make eco2-views``, ``make eco-views`` and ``make views`` give the same views of the release 1.4, 1.2 and 1.1 layouts). ``make eco3-handoff-records`` runs the clock report and the idle power check on the third ECO's layout and writes the records in runs/handoff, which are committed. Of the 696 drc windows of the handed-over GDS, 236 are read by no passing draw of the drc check on a GDS that holds their present shapes, 20 of them among the 40 that the third ECO changed (runs/drc_windows.rst, section "Release 1.6").
 
 .. list-table::
    :header-rows: 1

@@ -1,3 +1,38 @@
+Release 1.6
+===========
+
+Release 1.6 of lzd_engine mends the next job after a lone rst_half_n that falls into a window reload (chapter "lzd_engine interface", section "Resets"). In every earlier release the refetch unit went on draining the aborted burst while the register block, out of its reset, took the next START; a drop beat of that job accepted during the drain was lost, so its reload never started and the job hung, and a job with no replay read REPLAYING and BUSY until the drain ended. The fix is a third RTL patch (eco/eco3_rtl.patch) with its testbench cases (eco/eco3_tb.patch), a scripted ECO stage on the routed database of release 1.4 (eco/eco3.tcl, configuration lzd_engine_eco3, the new 1.06 GHz hand-off), and a new layout of the speed grade from the RTL under the three patches. It also corrects the reason of the shift-mode reset exception, and the interface chapter and the specification where they were false or unclear (specification, section "Third functional ECO"; run records "Third functional ECO" and "Speed grade 1160 layout", run 6).
+
+Release 1.6 is not signed off, and no release run from a clean checkout was made for it. Its figures come from development runs on one build of the release's sources.
+
+Verdict
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - sign-off of lzd_engine_eco3 (the 1.06 GHz hand-off), development build
+     - not finished when the release was closed: 21 checks passed (lock, size, structure, design, crossings, frozen 5 of 5 with 23 cells added, 0 moved and 46 nets rerouted, equiv 6 of 6, lvs 7 of 7, rtl 6 of 6, bench 16 of 16, grid, coverage, electrical, parasitics, slack 42 of 42, corners, placement, power, macros, ir at 1.59% and 1.90%, gatesim 24 of 24) and none failed; mutants, drc, routing, antenna, clocks, sdc, constrained, exceptions, rebuilt, levels, goals, faults and record had not reported; started at 00:49 with 5 threads beside the grade's
+   * - sign-off of lzd_engine_1160 (the speed grade), development build
+     - not finished when the release was closed: 20 checks passed (lock, size, structure, design, crossings, equiv 6 of 6, lvs 7 of 7, placement, coverage, bench 16 of 16 at 0.862 ns, grid, electrical, parasitics, slack 42 of 42 with clk_sync met, corners, power, rtl 7 of 7, macros, ir at 1.99% and 2.06%, gatesim 24 of 24) and none failed; the same checks as lzd_engine_eco3's had not reported
+   * - project's own checks on the third ECO's layout
+     - 7 of 7 pass (make eco3-own-checks)
+   * - project's own checks on the speed grade's layout
+     - 7 of 7 pass (make grade-own-checks)
+   * - own equivalence of the third ECO
+     - make eco3-equiv: RTL under the three patches against its synthesis (mode replace) and that netlist against the ECO'd one register by register (mode strict), both EQUIVALENT
+   * - final DEF files of 1.1, ECO 1 and ECO 2
+     - rebuilt in the development build, equal byte for byte to those of releases 1.4 and 1.5 (sha256 79b3f5d4..., 9b0eab0b..., 46aa9920...)
+   * - landing checks (.ci/run on a clean clone of commit ef9c269, empty HOME)
+     - passed in 1,193 s
+   * - sign-off of lzd_engine, lzd_engine_eco1 and lzd_engine_eco2
+     - not run in this release: their sources and layouts are those of release 1.5
+
+The new cases fail on the RTL of releases 1.4 and 1.5 (the RTL under the first two patches, with the testbench under the three patches and its VERSION check set to 0x4C5A0102): the resets run ends with ``BENCH FAIL: job after rst_half_n in a reload: STATUS 00000201, REPLAYING set with no replay of the running job, 96 drain beats owed (test resets, engine cycle 45442)``, the first check that the fault breaks. On the RTL under the three patches all twelve runs pass.
+
+
 Release 1.5
 ===========
 

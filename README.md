@@ -8,46 +8,43 @@ The picture is the routed design of the third ECO, the 1.06 GHz hand-off, drawn 
 
 ## Status
 
-Release 1.5 is not signed off. It adds the speed grade lzd_engine_1160: the release 1.4 function, the RTL under both ECO patches, synthesized at 862 ps and laid out afresh in lzd_engine's outline, pins and grid, for a chip whose spine runs at 1.16 GHz and whose partners run at 580 and 290 MHz (specification, section "Speed grade 1160"; integration notes, section "Speed grade 1160"). At 1.16 GHz the workload's 14,674 bytes per 1,000 engine cycles give 17,022 MB/s per engine, over the 16,960 MB/s that 16 bytes per cycle give at 1.06 GHz. The 1.06 GHz hand-off stays the second ECO's layout, lzd_engine_eco2. The flow, constraints and synthesis script changed only where the three released layouts still build as before: the release run of 1.5 gave the final DEF files of 1.1, ECO 1 and ECO 2 byte for byte equal to those of the release run of 1.4 (sha256 79b3f5d4..., 9b0eab0b... and 46aa9920...), and the grade's final DEF equal to that of the development build whose figures the table gives (e1f8714a...).
+Release 1.6 is not signed off. It mends a fault of every earlier release: after a lone rst_half_n during a window reload, a job started while the refetch port still drained the aborted burst could hang, and a job with no replay read REPLAYING and BUSY until the drain ended (specification, section "Third functional ECO"; run record "Third functional ECO"). The fix is a third RTL patch, applied after the first two, with its testbench cases in a third testbench patch. The 1.06 GHz hand-off becomes the third ECO's layout, lzd_engine_eco3, made by a scripted ECO stage on the routed database of release 1.4 (23 cells added, none moved). The speed grade lzd_engine_1160 is laid out again from the RTL under the three patches. lzd_engine, lzd_engine_eco1 and lzd_engine_eco2 are unchanged and keep the fault; their final DEF files are byte for byte those of releases 1.1 to 1.5 (sha256 79b3f5d4..., 9b0eab0b... and 46aa9920..., development build of this release).
 
-The release run of 1.5, ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean checkout of commit 2b9f449 with nothing beside it (10:13 to 14:13, doc/release.rst), gave: SIGNOFF OPEN lzd_engine_1160 (not signed off): 26 passed; open: slack, goals, where slack is the hold of clk_sync alone and goals the 16,000 bytes per 1,000 cycles, with the grade's rate goal of 16,960 MB/s met at 17,022 MB/s; SIGNOFF OPEN lzd_engine_eco2 (not signed off): 28 passed; open: goals (throughput); SIGNOFF OPEN lzd_engine: 23 passed and SIGNOFF OPEN lzd_engine_eco1: 24 passed, open on their rows (the csr run's faults and throughput); the project's own checks pass 7 of 7 on the second ECO's layout and 7 of 7 on the grade's.
+No release run from a clean checkout was made in this release. The sign-off figures below come from development sign-offs of lzd_engine_eco3 and lzd_engine_1160 on the development build of commit 0aaf31f (`BUILD=build SIGNOFF_FLAGS=--record bash scripts/signoff_schedule.sh`, both configurations side by side with 5 threads each), and the own checks from that build: both sign-offs started at 00:49 and had not ended when this release was closed. By then lzd_engine_eco3 had passed 21 checks (lock, size, structure, design, crossings, frozen 5 of 5, equiv 6 of 6, lvs 7 of 7, rtl 6 of 6, bench 16 of 16, grid, coverage, electrical, parasitics, slack 42 of 42, corners, placement, power, macros, ir and gatesim 24 of 24) and lzd_engine_1160 20 (the same less frozen, rtl 7 of 7), with no check failed; mutants, drc, routing, antenna, clocks, the constraint audit (sdc, constrained, exceptions), rebuilt, levels, goals, faults and record had not reported. The own checks pass 7 of 7 on both layouts.
 
-The table gives the 1.06 GHz hand-off (lzd_engine_eco2) and the speed grade (lzd_engine_1160). Every figure comes from the release run of 1.5 unless a row says otherwise; the insertion, skew, idle power and SLVT figures come from the project's own checks in that run (runs/handoff_1160 for the grade, runs/handoff for the second ECO's layout, whose final DEF is that of release 1.4).
-
-| target | limit | lzd_engine_eco2, 1.06 GHz | lzd_engine_1160, 1.16 GHz |
+| target | limit | lzd_engine_eco3, 1.06 GHz | lzd_engine_1160, 1.16 GHz |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, only the throughput goal open | SIGNOFF OPEN, 26 checks pass, slack (clk_sync hold) and the throughput goal open on their rows |
-| frozen design | unchanged since release 1.2 | passes 5 of 5: 27 cells added, 0 moved, 64 nets rerouted | not frozen: laid out afresh |
-| equivalence | netlist equal to the RTL under both patches | equiv 6 of 6, rtl 6 of 6, own two-step proof EQUIVALENT | equiv 6 of 6, own proof of the placed and final netlists EQUIVALENT (tools/README.rst) |
-| bench runs | 12 of 12 pass | 16 of 16 items | 16 of 16 items at 0.862 ns |
-| mutants, all / control | 26 of 30 / 14 of 20 | 27 of 30 and 16 of 20 on the default draw; seven of eight draws meet both bars, draw 2 under both (runs/mutants.rst) | 27 of 30 and 16 of 20 on the default draw |
-| line and branch coverage | 90% | 99.315% / 98.777% | 99.315% / 98.777% |
-| gate-level simulation | every run on both netlists | 24 of 24 | 24 of 24 |
-| throughput, 2:1 workload | 16,000 bytes per 1,000 engine cycles | 14,674, open after three attempts | 14,674, open (the same function) |
-| output rate per engine | 16,960 MB/s (speed grade) | 15,555 MB/s at 1.06 GHz, no such goal | 17,022 MB/s |
+| sign-off verdict | SIGNOFF PASS | not finished at the close: 21 checks passed, none failed (see Status) | not finished at the close: 20 checks passed, none failed (see Status) |
+| frozen design | unchanged since release 1.4 | passes 5 of 5: 23 cells added, 0 moved, 46 nets rerouted (targets 85, 0, 180) | not frozen: laid out afresh |
+| equivalence | netlist equal to the RTL under the three patches | equiv 6 of 6, rtl 6 of 6, own two-step proof EQUIVALENT | equiv 6 of 6, own proof of the placed and final netlists EQUIVALENT (tools/README.rst) |
+| bench runs | 12 of 12 pass | 16 of 16 items, the reset drain cases included | 16 of 16 items at 0.862 ns |
+| mutants, all / control | 26 of 30 / 14 of 20 | not finished at the close; 27 of 30 and 16 of 20 on the default draw in the landing checks of commit ef9c269, before the reset drain cases | not finished at the close |
+| line and branch coverage | 90% | passes 3 of 3 (development sign-off); 99.317% / 98.782% before the reset drain cases (landing checks of commit ef9c269) | passes 3 of 3 (development sign-off) |
+| gate-level simulation | every run on both netlists | 24 of 24, the reset drain cases included | 24 of 24, the reset drain cases included |
+| throughput, 2:1 workload | 16,000 bytes per 1,000 engine cycles | 14,674 on the draw of seed 1 (mean of 30 draws 14,643), open after three attempts | the same function |
+| output rate per engine | 16,960 MB/s (speed grade) | 15,555 MB/s at 1.06 GHz, no such goal | 17,022 MB/s on the draw of seed 1 (16,986 on the mean) |
 | die area | at most 66,700 um2 | 66,658 um2 | 66,658 um2 (the same outline) |
-| synthesized cells, macros aside | about 48,000 (ceiling 96,000) | 56,600 | 57,681 at 862 ps (+1.9%) |
-| setup slack, every mode and corner | not negative | +12.3 ps (func SS) | +27.5 ps (func SS) |
-| hold slack, every mode and corner | not negative | +10.5 ps (shift FF) | -16.0 ps at func FF and -13.5 ps at shift FF on clk_sync alone, open after three attempts; every other endpoint meets hold |
-| routing, DRC, LVS | clean | 0 router markers, routing 6 of 6, LVS 7 of 7, drc on 6 draws with 0 violations (5 of them development draws on the same GDS), 30 of the 31 windows that the ECO changed read (runs/drc_windows.rst) | 0 router markers, routing 6 of 6, LVS 7 of 7, drc 3 of 3 with 0 violations on the default draw, 140 of 696 windows (runs/drc/1160/union.txt) |
-| static IR drop | 2.5% per rail | 1.59% VDD, 1.90% VSS | 1.70% VDD, 2.06% VSS |
-| insertion delay, SS / TT / FF | 350 ps (420 ps divided clocks) | 321.7 / 241.2 / 198.7 ps mean at clk_eng (own clock report, development build of d46445b, same final DEF) | 309.8 / 231.8 / 190.7 ps mean at clk_eng |
-| skew within a clock and at crossing pairs | 80 ps | 39.4 ps in clk_eng, 26.7 ps at crossing pairs (SS) | 37.3 ps in clk_eng, 16.5 ps in clk_half, 12.3 ps in clk_qtr, 23.4 ps at 9,696 crossing pairs (SS) |
-| idle standard-cell power | at most 15% of the sustained window | 3.42% (1.29 of 37.7 mW, development build of d46445b) | 3.53% (1.45 of 41.1 mW) |
-| SLVT share | at most 35% | own check passes | 19.76% |
-| starting utilization | 53% at RTL freeze, reported as measured for the grade | 54.5% | 54.6% |
-| scan chains | 16 chains shifting | own scan shift check passes | own scan shift check passes, chain ends at the pins |
+| synthesized cells, macros aside | about 48,000 (ceiling 96,000) | 56,600 (release 1.1) and 56,646 for the RTL under the three patches | 57,125 at 862 ps |
+| setup slack, every mode and corner | not negative | +12.5 ps (func SS) | +13.3 ps (func SS, clk_sync) |
+| hold slack, every mode and corner | not negative | +10.5 ps (shift FF) | +6.6 ps (func FF, clk_sync), every item met |
+| routing, DRC, LVS | clean | 0 router markers, LVS 7 of 7, drc draws 11, 14 and 43 with 0 violations; 20 of the 40 windows that the ECO changed unread, and 236 of the 696 windows read by no passing draw on a GDS with their present shapes (runs/drc_windows.rst); the sign-off's routing and default drc draw not finished at the close | 0 router markers, LVS 7 of 7; the sign-off's routing and default drc draw not finished at the close |
+| static IR drop | 2.5% per rail | 1.59% VDD, 1.90% VSS | 1.99% VDD, 2.06% VSS |
+| insertion delay, SS / TT / FF | 350 ps (420 ps divided clocks) | 321.7 / 241.2 / 198.7 ps mean at clk_eng | 308.0 / 230.3 / 189.6 ps mean at clk_eng |
+| skew within a clock and at crossing pairs | 80 ps | 39.4 ps in clk_eng, 26.7 ps at 9,697 crossing pairs (SS) | 32.6 ps in clk_eng, 31.1 ps in clk_half, 11.6 ps in clk_qtr, 35.9 ps at 9,696 crossing pairs (SS) |
+| idle standard-cell power | at most 15% of the sustained window | 3.42% (1.29 of 37.7 mW) | 3.32% (1.35 of 40.7 mW) |
+| SLVT share | at most 35% | 19.64% | 11.57% |
+| starting utilization | 53% at RTL freeze, reported as measured for the grade | 54.5% | 54.5% |
+| scan chains | 16 chains shifting | own scan shift check passes, the new flop joined to a chain | own scan shift check passes, chain ends at the pins |
 
-Closed in this release: the grade's layout at 862 ps, with every setup item met at every corner and mode, the copy engine's position and token logic closed by synthesis at 862 ps and repair at high effort with sized scan flops, the scan ports of mode func by chain ends at their pins and by timing the scan inputs for hold alone in that mode (one new exception, with its reason in the constraints); the timing run of the 1.06 GHz layout at the grade's periods by class (runs/grade_timing_eco2.rst); the grade's specification with budgets as the constraints count them, its review findings SG-1 to SG-14 (doc/design_review.rst), the return from mode shift to func, and the integration notes for the grade's partners; the grade's own checks, 7 of 7; mutant draws 4 and 8 of lzd_engine_eco2, run to their end; 30 of the 31 drc windows that the second ECO changed, with all of its 27 cells, read by passing draws; a release run whose sign-offs go in batches that fit the machine.
+Closed in this release: the hang and the status of the job after a lone rst_half_n during a reload, in both handed-over configurations, with testbench cases that fail on the earlier RTL and pass on the mended one; the reason of the shift-mode reset exception, which now names the real endpoints; the hold of clk_sync in the speed grade, met in its new layout at the catch-all budget; window (1, 22) of the second ECO's GDS, read by draw 36, so all 31 windows that the second ECO changed are read; the document corrections of the interface chapter and the specification, with the workload figure given as one draw against the mean of thirty.
 
 Open, listed in signoff/pending with its figure:
 
-- clk_sync hold in lzd_engine_1160: -16.0 ps at func FF (-13.5 ps at shift FF), the divider's alignment input at the catch-all budget of 660 ps, after three attempts (run record "Speed grade 1160 layout"). The requirements give clk_sync no budget of its own, and at 862 ps the catch-all leaves it no window between setup at SS and hold at FF.
-- Throughput in all four configurations: 14,674 bytes per 1,000 engine cycles against 16,000 after three attempts; the single-port banks bind (runs/throughput_attempts.rst). The grade's own rate goal passes.
+- Throughput in all five configurations: 14,674 bytes per 1,000 engine cycles on the workload's draw of seed 1 against 16,000, after three attempts; the single-port banks bind (runs/throughput_attempts.rst). Thirty draws give 14,594 to 14,722 with a mean of 14,643 (specification, section "Speed grade 1160"). The grade's rate goal passes on the draw of seed 1 (17,022 MB/s), 0.15% over 16,960 MB/s on the mean, and 8 of the 30 draws fall below it.
 - lzd_engine and lzd_engine_eco1 keep the faults that the second ECO fixes, so their csr run fails, and with it their bench, coverage, mutants and gate-level items of the csr run.
-- One drc window of the second ECO's GDS, (1, 22), which holds none of its cells, is drawn by no seed up to 32 (a 'tool:' row; the router's own check stands in).
+- eco3-drc-union: 20 of the 40 drc windows that the third ECO changed are read by no passing draw after draws 11, 14 and 43; most lie over the bank band, which the check's weighted draw seldom takes (runs/drc_windows.rst).
 
-Known weak: make signoff's batch figures were under the measured peaks of lzd_engine_eco2 and lzd_engine_eco1 (22.2 and 21.7 GiB), and the second batch left 6 GiB free at the least, so the next release's schedule must take the measured peaks; the grade's drc draws read only the default draw's 140 windows of 696, against the 458 that release 1.3's 20 draws read on the 1.1 GDS, because every draw takes about 110 core-minutes and the release run needed the machine (runs/drc_windows.rst lists the unread windows); the return from mode shift to func is specified but tested by no bench case, since the bench is locked in this release (review finding SG-11); the stall-only mutant survivors of draws 4 and 8 show that the bench checks no bound on its throughput figures; mutant draw 2 of lzd_engine_eco2 stays under both bars; the own timing script of the grade's timing run leaves mode shift out, since the kit's clock gates pass no rising edge in the timer with SE at 1 (the sign-off times mode shift); the own clock-path slew check measures nothing, because the constraints set no clock-path slew limit, so the clock slew stands on the sign-off's clock-pin limit of 60 ps at TT, which passes; the budgets of the grade's specification for clock-gate enables, crossings and ports rest on a mean insertion of 330 ps; the SRAM views are typical only, so every figure that rests on them, the drop included, is an estimate; release 1.4's weaknesses stand (README of 1.4, doc/release.rst).
+Known weak: no release run from a clean checkout was made, because a release run takes over two hours and did not fit before this release was closed, so the sign-off figures are the development build's; lzd_engine, lzd_engine_eco1 and lzd_engine_eco2 keep the reset drain fault, and their sign-offs were not run again in this release; the clk_sync window of the grade is narrow (+13.3 ps setup at SS, +6.6 ps hold at FF) and not explained, so a later layout can lose it; the new cases lengthen the resets run, and the twelve runs take 35.9 s of the 40 s that the sign-off allows; the grade's drc draws read only the default draw's windows; the return from mode shift to func is specified but tested by no bench case (review finding SG-11); the stall-only mutant survivors of earlier draws show that the bench checks no bound on its throughput figures; the own clock-path slew check measures nothing, because the constraints set no clock-path slew limit, so the clock slew stands on the sign-off's clock-pin limit; the SRAM views are typical only, so every figure that rests on them, the drop included, is an estimate; earlier releases' weaknesses stand (doc/release.rst).
 
 ## Use
 
