@@ -7,15 +7,19 @@ ECO3_PATCHES := $(ECO2_PATCHES) eco/eco3_rtl.patch eco/eco3_tb.patch
 .PHONY: eco3-sources
 
 # copies of the RTL and the testbench under all three ECOs' patches, made as eco-sources makes
-# the first ECO's
+# the first ECO's. The own checks of the third ECO and of the grade both start here and run side
+# by side in make signoff, so the copy holds a lock: without it one run removes the other's
+# src.new while that one still copies into it.
 eco3-sources:
-	rm -rf $(ECO3_DIR)/src.new
-	mkdir -p $(ECO3_DIR)/src.new $(ECO3_SRC)
-	cp -r rtl tb constraints $(ECO3_DIR)/src.new/
+	mkdir -p $(ECO3_SRC)
+	exec 9> $(ECO3_DIR)/sources.lock && flock 9 && \
+	rm -rf $(ECO3_DIR)/src.new && \
+	mkdir -p $(ECO3_DIR)/src.new && \
+	cp -r rtl tb constraints $(ECO3_DIR)/src.new/ && \
 	for patch in $(ECO3_PATCHES); do \
 	  patch -p1 -s -d $(ECO3_DIR)/src.new --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	rsync -rc --delete $(ECO3_DIR)/src.new/ $(ECO3_SRC)/
+	done && \
+	rsync -rc --delete $(ECO3_DIR)/src.new/ $(ECO3_SRC)/ && \
 	rm -rf $(ECO3_DIR)/src.new
 
 # synthesis of the RTL under the three patches, redone when those sources change
