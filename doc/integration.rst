@@ -3,7 +3,7 @@ Integration notes
 
 lzd_engine is one flat hard block of 282.474 x 235.980 um with its pins on all four edges: s_in and csr on the west edge next to the DMA engine, m_out on the east edge towards the crossbar, m_rf on the north edge towards the memory fabric, and the clock, reset and test pins at the middle of the south edge, where clk_eng arrives from the spine. The ports and registers are specified in the chapter "lzd_engine interface". This chapter states what the chip around the block must provide and what the block hands over.
 
-The block handed over is the layout of the third ECO, release 1.6 (configuration lzd_engine_eco3), which changes the register block and the refetch unit of release 1.4's layout in 23 cells and leaves every other cell where it was. Figures in this chapter come from ``make eco3-handoff-records`` and ``make eco3-views-readback`` on the development build of release 1.6, whose final DEF of the third ECO equals that of the release run of 1.6, and from the release runs where a line says so (run record "Whole sign-off runs"). Lines that name release 1.2 or 1.4 give figures of those layouts, which the later ECOs change only in their cells.
+The block handed over is the layout of the third ECO, release 1.6 (configuration lzd_engine_eco3), which changes the register block and the refetch unit of release 1.4's layout in 23 cells and leaves every other cell where it was. Figures in this chapter come from ``make eco3-handoff-records`` and ``make eco3-views-readback`` on the development build of release 1.6, whose final DEF of the third ECO equals that of the release run of 1.6 byte for byte (sha256 d65620d1...), and from the release runs where a line says so (run record "Whole sign-off runs"). Lines that name release 1.2 or 1.4 give figures of those layouts, which the later ECOs change only in their cells.
 
 Pins and layers
 ---------------
@@ -222,7 +222,7 @@ The grade takes lzd_engine's place at the top: the same die of 282.474 x 235.980
 - clk_sync. It is timed at the catch-all budget of 660 ps like the other south-edge inputs, and in the grade's layout it meets setup at SS by 13.3 ps and hold at FF by 6.6 ps (run record "Speed grade 1160 layout", run 6), so the top must keep clk_sync within that budget at both corners, with no hold margin to spare beyond those 6.6 ps.
 - Mode changes. scan_mode changes only with both clocks stopped low, and the three resets are asserted together for at least 16 clk_eng edges before traffic in mode func (chapter "lzd_engine interface", section "Mode pins"). This holds for both grades.
 
-The grade's clock insertion from the clk_eng pin, from ``make grade-own-checks`` on the development build of run 6 (run record "Speed grade 1160 layout"), whose final DEF equals that of the release run of 1.6:
+The grade's clock insertion from the clk_eng pin, from ``make grade-own-checks`` on the development build of run 6 (run record "Speed grade 1160 layout"), whose final DEF equals that of the release run of 1.6 byte for byte (sha256 be4b34bc...):
 
 .. list-table::
    :header-rows: 1
@@ -248,7 +248,7 @@ The grade's clock insertion from the clk_eng pin, from ``make grade-own-checks``
      - 199.4 ps
      - 26.3 ps
 
-``make grade-views-readback`` on the views of the development build of run 6, whose final DEF equals the release run's, read each mode at SS, TT and FF from the view constraints alone, with the grade's variables unset, and gave the same clocks, worst setup and hold slack and unconstrained endpoints as the mode's own constraints in each of the six cases: func (setup +15.9, +60.6 and +81.6 ps; hold +16.1, +10.5 and +4.5 ps at SS, TT and FF) and shift at 10 ns (setup +714.2, +764.3 and +790.2 ps; hold +42.2, +26.6 and +13.7 ps). The 16,488 unconstrained endpoints of mode shift are the registers behind the kit's clock gates, which openroad's timer leaves without a rising edge while SE is 1, in both readings alike; the sign-off times mode shift with its own view of the gates.
+``make grade-views-readback`` on the views of the development build of run 6, whose final DEF equals the release run's byte for byte, read each mode at SS, TT and FF from the view constraints alone, with the grade's variables unset, and gave the same clocks, worst setup and hold slack and unconstrained endpoints as the mode's own constraints in each of the six cases: func (setup +15.9, +60.6 and +81.6 ps; hold +16.1, +10.5 and +4.5 ps at SS, TT and FF) and shift at 10 ns (setup +714.2, +764.3 and +790.2 ps; hold +42.2, +26.6 and +13.7 ps). The 16,488 unconstrained endpoints of mode shift are the registers behind the kit's clock gates, which openroad's timer leaves without a rising edge while SE is 1, in both readings alike; the sign-off times mode shift with its own view of the gates.
 
 ``make grade-views`` builds the grade's views into build/grade/flow/views under the same file names as lzd_engine's, and ``make grade-handoff-records`` writes its clock and idle power records to runs/handoff_1160.
 
@@ -260,7 +260,7 @@ Runs behind the hand-over
 
    * - step
      - result
-   * - ``make eco3-layout`` (development build of release 1.6, and its release run)
+   * - ``make eco3-layout`` (development build of release 1.6, and its release run, whose final DEF equals the development build's byte for byte)
      - the third ECO's 23 cells placed with every frozen cell locked and routed with 0 router markers, 42 nets touched (19 of them frozen nets with wires), the flow's own ECO stage at +16.5 ps setup at SS and +13.2 ps hold at FF, adding no cell
    * - ``make eco3-views``
      - every view above, the LEF passing scripts/check_lef.py (every port on its edge and layer, the supply pins and the obstructions)

@@ -3,7 +3,7 @@ Release 1.6
 
 Release 1.6 of lzd_engine mends the next job after a lone rst_half_n that falls into a window reload (chapter "lzd_engine interface", section "Resets"). In every earlier release the refetch unit went on draining the aborted burst while the register block, out of its reset, took the next START; a drop beat of that job accepted during the drain was lost, so its reload never started and the job hung, and a job with no replay read REPLAYING and BUSY until the drain ended. The fix is a third RTL patch (eco/eco3_rtl.patch) with its testbench cases (eco/eco3_tb.patch), a scripted ECO stage on the routed database of release 1.4 (eco/eco3.tcl, configuration lzd_engine_eco3, the new 1.06 GHz hand-off), and a new layout of the speed grade from the RTL under the three patches. It also corrects the reason of the shift-mode reset exception, and the interface chapter and the specification where they were false or unclear (specification, section "Third functional ECO"; run records "Third functional ECO" and "Speed grade 1160 layout", run 6).
 
-Release 1.6 is not signed off, and no release run from a clean checkout was made for it. Its figures come from development runs on one build of the release's sources.
+Release 1.6 is not signed off. lzd_engine_eco3 and lzd_engine_1160, the two configurations that it changes, end SIGNOFF OPEN in its release run with only the throughput goal open on its row (section "Release run"), and the project's own checks pass 7 of 7 on both layouts. Release 1.6 is commit 0a6b5ec, on which the release run was made, and later commits change documents and run records only.
 
 Verdict
 -------
@@ -12,25 +12,32 @@ Verdict
    :header-rows: 1
 
    * - check
-     - result
-   * - sign-off of lzd_engine_eco3 (the 1.06 GHz hand-off), development build
-     - not finished when the release was closed: 21 checks passed (lock, size, structure, design, crossings, frozen 5 of 5 with 23 cells added, 0 moved and 46 nets rerouted, equiv 6 of 6, lvs 7 of 7, rtl 6 of 6, bench 16 of 16, grid, coverage, electrical, parasitics, slack 42 of 42, corners, placement, power, macros, ir at 1.59% and 1.90%, gatesim 24 of 24) and none failed; mutants, drc, routing, antenna, clocks, sdc, constrained, exceptions, rebuilt, levels, goals, faults and record had not reported; started at 00:49 with 5 threads beside the grade's
-   * - sign-off of lzd_engine_1160 (the speed grade), development build
-     - not finished when the release was closed: 20 checks passed (lock, size, structure, design, crossings, equiv 6 of 6, lvs 7 of 7, placement, coverage, bench 16 of 16 at 0.862 ns, grid, electrical, parasitics, slack 42 of 42 with clk_sync met, corners, power, rtl 7 of 7, macros, ir at 1.99% and 2.06%, gatesim 24 of 24) and none failed; the same checks as lzd_engine_eco3's had not reported
+     - result in the release run of 1.6
+   * - sign-off of lzd_engine_eco3 (the 1.06 GHz hand-off)
+     - SIGNOFF OPEN: 28 checks pass; open: goals (bench_bytes_per_kcycle 14,674 against 16,000, on its row). lock, frozen 5 of 5 (23 cells added, 0 moved, 46 nets rerouted), equiv 6 of 6, rtl 6 of 6, bench 16 of 16, gatesim 24 of 24, coverage 99.317% of lines and 98.782% of branches, mutants 27 of 30 and 16 of 20, setup +12.5 ps (func SS), hold +10.5 ps (shift FF), slack 42 of 42, clocks 16 of 16, sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3, routing 6 of 6, drc 3 of 3 with 0 violations on the default draw, lvs 7 of 7, drop 1.59% and 1.90%, power 103.9 mW; 5,332 s with 5 threads, peak 23.4 GiB
+   * - sign-off of lzd_engine_1160 (the speed grade)
+     - SIGNOFF OPEN: 27 checks pass; open: goals (bench_bytes_per_kcycle 14,674 against 16,000, on its row; throughput_mbytes_per_s 17,022 passes). lock, equiv 6 of 6, rtl 7 of 7, bench 16 of 16 at 0.862 ns, gatesim 24 of 24, coverage 99.317% and 98.782%, mutants 27 of 30 and 16 of 20, setup +13.3 ps (func SS, clk_sync), hold +6.6 ps (func FF, clk_sync), slack 42 of 42, clocks 16 of 16, sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3, routing 6 of 6, drc 3 of 3 with 0 violations on the default draw, lvs 7 of 7, drop 1.99% and 2.06%, power 110.3 mW; 5,805 s with 5 threads, peak 20.3 GiB
    * - project's own checks on the third ECO's layout
-     - 7 of 7 pass (make eco3-own-checks)
+     - 7 of 7 pass (clock report, clock slew, idle power 3.42%, SLVT share 19.64%, utilization, four-state, scan shift), run by make signoff after the sign-offs
    * - project's own checks on the speed grade's layout
-     - 7 of 7 pass (make grade-own-checks)
+     - 7 of 7 pass (idle power 3.32%, SLVT share 11.57%), run by make signoff beside those of the third ECO
    * - own equivalence of the third ECO
-     - make eco3-equiv: RTL under the three patches against its synthesis (mode replace) and that netlist against the ECO'd one register by register (mode strict), both EQUIVALENT
-   * - final DEF files of 1.1, ECO 1 and ECO 2
-     - rebuilt in the development build, equal byte for byte to those of releases 1.4 and 1.5 (sha256 79b3f5d4..., 9b0eab0b..., 46aa9920...)
-   * - landing checks (.ci/run on a clean clone of commit ef9c269, empty HOME)
-     - passed in 1,193 s
+     - make eco3-equiv (development build): RTL under the three patches against its synthesis (mode replace) and that netlist against the ECO'd one register by register (mode strict), both EQUIVALENT
+   * - final DEF files
+     - the release run's equal the development build's byte for byte: 1.1 layout 79b3f5d4..., ECO 1 9b0eab0b..., ECO 2 46aa9920... (also equal to releases 1.4 and 1.5), ECO 3 d65620d1..., grade be4b34bc... (sha256)
+   * - landing checks (.ci/run on a clean clone, empty HOME)
+     - passed in 1,080 s on commit 80385e3
    * - sign-off of lzd_engine, lzd_engine_eco1 and lzd_engine_eco2
      - not run in this release: their sources and layouts are those of release 1.5
 
 The new cases fail on the RTL of releases 1.4 and 1.5 (the RTL under the first two patches, with the testbench under the three patches and its VERSION check set to 0x4C5A0102): the resets run ends with ``BENCH FAIL: job after rst_half_n in a reload: STATUS 00000201, REPLAYING set with no replay of the running job, 96 drain beats owed (test resets, engine cycle 45442)``, the first check that the fault breaks. On the RTL under the three patches all twelve runs pass.
+
+Release run
+-----------
+
+The release run started at 05:17 from a clean clone of commit 0a6b5ec with an empty HOME, with the locked files beside the checkout and nothing else running on the machine but a free-memory sampler, and ended at 08:08 (10,291 s). make built every level, the three released layouts, the three ECOs, the speed grade and the views of the third ECO's and the grade's layouts in 52 minutes, and then ran the two sign-offs side by side with 5 threads each (the batch asked for 44 GiB and found 46 GiB free), and the two own checks after them. Peak memory over each run's process tree and its time are in the table above (build/signoff_peaks.txt). Both peaks lie above make signoff's figures of 22 and 19 GiB, and the free memory, read every 30 s, fell to 4.8 GiB of 47 once, at 06:17, eight minutes into the sign-offs, so the batch's figures leave less room than they state. runs/signoff.csv took the figures of both configurations.
+
+A first release run on commit 80385e3 gave the same items and figures in both sign-offs, except that its lock check had no locked files to compare, but its own checks of the third ECO ended after 2 s: both own checks copy the third ECO's sources, and the copy that started second removed the other's staging folder (``cp: target 'build/eco3/src.new/': No such file or directory``). Commit 0a6b5ec makes the copy take a lock, and the release run above was made again from a clean clone (run record "Whole sign-off runs", section "Release 1.6").
 
 
 Release 1.5

@@ -439,3 +439,21 @@ One line per run that decided something. Setup is at SS with 5% derates and 30 p
      - 57,125 / 280.3 x 233.8; 11.6% SLVT
      - grade_layout.rst
 
+   * - make signoff SIGNOFF_FLAGS=--record THREADS=8 on a clean checkout of commit 80385e3 (first release run of 1.6)
+     - every level to GDS and views; lzd_engine_eco3 SIGNOFF OPEN (27 pass, lock had nothing to compare; goals), lzd_engine_1160 SIGNOFF OPEN (26 pass; goals); own checks of the third ECO failed to start (the two own checks copied the sources at once), so make signoff failed
+     - +12.5 (eco3, func SS); +13.3 (grade, func SS, clk_sync)
+     - 0
+     - +10.5 (eco3, shift FF); +6.6 (grade, func FF, clk_sync)
+     - 0
+     - routing 6 of 6 and 0 DRC violations on the default draw in both, lvs 7 of 7
+     - 56,646 (eco3 RTL) and 57,125 (grade) synthesized / 280.3 x 233.8
+     - signoff.rst
+   * - make signoff SIGNOFF_FLAGS=--record THREADS=8 on a clean checkout of commit 0a6b5ec (release run of 1.6), no other run beside it
+     - every level to GDS and views; lzd_engine_eco3 SIGNOFF OPEN (28 pass; goals), lzd_engine_1160 SIGNOFF OPEN (27 pass; goals); own checks 7 of 7 on both layouts
+     - +12.5 (eco3, func SS); +13.3 (grade, func SS, clk_sync)
+     - 0
+     - +10.5 (eco3, shift FF); +6.6 (grade, func FF, clk_sync)
+     - 0
+     - routing 6 of 6 and 0 DRC violations on the default draw in both, lvs 7 of 7
+     - 56,646 (eco3 RTL) and 57,125 (grade) synthesized / 280.3 x 233.8
+     - release.rst, signoff.rst, signoff.csv

@@ -1,6 +1,75 @@
 Whole sign-off runs
 ===================
 
+Release 1.6
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` ran on a clean checkout of commit 0a6b5ec in a
+folder beside the locked files, with an empty HOME and no other run beside it (the release run of 1.6).
+It built every stage: the release 1.1 layout and the first two ECOs', whose final DEF files equal
+those of releases 1.4 and 1.5 byte for byte, and the third ECO's and the grade's, whose final DEF
+files equal the development build's. runs/signoff.csv took 18 figures of lzd_engine_eco3 and 19 of
+lzd_engine_1160. lzd_engine_eco3, the hand-off::
+
+   signoff 1.6d: lzd_engine_eco3 (block, asap7); logs in /var/cache/lzd/rel16b/build/signoff/lzd_engine_eco3
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  size         2 of 2 items passed, 89 s
+   PASS  structure    7 of 7 items passed, 133 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed, 334 s
+   PASS  equiv        6 of 6 items passed, 546 s
+   PASS  frozen       5 of 5 items passed, 556 s
+   PASS  lvs          7 of 7 items passed, 892 s
+   PASS  coverage     3 of 3 items passed, 1035 s
+   PASS  bench        16 of 16 items passed, 1036 s
+   PASS  placement    4 of 4 items passed, 1206 s
+   PASS  rtl          6 of 6 items passed, 1238 s
+   PASS  electrical   13 of 13 items passed, 1271 s
+   PASS  parasitics   3 of 3 items passed, 1277 s
+   PASS  slack        42 of 42 items passed, 1281 s
+   PASS  corners      11 of 11 items passed, 1282 s
+   PASS  grid         7 of 7 items passed, 1396 s
+   PASS  crossings    3 of 3 items passed, 1790 s
+   PASS  power        3 of 3 items passed, 2240 s
+   PASS  gatesim      24 of 24 items passed, 3518 s
+   PASS  ir           2 of 2 items passed, 3533 s
+   PASS  macros       11 of 11 items passed, 3583 s
+   PASS  exceptions   3 of 3 items passed, 4072 s
+   PASS  constrained  19 of 19 items passed, 4073 s
+   PASS  clocks       16 of 16 items passed, 4073 s
+   PASS  sdc          21 of 21 items passed, 4074 s
+   PASS  routing      6 of 6 items passed, 4700 s
+   PASS  drc          3 of 3 items passed, 5038 s
+   PASS  mutants      2 of 2 items passed, 5309 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   OPEN  goals        4 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN lzd_engine_eco3 (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+lzd_engine_1160, the speed grade, passed the same checks less frozen, with rtl 7 of 7, and ended::
+
+   SIGNOFF OPEN lzd_engine_1160 (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The own checks passed 7 of 7 on both layouts (build/eco3/own/own_checks.txt and
+build/grade/own/own_checks.txt).
+
+The first release run, the same command on a clean checkout of commit 80385e3 in a folder with no
+locked files beside it, built the same five final DEF files and ended both sign-offs with the same
+verdicts and figures, its lock check having nothing to compare. make signoff then failed in its
+second batch, where the own checks of the third ECO stopped after 2 s::
+
+   cp: target 'build/eco3/src.new/': No such file or directory
+   make[1]: *** [eco/eco3.mk:14: eco3-sources] Error 1
+
+Both own checks start from eco3-sources, which empties and refills build/eco3/src.new, and make
+signoff starts them together, so the second copy removed the folder that the first was filling.
+The copy now holds a lock on build/eco3/sources.lock for its whole recipe (commit 0a6b5ec). Six
+pairs of copies started together failed 6 of 6 before the change and 0 of 6 after it, each copy
+equal to the release build's. The grade's own checks of the first run were stopped to start the
+release run again.
+
 Release 1.4
 -----------
 

@@ -4,22 +4,22 @@ lzd_engine is a parity-protected LZ77 decompression engine for the LZ4 block for
 
 <img src="doc/images/layout_small.png" alt="routed layout" width="360">
 
-The picture is the routed design of the third ECO, the 1.06 GHz hand-off, drawn from the final DEF of the development build of release 1.6, which equals the release run's byte for byte (doc/images/layout_small.png, scaled from doc/images/layout.png by `convert -resize 360x`; `make eco3-layout-picture` draws the full picture). The eight banks stand in the middle band as four mirrored pairs facing their channels, the three queue macros at the south end of the west column, and the packer in the narrow east column beside the m_out pins. The speed grade's picture is doc/images/layout_1160.png (`make grade-layout-picture`).
+The picture is the routed design of the third ECO, the 1.06 GHz hand-off, drawn from the final DEF of the development build of release 1.6, which equals the release run's byte for byte (sha256 d65620d1...; doc/images/layout_small.png, scaled from doc/images/layout.png by `convert -resize 360x`; `make eco3-layout-picture` draws the full picture). The eight banks stand in the middle band as four mirrored pairs facing their channels, the three queue macros at the south end of the west column, and the packer in the narrow east column beside the m_out pins. The speed grade's picture is doc/images/layout_1160.png (`make grade-layout-picture`).
 
 ## Status
 
-Release 1.6 is not signed off. It mends a fault of every earlier release: after a lone rst_half_n during a window reload, a job started while the refetch port still drained the aborted burst could hang, and a job with no replay read REPLAYING and BUSY until the drain ended (specification, section "Third functional ECO"; run record "Third functional ECO"). The fix is a third RTL patch, applied after the first two, with its testbench cases in a third testbench patch. The 1.06 GHz hand-off becomes the third ECO's layout, lzd_engine_eco3, made by a scripted ECO stage on the routed database of release 1.4 (23 cells added, none moved). The speed grade lzd_engine_1160 is laid out again from the RTL under the three patches. lzd_engine, lzd_engine_eco1 and lzd_engine_eco2 are unchanged and keep the fault; their final DEF files are byte for byte those of releases 1.1 to 1.5 (sha256 79b3f5d4..., 9b0eab0b... and 46aa9920..., development build of this release).
+Release 1.6 is not signed off: in its release run lzd_engine_eco3 and lzd_engine_1160 end SIGNOFF OPEN with only the throughput goal open, on its row in signoff/pending. The release mends a fault of every earlier release: after a lone rst_half_n during a window reload, a job started while the refetch port still drained the aborted burst could hang, and a job with no replay read REPLAYING and BUSY until the drain ended (specification, section "Third functional ECO"; run record "Third functional ECO"). The fix is a third RTL patch, applied after the first two, with its testbench cases in a third testbench patch. The 1.06 GHz hand-off becomes the third ECO's layout, lzd_engine_eco3, made by a scripted ECO stage on the routed database of release 1.4 (23 cells added, none moved). The speed grade lzd_engine_1160 is laid out again from the RTL under the three patches. lzd_engine, lzd_engine_eco1 and lzd_engine_eco2 are unchanged and keep the fault; their final DEF files are byte for byte those of releases 1.1 to 1.5 (sha256 79b3f5d4..., 9b0eab0b... and 46aa9920..., release run of 1.6).
 
-No release run from a clean checkout was made in this release. The sign-off figures below come from development sign-offs of lzd_engine_eco3 and lzd_engine_1160 on the development build of commit 0aaf31f (`BUILD=build SIGNOFF_FLAGS=--record bash scripts/signoff_schedule.sh`, both configurations side by side with 5 threads each), and the own checks from that build: both sign-offs started at 00:49 and had not ended when this release was closed. By then lzd_engine_eco3 had passed 21 checks (lock, size, structure, design, crossings, frozen 5 of 5, equiv 6 of 6, lvs 7 of 7, rtl 6 of 6, bench 16 of 16, grid, coverage, electrical, parasitics, slack 42 of 42, corners, placement, power, macros, ir and gatesim 24 of 24) and lzd_engine_1160 20 (the same less frozen, rtl 7 of 7), with no check failed; mutants, drc, routing, antenna, clocks, the constraint audit (sdc, constrained, exceptions), rebuilt, levels, goals, faults and record had not reported. The own checks pass 7 of 7 on both layouts.
+The figures below come from the release run of 1.6, `make signoff SIGNOFF_FLAGS=--record THREADS=8` on a clean checkout of commit 0a6b5ec with an empty HOME and no other run beside it (doc/release.rst, section "Release run"). lzd_engine_eco3 passes 28 checks and lzd_engine_1160 27, and none fails but the goal on its row. The project's own checks, run by the same make signoff, pass 7 of 7 on both layouts.
 
 | target | limit | lzd_engine_eco3, 1.06 GHz | lzd_engine_1160, 1.16 GHz |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | not finished at the close: 21 checks passed, none failed (see Status) | not finished at the close: 20 checks passed, none failed (see Status) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, goals open (throughput, listed) | SIGNOFF OPEN: 27 checks pass, goals open (bytes per 1,000 cycles, listed; the rate goal passes) |
 | frozen design | unchanged since release 1.4 | passes 5 of 5: 23 cells added, 0 moved, 46 nets rerouted (targets 85, 0, 180) | not frozen: laid out afresh |
 | equivalence | netlist equal to the RTL under the three patches | equiv 6 of 6, rtl 6 of 6, own two-step proof EQUIVALENT | equiv 6 of 6, own proof of the placed and final netlists EQUIVALENT (tools/README.rst) |
 | bench runs | 12 of 12 pass | 16 of 16 items, the reset drain cases included | 16 of 16 items at 0.862 ns |
-| mutants, all / control | 26 of 30 / 14 of 20 | not finished at the close; 27 of 30 and 16 of 20 on the default draw in the landing checks of commit ef9c269, before the reset drain cases | not finished at the close |
-| line and branch coverage | 90% | passes 3 of 3 (development sign-off); 99.317% / 98.782% before the reset drain cases (landing checks of commit ef9c269) | passes 3 of 3 (development sign-off) |
+| mutants, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 16 of 20 on the default draw | 27 of 30 / 16 of 20 on the default draw |
+| line and branch coverage | 90% | 99.317% / 98.782% | 99.317% / 98.782% |
 | gate-level simulation | every run on both netlists | 24 of 24, the reset drain cases included | 24 of 24, the reset drain cases included |
 | throughput, 2:1 workload | 16,000 bytes per 1,000 engine cycles | 14,674 on the draw of seed 1 (mean of 30 draws 14,643), open after three attempts | the same function |
 | output rate per engine | 16,960 MB/s (speed grade) | 15,555 MB/s at 1.06 GHz, no such goal | 17,022 MB/s on the draw of seed 1 (16,986 on the mean) |
@@ -27,7 +27,8 @@ No release run from a clean checkout was made in this release. The sign-off figu
 | synthesized cells, macros aside | about 48,000 (ceiling 96,000) | 56,600 (release 1.1) and 56,646 for the RTL under the three patches | 57,125 at 862 ps |
 | setup slack, every mode and corner | not negative | +12.5 ps (func SS) | +13.3 ps (func SS, clk_sync) |
 | hold slack, every mode and corner | not negative | +10.5 ps (shift FF) | +6.6 ps (func FF, clk_sync), every item met |
-| routing, DRC, LVS | clean | 0 router markers, LVS 7 of 7, drc draws 11, 14 and 43 with 0 violations; 20 of the 40 windows that the ECO changed unread, and 236 of the 696 windows read by no passing draw on a GDS with their present shapes (runs/drc_windows.rst); the sign-off's routing and default drc draw not finished at the close | 0 router markers, LVS 7 of 7; the sign-off's routing and default drc draw not finished at the close |
+| routing, DRC, LVS | clean | routing 6 of 6 (0 of 70,096 nets open, 0 shorts), lvs 7 of 7, 0 DRC violations on the default draw and on draws 11, 14 and 43; 20 of the 40 windows that the ECO changed unread, and 236 of the 696 windows read by no passing draw on a GDS with their present shapes (runs/drc_windows.rst) | routing 6 of 6 (0 of 68,748 nets open, 0 shorts), lvs 7 of 7, 0 DRC violations on the default draw (140 of the 696 windows) |
+| clocks and constraint audit | every item | clocks 16 of 16, sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | the same |
 | static IR drop | 2.5% per rail | 1.59% VDD, 1.90% VSS | 1.99% VDD, 2.06% VSS |
 | insertion delay, SS / TT / FF | 350 ps (420 ps divided clocks) | 321.7 / 241.2 / 198.7 ps mean at clk_eng | 308.0 / 230.3 / 189.6 ps mean at clk_eng |
 | skew within a clock and at crossing pairs | 80 ps | 39.4 ps in clk_eng, 26.7 ps at 9,697 crossing pairs (SS) | 32.6 ps in clk_eng, 31.1 ps in clk_half, 11.6 ps in clk_qtr, 35.9 ps at 9,696 crossing pairs (SS) |
@@ -36,7 +37,7 @@ No release run from a clean checkout was made in this release. The sign-off figu
 | starting utilization | 53% at RTL freeze, reported as measured for the grade | 54.5% | 54.5% |
 | scan chains | 16 chains shifting | own scan shift check passes, the new flop joined to a chain | own scan shift check passes, chain ends at the pins |
 
-Closed in this release: the hang and the status of the job after a lone rst_half_n during a reload, in both handed-over configurations, with testbench cases that fail on the earlier RTL and pass on the mended one; the reason of the shift-mode reset exception, which now names the real endpoints; the hold of clk_sync in the speed grade, met in its new layout at the catch-all budget; window (1, 22) of the second ECO's GDS, read by draw 36, so all 31 windows that the second ECO changed are read; the document corrections of the interface chapter and the specification, with the workload figure given as one draw against the mean of thirty.
+Closed in this release: the sign-off of both changed configurations, in which every check reports; the hang and the status of the job after a lone rst_half_n during a reload, in both handed-over configurations, with testbench cases that fail on the earlier RTL and pass on the mended one; the reason of the shift-mode reset exception, which now names the real endpoints; the hold of clk_sync in the speed grade, met in its new layout at the catch-all budget; window (1, 22) of the second ECO's GDS, read by draw 36, so all 31 windows that the second ECO changed are read; the document corrections of the interface chapter and the specification, with the workload figure given as one draw against the mean of thirty.
 
 Open, listed in signoff/pending with its figure:
 
@@ -44,7 +45,7 @@ Open, listed in signoff/pending with its figure:
 - lzd_engine and lzd_engine_eco1 keep the faults that the second ECO fixes, so their csr run fails, and with it their bench, coverage, mutants and gate-level items of the csr run.
 - eco3-drc-union: 20 of the 40 drc windows that the third ECO changed are read by no passing draw after draws 11, 14 and 43; most lie over the bank band, which the check's weighted draw seldom takes (runs/drc_windows.rst).
 
-Known weak: no release run from a clean checkout was made, because a release run takes over two hours and did not fit before this release was closed, so the sign-off figures are the development build's; lzd_engine, lzd_engine_eco1 and lzd_engine_eco2 keep the reset drain fault, and their sign-offs were not run again in this release; the clk_sync window of the grade is narrow (+13.3 ps setup at SS, +6.6 ps hold at FF) and not explained, so a later layout can lose it; the new cases lengthen the resets run, and the twelve runs take 35.9 s of the 40 s that the sign-off allows; the grade's drc draws read only the default draw's windows; the return from mode shift to func is specified but tested by no bench case (review finding SG-11); the stall-only mutant survivors of earlier draws show that the bench checks no bound on its throughput figures; the own clock-path slew check measures nothing, because the constraints set no clock-path slew limit, so the clock slew stands on the sign-off's clock-pin limit; the SRAM views are typical only, so every figure that rests on them, the drop included, is an estimate; earlier releases' weaknesses stand (doc/release.rst).
+Known weak: lzd_engine, lzd_engine_eco1 and lzd_engine_eco2 keep the reset drain fault, and their sign-offs were not run again in this release; the clk_sync window of the grade is narrow (+13.3 ps setup at SS, +6.6 ps hold at FF) and not explained, so a later layout can lose it; the new cases lengthen the resets run, and the twelve runs take 35.9 s of the 40 s that the sign-off allows; the reset drain cases assert rst_half_n only just after the reload's first address handshake (the START swept over every clk_half edge of the drain), and their bounds for the reload after the drain (128 engine edges) and for REPLAYING to clear (16) are the testbench's own, since the interface chapter gives none; STATUS is polled there, so a short REPLAYING pulse between two reads would be missed; the grade's drc draws read only the default draw's windows; the return from mode shift to func is specified but tested by no bench case (review finding SG-11); the stall-only mutant survivors of earlier draws show that the bench checks no bound on its throughput figures; make signoff's memory figures for the two sign-offs (22 and 19 GiB) lie under the peaks measured in the release run (23.4 and 20.3 GiB over each process tree), and the free memory fell to 4.8 GiB once there; the own clock-path slew check measures nothing, because the constraints set no clock-path slew limit, so the clock slew stands on the sign-off's clock-pin limit; the SRAM views are typical only, so every figure that rests on them, the drop included, is an estimate; earlier releases' weaknesses stand (doc/release.rst).
 
 ## Use
 
